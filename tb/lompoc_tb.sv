@@ -1,0 +1,949 @@
+// Self-checking top-level testbench of lompoc_dae
+module lompoc_tb;
+  import lompoc_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Clocks and reset
+  real  period_ns = 1.176;
+  logic clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always #5 scan_clk = ~scan_clk;
+
+  // Core ports
+  logic [1:0]   core_op_valid      [CORES];
+  logic [95:0]  core_op_data       [CORES];
+  logic [7:0]   core_op_ready      [CORES];
+  logic         core_issue_valid   [CORES];
+  logic [47:0]  core_issue_op      [CORES];
+  logic [127:0] core_issue_operand [CORES];
+  logic         core_issue_ready   [CORES];
+  logic         core_branch_valid  [CORES];
+  logic [1:0]   core_branch_hart   [CORES];
+  logic         core_branch_taken  [CORES];
+  logic         core_store_valid   [CORES];
+  logic [1:0]   core_store_hart    [CORES];
+  logic [127:0] core_store_data    [CORES];
+  logic         core_store_ready   [CORES];
+  logic         core_value_valid   [CORES];
+  logic [1:0]   core_value_hart    [CORES];
+  logic [63:0]  core_value_data    [CORES];
+
+  // L2 port
+  logic         l2_req_valid;
+  logic [1:0]   l2_req_kind;
+  logic [8:0]   l2_req_tag;
+  logic [35:0]  l2_req_addr;
+  logic [15:0]  l2_req_mask;
+  logic [127:0] l2_req_data;
+  logic         l2_req_ready = 1'b0;
+  logic         l2_resp_valid = 1'b0;
+  logic [1:0]   l2_resp_kind = '0;
+  logic [8:0]   l2_resp_tag = '0;
+  logic [127:0] l2_resp_data = '0;
+  logic         l2_resp_ready;
+  logic [19:0]  scan_out;
+
+  initial
+    for (int c = 0; c < CORES; c++) begin
+      core_op_valid[c] = '0;
+      core_op_data[c] = '0;
+      core_issue_ready[c] = 1'b0;
+      core_store_valid[c] = 1'b0;
+      core_store_hart[c] = '0;
+      core_store_data[c] = '0;
+      core_value_valid[c] = 1'b0;
+      core_value_hart[c] = '0;
+      core_value_data[c] = '0;
+    end
+
+  lompoc_dae dut (
+    .core0_op_valid      (core_op_valid[0]),
+    .core0_op_data       (core_op_data[0]),
+    .core0_op_ready      (core_op_ready[0]),
+    .core0_issue_valid   (core_issue_valid[0]),
+    .core0_issue_op      (core_issue_op[0]),
+    .core0_issue_operand (core_issue_operand[0]),
+    .core0_issue_ready   (core_issue_ready[0]),
+    .core0_branch_valid  (core_branch_valid[0]),
+    .core0_branch_hart   (core_branch_hart[0]),
+    .core0_branch_taken  (core_branch_taken[0]),
+    .core0_store_valid   (core_store_valid[0]),
+    .core0_store_hart    (core_store_hart[0]),
+    .core0_store_data    (core_store_data[0]),
+    .core0_store_ready   (core_store_ready[0]),
+    .core0_value_valid   (core_value_valid[0]),
+    .core0_value_hart    (core_value_hart[0]),
+    .core0_value_data    (core_value_data[0]),
+    .core1_op_valid      (core_op_valid[1]),
+    .core1_op_data       (core_op_data[1]),
+    .core1_op_ready      (core_op_ready[1]),
+    .core1_issue_valid   (core_issue_valid[1]),
+    .core1_issue_op      (core_issue_op[1]),
+    .core1_issue_operand (core_issue_operand[1]),
+    .core1_issue_ready   (core_issue_ready[1]),
+    .core1_branch_valid  (core_branch_valid[1]),
+    .core1_branch_hart   (core_branch_hart[1]),
+    .core1_branch_taken  (core_branch_taken[1]),
+    .core1_store_valid   (core_store_valid[1]),
+    .core1_store_hart    (core_store_hart[1]),
+    .core1_store_data    (core_store_data[1]),
+    .core1_store_ready   (core_store_ready[1]),
+    .core1_value_valid   (core_value_valid[1]),
+    .core1_value_hart    (core_value_hart[1]),
+    .core1_value_data    (core_value_data[1]),
+    .core2_op_valid      (core_op_valid[2]),
+    .core2_op_data       (core_op_data[2]),
+    .core2_op_ready      (core_op_ready[2]),
+    .core2_issue_valid   (core_issue_valid[2]),
+    .core2_issue_op      (core_issue_op[2]),
+    .core2_issue_operand (core_issue_operand[2]),
+    .core2_issue_ready   (core_issue_ready[2]),
+    .core2_branch_valid  (core_branch_valid[2]),
+    .core2_branch_hart   (core_branch_hart[2]),
+    .core2_branch_taken  (core_branch_taken[2]),
+    .core2_store_valid   (core_store_valid[2]),
+    .core2_store_hart    (core_store_hart[2]),
+    .core2_store_data    (core_store_data[2]),
+    .core2_store_ready   (core_store_ready[2]),
+    .core2_value_valid   (core_value_valid[2]),
+    .core2_value_hart    (core_value_hart[2]),
+    .core2_value_data    (core_value_data[2]),
+    .core3_op_valid      (core_op_valid[3]),
+    .core3_op_data       (core_op_data[3]),
+    .core3_op_ready      (core_op_ready[3]),
+    .core3_issue_valid   (core_issue_valid[3]),
+    .core3_issue_op      (core_issue_op[3]),
+    .core3_issue_operand (core_issue_operand[3]),
+    .core3_issue_ready   (core_issue_ready[3]),
+    .core3_branch_valid  (core_branch_valid[3]),
+    .core3_branch_hart   (core_branch_hart[3]),
+    .core3_branch_taken  (core_branch_taken[3]),
+    .core3_store_valid   (core_store_valid[3]),
+    .core3_store_hart    (core_store_hart[3]),
+    .core3_store_data    (core_store_data[3]),
+    .core3_store_ready   (core_store_ready[3]),
+    .core3_value_valid   (core_value_valid[3]),
+    .core3_value_hart    (core_value_hart[3]),
+    .core3_value_data    (core_value_data[3]),
+    .l2_req_valid        (l2_req_valid),
+    .l2_req_kind         (l2_req_kind),
+    .l2_req_tag          (l2_req_tag),
+    .l2_req_addr         (l2_req_addr),
+    .l2_req_mask         (l2_req_mask),
+    .l2_req_data         (l2_req_data),
+    .l2_req_ready        (l2_req_ready),
+    .l2_resp_valid       (l2_resp_valid),
+    .l2_resp_kind        (l2_resp_kind),
+    .l2_resp_tag         (l2_resp_tag),
+    .l2_resp_data        (l2_resp_data),
+    .l2_resp_ready       (l2_resp_ready),
+    .clk                 (clk),
+    .scan_clk            (scan_clk),
+    .rst_n               (rst_n),
+    .scan_mode           (1'b0),
+    .scan_en             (1'b0),
+    .scan_in             (20'd0),
+    .scan_out            (scan_out)
+  );
+
+  // Bench models
+  lompoc_reference  scoreboard;
+  lompoc_generator  generator;
+  lompoc_core_model cores [CORES];
+  lompoc_l2_model   l2;
+  bit               models_built = 1'b0;
+
+  string  test_name = "workload";
+  longint cycle_limit = 20000;
+  bit     reset_hold = 1'b1;
+  int     reset_cycles = 0;
+  int     release_cycles = 0;
+  bit     active = 1'b0;
+  bit     op_ready_risen [CORES][8];
+  longint last_progress = 0;
+  longint progress_cycle = 0;
+  longint store_four_way = 0;
+  bit     stalls_done = 1'b0;
+
+  // Every model acts at the falling edge: it sees the outputs of the current
+  // cycle and drives inputs that the block samples at the next rising edge.
+  always @(negedge clk)
+    if (models_built)
+      step();
+
+  function automatic void step();
+    core_outputs_t core_seen;
+    core_inputs_t  core_drive;
+    l2_outputs_t   l2_seen;
+    l2_inputs_t    l2_drive;
+    int            transfers;
+
+    bench_cycle++;
+
+    // Reset of the block, the cores' execute side and the L2 side, all in one cycle
+    if (reset_hold) begin
+      if (rst_n) begin
+        for (int c = 0; c < CORES; c++)
+          cores[c].reset();
+        l2.reset();
+        scoreboard.clear();
+        reset_cycles = 0;
+      end
+      rst_n = 1'b0;
+      reset_cycles++;
+      release_cycles = 0;
+    end
+    else begin
+      rst_n = 1'b1;
+      release_cycles++;
+    end
+    active = rst_n && release_cycles >= 3;
+
+    check_reset_outputs();
+
+    transfers = 0;
+    for (int c = 0; c < CORES; c++) begin
+      core_seen.op_ready = core_op_ready[c];
+      core_seen.issue_valid = core_issue_valid[c];
+      core_seen.issue_op = core_issue_op[c];
+      core_seen.issue_operand = core_issue_operand[c];
+      core_seen.branch_valid = core_branch_valid[c];
+      core_seen.branch_hart = core_branch_hart[c];
+      core_seen.branch_taken = core_branch_taken[c];
+      core_seen.store_ready = core_store_ready[c];
+      core_drive = '0;
+      if (active)
+        core_drive = cores[c].step(core_seen);
+      core_op_valid[c] = core_drive.op_valid;
+      core_op_data[c] = core_drive.op_data;
+      core_issue_ready[c] = core_drive.issue_ready;
+      core_store_valid[c] = core_drive.store_valid;
+      core_store_hart[c] = core_drive.store_hart;
+      core_store_data[c] = core_drive.store_data;
+      core_value_valid[c] = core_drive.value_valid;
+      core_value_hart[c] = core_drive.value_hart;
+      core_value_data[c] = core_drive.value_data;
+      if (active && cores[c].store_transfer_now)
+        transfers++;
+    end
+    if (transfers == CORES)
+      store_four_way++;
+
+    l2_seen.req_valid = l2_req_valid;
+    l2_seen.req_kind = l2_req_kind;
+    l2_seen.req_tag = l2_req_tag;
+    l2_seen.req_addr = l2_req_addr;
+    l2_seen.req_mask = l2_req_mask;
+    l2_seen.req_data = l2_req_data;
+    l2_seen.resp_ready = l2_resp_ready;
+    l2_drive = '0;
+    if (active)
+      l2_drive = l2.step(l2_seen);
+    l2_req_ready = l2_drive.req_ready;
+    l2_resp_valid = l2_drive.resp_valid;
+    l2_resp_kind = l2_drive.resp_kind;
+    l2_resp_tag = l2_drive.resp_tag;
+    l2_resp_data = l2_drive.resp_data;
+
+    // Watchdogs
+    if (scoreboard.progress != last_progress || scoreboard.drained() || !active) begin
+      last_progress = scoreboard.progress;
+      progress_cycle = longint'(bench_cycle);
+    end
+    else if (longint'(bench_cycle) - progress_cycle > 2000)
+      fail($sformatf("no progress for 2000 cycles: %s", scoreboard.pending_report()));
+    if (longint'(bench_cycle) > cycle_limit)
+      fail($sformatf("watchdog: test %s ran past %0d cycles: %s", test_name, cycle_limit, scoreboard.pending_report()));
+
+    if (error_count > 0) begin
+      $display("BENCH FAIL: test %s stopped at cycle %0d after %0d error(s)", test_name, bench_cycle, error_count);
+      $finish;
+    end
+  endfunction
+
+  // The registered reset is active from the third cycle of rst_n low to the
+  // second cycle after it rises. Valid and ready outputs, which come from
+  // flops, are judged 0 from the fourth cycle of reset to the end of that span.
+  function automatic void check_reset_outputs();
+    bit quiet = reset_cycles >= 4 && (!rst_n || release_cycles <= 2);
+    if (quiet) begin
+      for (int c = 0; c < CORES; c++)
+        if (core_op_ready[c] != '0 || core_issue_valid[c] || core_branch_valid[c] || core_store_ready[c])
+          fail($sformatf("core %0d port active in reset: op_ready %b issue_valid %b branch_valid %b store_ready %b",
+                         c, core_op_ready[c], core_issue_valid[c], core_branch_valid[c], core_store_ready[c]));
+      if (l2_req_valid || l2_resp_ready)
+        fail($sformatf("L2 port active in reset: req_valid %b resp_ready %b", l2_req_valid, l2_resp_ready));
+    end
+    if (!rst_n)
+      for (int c = 0; c < CORES; c++)
+        for (int q = 0; q < 8; q++)
+          op_ready_risen[c][q] = 1'b0;
+    else if (release_cycles <= 5)
+      for (int c = 0; c < CORES; c++)
+        for (int q = 0; q < 8; q++)
+          if (core_op_ready[c][q])
+            op_ready_risen[c][q] = 1'b1;
+    if (rst_n && release_cycles == 5)
+      for (int c = 0; c < CORES; c++)
+        for (int q = 0; q < 8; q++)
+          if (!op_ready_risen[c][q])
+            fail($sformatf("core %0d op_ready[%0d] still 0 five cycles after reset", c, q));
+    if (rst_n && release_cycles >= 4 && !l2_resp_ready)
+      fail("l2_resp_ready is 0 while the block is out of reset");
+  endfunction
+
+  // Test sequencing; the tasks below act at rising edges, between the models' steps
+
+  task automatic cycles(longint count);
+    repeat (int'(count)) @(posedge clk);
+  endtask
+
+  task automatic enter_reset(int length);
+    reset_hold = 1'b1;
+    do
+      @(posedge clk);
+    while (rst_n);
+    while (reset_cycles < length)
+      @(posedge clk);
+  endtask
+
+  task automatic leave_reset();
+    reset_hold = 1'b0;
+    do
+      @(posedge clk);
+    while (!active);
+  endtask
+
+  function automatic bit all_quiet();
+    if (!scoreboard.drained() || !l2.idle())
+      return 1'b0;
+    for (int c = 0; c < CORES; c++)
+      if (!cores[c].idle())
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_drained(string phase, int limit);
+    int waited = 0;
+    while (!all_quiet()) begin
+      @(posedge clk);
+      waited++;
+      if (waited == limit)
+        fail($sformatf("%s not finished after %0d cycles: %s", phase, limit, scoreboard.pending_report()));
+    end
+  endtask
+
+  task automatic read_config(logic [15:0] address, logic [63:0] expected, bit at_least = 1'b0);
+    scoreboard.expect_answer(address, expected, at_least);
+    l2.config_read(address);
+    wait_answers();
+  endtask
+
+  task automatic wait_answers();
+    int waited = 0;
+    while (scoreboard.expected_answers.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited == 200)
+        fail("configuration read not answered within 200 cycles");
+    end
+  endtask
+
+  task automatic check_counters();
+    read_config(CONFIG_LOAD_REQUESTS, scoreboard.load_request_count);
+    read_config(CONFIG_STORE_REQUESTS, scoreboard.store_request_count);
+    read_config(CONFIG_DROPPED, scoreboard.dropped_count);
+    read_config(CONFIG_WAIT_ENTRIES, scoreboard.wait_entries_floor, 1'b1);
+  endtask
+
+  task automatic finish_run(int limit = 4000);
+    wait_drained("program", limit);
+    check_counters();
+    cycles(24);
+    if (!all_quiet())
+      fail($sformatf("activity after the end of the program: %s", scoreboard.pending_report()));
+    $display("checked in %0d cycles: %0d load requests, %0d store requests, %0d returns; longest store drain %0d cycles",
+             bench_cycle, scoreboard.load_requests_total, scoreboard.store_requests_total, l2.returns,
+             scoreboard.store_drain_max);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d error(s)", error_count);
+    $finish;
+  endtask
+
+  function automatic void check_bound(string name, real value, real limit, bit at_most);
+    string bound = at_most ? "at most" : "at least";
+    if (at_most ? value > limit : value < limit)
+      fail($sformatf("%s is %0.3f, bound %s %0.3f", name, value, bound, limit));
+    else
+      $display("%s: %0.3f (bound %s %0.3f)", name, value, bound, limit);
+  endfunction
+
+  function automatic void configure_cores(int op_percent, int issue_percent, int store_low, int store_high,
+                                          int value_low, int value_high);
+    for (int c = 0; c < CORES; c++) begin
+      cores[c].op_percent = op_percent;
+      cores[c].issue_ready_percent = issue_percent;
+      cores[c].store_delay_min = store_low;
+      cores[c].store_delay_max = store_high;
+      cores[c].value_delay_min = value_low;
+      cores[c].value_delay_max = value_high;
+    end
+  endfunction
+
+  function automatic statement_mix_t full_mix();
+    statement_mix_t mix;
+    mix.load = 8;
+    mix.load_post = 4;
+    mix.store = 5;
+    mix.store_post = 2;
+    mix.same_line_load = 4;
+    mix.value = 4;
+    mix.alu = 5;
+    mix.branch = 4;
+    mix.reserved = 1;
+    mix.plain = 3;
+    mix.far_load = 1;
+    return mix;
+  endfunction
+
+  function automatic void config_registers(int g);
+    for (int r = 0; r < 8; r++)
+      l2.config_write(16'(g * 8 + r), generator.config_register_value(g, r));
+  endfunction
+
+  // Sixteen harts stream loads; then one hart streams alone
+  task automatic test_workload();
+    longint start;
+    longint window_start;
+    longint loads;
+    longint returns;
+    longint switches;
+    longint issued;
+    longint window = 1200;
+    real    load_rate;
+    real    return_rate;
+    real    hart_rate;
+
+    for (int g = 0; g < HARTS; g++) begin
+      generator.init_registers(g);
+      for (int i = 0; i < 120; i++)
+        if (g % 2 == 1)
+          generator.load_post(g, 0, 32'd16);
+        else
+          generator.load(g, 1, 32'(i * 16));
+    end
+    leave_reset();
+    start = longint'(bench_cycle);
+
+    cycles(300);
+    window_start = longint'(bench_cycle);
+    loads = l2.load_requests;
+    returns = l2.returns;
+    switches = l2.return_switches;
+    cycles(window);
+    for (int g = 0; g < HARTS; g++)
+      if (scoreboard.expected_loads[g].size() == 0)
+        fail($sformatf("hart %0d ran out of loads inside the measurement window", g));
+    load_rate = real'(l2.load_requests - loads) / window;
+    return_rate = real'(l2.returns - returns) / window;
+    $display("steady window: cycles %0d to %0d (%0.1f ns to %0.1f ns)", window_start, window_start + window,
+             window_start * period_ns, (window_start + window) * period_ns);
+    $display("FIGURE load_requests_per_cycle %0.4f", load_rate);
+    $display("FIGURE returns_per_cycle %0.4f", return_rate);
+    $display("FIGURE steady_start_ns %0.1f", window_start * period_ns);
+    $display("FIGURE steady_end_ns %0.1f", (window_start + window) * period_ns);
+    check_bound("returns to another core in the next cycle", real'(l2.return_switches - switches), window / 4, 1'b0);
+    wait_drained("sixteen-hart stream", 3000);
+
+    for (int i = 0; i < 500; i++)
+      generator.load_post(0, 0, 32'd16);
+    cycles(100);
+    issued = cores[0].issues[0];
+    cycles(300);
+    hart_rate = real'(cores[0].issues[0] - issued) / 300;
+    $display("FIGURE exec_ops_per_cycle_hart0 %0.4f", hart_rate);
+    wait_drained("one-hart stream", 2000);
+    $display("FIGURE cycles %0d", longint'(bench_cycle) - start);
+    finish_run();
+  endtask
+
+  // Hart 0 reads, modifies and writes 8-byte words while fifteen harts stream loads
+  task automatic test_read_modify_write();
+    longint loads;
+    longint own;
+    longint window = 1000;
+    real    others;
+
+    generator.init_registers(0);
+    for (int i = 0; i < 40; i++) begin
+      generator.load(0, 0, 32'(i * 8));
+      generator.store(0, 0, 32'(i * 8), 3);
+    end
+    for (int g = 1; g < HARTS; g++) begin
+      generator.init_registers(g);
+      for (int i = 0; i < 120; i++)
+        generator.load(g, 1, 32'(i * 16));
+    end
+    cores[0].store_delay_min = 4;
+    cores[0].store_delay_max = 8;
+    leave_reset();
+
+    cycles(200);
+    loads = scoreboard.load_requests_total;
+    own = longint'(scoreboard.loads_seen[0]);
+    cycles(window);
+    for (int g = 1; g < HARTS; g++)
+      if (scoreboard.expected_loads[g].size() == 0)
+        fail($sformatf("hart %0d ran out of loads inside the measurement window", g));
+    others = real'((scoreboard.load_requests_total - loads) - (longint'(scoreboard.loads_seen[0]) - own)) / window;
+    $display("read-modify-write hart: %0d loads, %0d stores in the window", longint'(scoreboard.loads_seen[0]) - own,
+             scoreboard.stores_seen[0]);
+    // Without the wait buffer the fifteen harts get about 0.1; with it they lose only the
+    // read-modify-write hart's own share of the port and the cycles that its full wait buffer holds A2
+    check_bound("load requests a cycle of the fifteen streaming harts", others, 0.85, 1'b0);
+    finish_run();
+  endtask
+
+  // Values, stores and same-line loads interleaved, with the review's deadlock case on four harts
+  task automatic test_value_store_order();
+    int directed [4] = '{0, 5, 10, 15};
+    statement_mix_t mix;
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [31:0] offset;
+    logic [63:0] line_start;
+
+    mix = full_mix();
+    mix.value = 10;
+    mix.store = 8;
+    mix.same_line_load = 10;
+    for (int g = 0; g < HARTS; g++) begin
+      generator.init_registers(g);
+      if (g % 5 != 0)
+        repeat (60)
+          generator.random_statement(g, mix);
+    end
+    foreach (directed[i])
+      for (int repeat_index = 0; repeat_index < 12; repeat_index++) begin
+        // Execute strand V1, V2, D, U; access strand S, L (same line), R1, R2
+        first = sext($urandom);
+        second = sext($urandom);
+        offset = 32'(repeat_index * 64);
+        scoreboard.emit_exec(directed[i], EXEC_VALUE, {64'd0, first});
+        scoreboard.emit_exec(directed[i], EXEC_VALUE, {64'd0, second});
+        scoreboard.emit_exec(directed[i], EXEC_STORE_DATA, generator.store_data(directed[i]));
+        scoreboard.emit_exec(directed[i], EXEC_LOAD_USE);
+        line_start = scoreboard.read_register(directed[i], 0) + sext(offset);
+        line_start[3:0] = 4'd0;
+        scoreboard.emit_access(directed[i], OP_STORE, 0, 0, $urandom_range(7), offset);
+        scoreboard.emit_access(directed[i], OP_LOAD, 0, 0, 0,
+                               32'(line_start - scoreboard.read_register(directed[i], 0)) + 32'($urandom_range(15)));
+        scoreboard.emit_access(directed[i], OP_RECV, 4, 0, 0, 0);
+        scoreboard.emit_access(directed[i], OP_RECV, 5, 0, 0, 0);
+        generator.branch(directed[i], 0, 4, first[31:0]);
+        generator.branch(directed[i], 0, 5, second[31:0]);
+      end
+    configure_cores(100, 100, 3, 12, 6, 20);
+    leave_reset();
+    finish_run();
+  endtask
+
+  // Back-to-back value ops against slow lanes
+  task automatic test_value_burst();
+    logic [63:0] data;
+    int loads;
+    for (int g = 0; g < HARTS; g++) begin
+      generator.init_registers(g);
+      loads = 0;
+      for (int k = 0; k < 16; k++)
+        scoreboard.emit_exec(g, EXEC_VALUE, {64'd0, (k % 4 == 3) ? generator.value_for(g, 1) : sext($urandom)});
+      for (int k = 0; k < 16; k++) begin
+        data = scoreboard.value_history[g][k];
+        if (k % 4 == 3) begin
+          scoreboard.emit_access(g, OP_RECV, 1, 0, 0, 0);
+          scoreboard.emit_access(g, OP_LOAD, 0, 1, 0, 32'(k));
+          loads++;
+        end
+        else begin
+          scoreboard.emit_access(g, OP_RECV, 4 + k % 4, 0, 0, 0);
+          generator.branch(g, ($urandom_range(1) == 1) ? 0 : $urandom_range(7), 4 + k % 4, data[31:0]);
+        end
+      end
+      repeat (loads)
+        scoreboard.emit_exec(g, EXEC_LOAD_USE);
+    end
+    configure_cores(100, 100, 1, 3, 20, 40);
+    leave_reset();
+    finish_run();
+  endtask
+
+  // Reset in mid-traffic, stray responses after it, and counters read back
+  task automatic test_reset();
+    statement_mix_t mix = full_mix();
+    logic [8:0] stray_tag = '0;
+    longint strays;
+
+    for (int g = 0; g < HARTS; g++) begin
+      generator.init_registers(g);
+      repeat (100)
+        generator.random_statement(g, mix);
+    end
+    configure_cores(100, 90, 2, 20, 2, 20);
+    leave_reset();
+    cycles(120);
+    l2.config_write(CONFIG_CONTROL, 64'd0);
+    cycles(150);
+    for (int waited = 0; waited < 400 && scoreboard.outstanding < 2; waited++)
+      @(posedge clk);
+
+    for (int t = 511; t >= 0; t--)
+      if (scoreboard.tag_busy[t])
+        stray_tag = 9'(t);
+    if (scoreboard.outstanding < 2)
+      fail("the reset did not fall in mid-traffic");
+    $display("reset at cycle %0d with %0d loads outstanding", bench_cycle, scoreboard.outstanding);
+
+    enter_reset(2);
+    for (int g = 0; g < HARTS; g++) begin
+      generator.init_registers(g);
+      repeat (40)
+        generator.random_statement(g, mix);
+    end
+    // Responses that name no outstanding load, one of them for the first slot after reset
+    l2.send(RESP_LOAD, stray_tag, {$urandom, $urandom, $urandom, $urandom});
+    strays = 1;
+    if (stray_tag != 9'd0) begin
+      l2.send(RESP_LOAD, 9'd0, {$urandom, $urandom, $urandom, $urandom});
+      strays++;
+    end
+    l2.send(RESP_RESERVED, 9'($urandom), {$urandom, $urandom, $urandom, $urandom});
+    strays++;
+    scoreboard.dropped_count = strays;
+    cycles(8);
+    leave_reset();
+
+    read_config(CONFIG_CONTROL, 64'd1);
+    read_config(CONFIG_IDENT, IDENT_VALUE);
+    finish_run();
+  endtask
+
+  // Three cores stream post-increment loads while the fourth sends values
+  task automatic test_receive_wait();
+    logic [63:0] data;
+    int receives = 100;
+    int waited = 0;
+    for (int g = 0; g < 12; g++) begin
+      generator.init_registers(g);
+      for (int i = 0; i < 120; i++)
+        generator.load_post(g, 0, 32'd16);
+    end
+    generator.init_registers(12);
+    for (int k = 0; k < receives; k++) begin
+      data = sext($urandom);
+      generator.value(12, 4, data);
+      generator.branch(12, 0, 4, data[31:0]);
+    end
+    cores[3].value_delay_min = 1;
+    cores[3].value_delay_max = 2;
+    leave_reset();
+
+    while (scoreboard.receive_waits < receives && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (scoreboard.receive_waits < receives)
+      fail($sformatf("only %0d of %0d receives finished", scoreboard.receive_waits, receives));
+    if (scoreboard.expected_loads[0].size() == 0)
+      fail("the load streams ended before the receives");
+    // Up to eight older ops of the hart sit in its partition's receive queue,
+    // and each waits at most one round of the four partitions and the turn bit.
+    check_bound("cycles from a value to its receive's branch outcome", scoreboard.receive_wait_max, 100, 1'b1);
+    finish_run();
+  endtask
+
+  // Execute-op rate of one hart at queue depth 6
+  task automatic test_exec_rate();
+    longint alone;
+    longint beside;
+    longint streaming;
+    longint held;
+    longint window = 500;
+
+    for (int i = 0; i < 1200; i++)
+      generator.plain(0);
+
+    // Hart 8 holds its queue full: V2 waits for R1, which sits behind 800 access ops
+    generator.init_registers(8);
+    scoreboard.emit_exec(8, EXEC_VALUE, {64'd0, sext($urandom)});
+    repeat (800)
+      generator.reserved(8);
+    scoreboard.emit_access(8, OP_RECV, 4, 0, 0, 0);
+    generator.value(8, 5, sext($urandom));
+    repeat (40)
+      generator.plain(8);
+    for (int i = 0; i < 1200; i++)
+      generator.plain(9);
+
+    generator.init_registers(6);
+    for (int i = 0; i < 700; i++)
+      generator.load_post(6, 0, 32'd16);
+    leave_reset();
+
+    cycles(150);
+    alone = cores[0].issues[0];
+    beside = cores[2].issues[1];
+    streaming = cores[1].issues[2];
+    held = cores[2].ready_low[0];
+    cycles(window);
+    if (cores[2].ready_low[0] - held < window - 10)
+      fail("hart 8's execute queue did not stay full through the window");
+    $display("execute queue depth %0d", EXEC_QUEUE_DEPTH);
+    check_bound("plain ops a cycle, hart 0 alone", real'(cores[0].issues[0] - alone) / window, 0.99, 1'b0);
+    check_bound("plain ops a cycle, hart 9 beside a full queue", real'(cores[2].issues[1] - beside) / window, 0.99, 1'b0);
+    check_bound("load-use ops a cycle, hart 6 streaming loads", real'(cores[1].issues[2] - streaming) / window, 0.99, 1'b0);
+    finish_run();
+  endtask
+
+  // All four partitions send store data in the same cycles
+  task automatic test_store_data_bus();
+    for (int g = 0; g < HARTS; g++) begin
+      generator.init_registers(g);
+      for (int i = 0; i < 40; i++)
+        generator.store(g, 0, 32'(i * 16), $urandom_range(7));
+      generator.load(g, 0, 32'd0);
+    end
+    for (int c = 0; c < CORES; c++)
+      cores[c].store_batch = 32;
+    leave_reset();
+    wait_drained("stores", 4000);
+    check_bound("cycles with store data from all four cores", real'(store_four_way), 8, 1'b0);
+    finish_run();
+  endtask
+
+  // Random readiness on every channel, with long stalls
+  task automatic test_backpressure();
+    statement_mix_t mix = full_mix();
+    int core;
+    for (int g = 0; g < HARTS; g++) begin
+      generator.init_registers(g);
+      repeat (70)
+        generator.random_statement(g, mix);
+    end
+    configure_cores(70, 50, 0, 25, 0, 25);
+    l2.ready_percent = 60;
+    leave_reset();
+    fork
+      while (!stalls_done) begin
+        core = $urandom_range(CORES - 1);
+        cycles(110);
+        cores[core].issue_stall = 1'b1;
+        l2.blocked = 1'b1;
+        cycles(40);
+        cores[core].issue_stall = 1'b0;
+        l2.blocked = 1'b0;
+      end
+    join_none
+    wait_drained("program", 8000);
+    stalls_done = 1'b1;
+    finish_run();
+  endtask
+
+  // One store among fifteen harts streaming loads
+  task automatic test_store_drain();
+    int stores = 10;
+    int waited = 0;
+    for (int g = 0; g < 15; g++) begin
+      generator.init_registers(g);
+      for (int i = 0; i < 150; i++)
+        generator.load(g, 1, 32'(i * 16));
+    end
+    generator.init_registers(15);
+    for (int i = 0; i < stores; i++) begin
+      repeat (30)
+        generator.reserved(15);
+      generator.store(15, 0, 32'(i * 64), 3);
+    end
+    cores[3].store_delay_min = 1;
+    cores[3].store_delay_max = 2;
+    leave_reset();
+
+    while (scoreboard.stores_seen[15] < stores && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (scoreboard.expected_loads[0].size() == 0)
+      fail("the load streams ended before the last store");
+    // Sixteen cycles of waiting with its data present, plus the path into the data macros and out to the port
+    check_bound("cycles from store data to its L2 request", scoreboard.store_drain_max, 40, 1'b1);
+    finish_run();
+  endtask
+
+  // Configuration packets, a read while the request channel is blocked, and the counters
+  task automatic test_config();
+    statement_mix_t mix = full_mix();
+    logic [63:0] marker;
+    longint loads = 0;
+    longint returns;
+
+    leave_reset();
+    read_config(CONFIG_CONTROL, 64'd1);
+    read_config(CONFIG_IDENT, IDENT_VALUE);
+    read_config(CONFIG_LOAD_REQUESTS, 64'd0);
+    read_config(CONFIG_STORE_REQUESTS, 64'd0);
+    read_config(CONFIG_DROPPED, 64'd0);
+    read_config(CONFIG_WAIT_ENTRIES, 64'd0);
+    read_config(16'h0005, 64'd0);
+    read_config(16'h0102, 64'd0);
+    read_config(16'h0200, 64'd0);
+    read_config(16'hFFFF, 64'd0);
+
+    // Address registers written through configuration packets, then used
+    for (int g = 0; g < 15; g++)
+      config_registers(g);
+    cycles(200);
+    for (int g = 0; g < 4; g++)
+      for (int i = 0; i < 60; i++)
+        generator.load(g, $urandom_range(3), 32'(i * 16));
+    for (int g = 4; g < 15; g++)
+      repeat (30)
+        generator.random_statement(g, mix);
+    cycles(30);
+
+    // Block the request channel behind loads; one read waits, a second is dropped
+    for (int tries = 0; tries < 100 && l2.load_requests - loads < 3; tries++) begin
+      loads = l2.load_requests;
+      cycles(4);
+    end
+    if (l2.load_requests - loads < 3)
+      fail("loads were not streaming when the request channel was to be blocked");
+    l2.blocked = 1'b1;
+    returns = l2.returns;
+    cycles(12);
+    scoreboard.expect_answer(CONFIG_CONTROL, 64'd1);
+    l2.config_read(CONFIG_CONTROL);
+    cycles(12);
+    l2.config_read(CONFIG_IDENT);
+    scoreboard.dropped_count++;
+    marker = generator.base_value(15, 2);
+    l2.config_write(16'(15 * 8 + 7), marker);
+    scoreboard.set_register(15, 7, marker);
+    cycles(30);
+    if (l2.returns == returns)
+      fail("no load response was taken while the request channel was blocked");
+    l2.blocked = 1'b0;
+    wait_answers();
+    wait_drained("configured program", 3000);
+
+    // Each load follows a store to its line whose data comes late, so it must wait
+    for (int i = 0; i < 4; i++) begin
+      generator.store(14, 0, 32'(i * 64), 3);
+      if (!generator.same_line_load(14, 1'b1))
+        $fatal(1, "bench program: no register reaches hart 14's store");
+    end
+    scoreboard.wait_entries_floor = 4;
+    cores[3].store_delay_min = 30;
+    cores[3].store_delay_max = 40;
+    generator.load(15, 7, 32'd32);
+    generator.branch(15, 0, 7, marker[31:0]);
+    wait_drained("late store data", 1000);
+    check_counters();
+
+    // Counters stop while disabled and clear on a write
+    l2.config_write(CONFIG_CONTROL, 64'd0);
+    cycles(20);
+    scoreboard.counters_enabled = 1'b0;
+    for (int i = 0; i < 20; i++)
+      generator.load(15, 7, 32'(i * 16));
+    wait_drained("loads with counters off", 500);
+    check_counters();
+    read_config(CONFIG_CONTROL, 64'd0);
+    l2.config_write(CONFIG_CONTROL, 64'd1);
+    l2.config_write(CONFIG_LOAD_REQUESTS, {$urandom, $urandom});
+    l2.config_write(CONFIG_STORE_REQUESTS, {$urandom, $urandom});
+    l2.config_write(CONFIG_DROPPED, 64'd0);
+    l2.config_write(CONFIG_WAIT_ENTRIES, 64'd1);
+    cycles(20);
+    scoreboard.counters_enabled = 1'b1;
+    scoreboard.load_request_count = 0;
+    scoreboard.store_request_count = 0;
+    scoreboard.dropped_count = 0;
+    scoreboard.wait_entries_floor = 0;
+    read_config(CONFIG_WAIT_ENTRIES, 64'd0);
+    for (int i = 0; i < 10; i++)
+      generator.load(15, 7, 32'(i * 16));
+    generator.store(15, 7, 32'd0, 4);
+    finish_run();
+  endtask
+
+  // Random programs of every op with random readiness
+  task automatic test_mixed();
+    statement_mix_t mix = full_mix();
+    for (int g = 0; g < 8; g++)
+      config_registers(g);
+    for (int g = 8; g < HARTS; g++)
+      generator.init_registers(g);
+    for (int g = 0; g < HARTS; g++)
+      repeat (90)
+        generator.random_statement(g, mix);
+    configure_cores(85, 85, 0, 10, 0, 10);
+    cores[2].slot1_percent = 50;
+    l2.ready_percent = 85;
+    for (int c = 0; c < CORES; c++)
+      cores[c].sending = 1'b0;
+    leave_reset();
+    cycles(200);
+    for (int c = 0; c < CORES; c++)
+      cores[c].sending = 1'b1;
+    finish_run();
+  endtask
+
+  initial begin
+    int unsigned seed;
+    void'($value$plusargs("test=%s", test_name));
+    seed = 32'h1357_9BDF;
+    for (int i = 0; i < test_name.len(); i++)
+      seed = seed * 33 + int'(test_name[i]);
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+
+    scoreboard = new();
+    generator = new(scoreboard);
+    for (int c = 0; c < CORES; c++)
+      cores[c] = new(c, scoreboard);
+    l2 = new(scoreboard);
+    models_built = 1'b1;
+    $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+
+    enter_reset(10);
+    case (test_name)
+      "workload":          begin cycle_limit = 12000; test_workload(); end
+      "read_modify_write": begin cycle_limit = 6000;  test_read_modify_write(); end
+      "value_store_order": begin cycle_limit = 6000;  test_value_store_order(); end
+      "value_burst":       begin cycle_limit = 6000;  test_value_burst(); end
+      "reset":             begin cycle_limit = 6000;  test_reset(); end
+      "receive_wait":      begin cycle_limit = 6000;  test_receive_wait(); end
+      "exec_rate":         begin cycle_limit = 6000;  test_exec_rate(); end
+      "store_data_bus":    begin cycle_limit = 6000;  test_store_data_bus(); end
+      "backpressure":      begin cycle_limit = 12000; test_backpressure(); end
+      "store_drain":       begin cycle_limit = 6000;  test_store_drain(); end
+      "config":            begin cycle_limit = 8000;  test_config(); end
+      "mixed":             begin cycle_limit = 8000;  test_mixed(); end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        @(posedge clk);
+      end
+    endcase
+  end
+
+endmodule
