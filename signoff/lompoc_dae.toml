@@ -1,0 +1,36 @@
+include = "signoff/lompoc_dae.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flowtop/results/asap7/lompoc_dae/base/1_2_yosys.v"
+odb = "build/flowtop/results/asap7/lompoc_dae/base/6_final.odb"
+gds = "build/flowtop/results/asap7/lompoc_dae/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lompoc_dae.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lompoc_dae.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "lompoc_partition"
+lef = "build/flow/lompoc_partition/results/asap7/lompoc_partition/base/lompoc_partition.lef"
+gds = "build/flow/lompoc_partition/results/asap7/lompoc_partition/base/6_final.gds"
+lib = { slow = "build/flow/lompoc_partition/views/lompoc_partition_slow.lib", fast = "build/flow/lompoc_partition/views/lompoc_partition_fast.lib", typical = "build/flow/lompoc_partition/views/lompoc_partition_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after placement; the RTL ties the top logic's scan_out low"
