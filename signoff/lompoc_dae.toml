@@ -7,6 +7,23 @@ synth = "build/flowtop/results/asap7/lompoc_dae/base/1_2_yosys.v"
 odb = "build/flowtop/results/asap7/lompoc_dae/base/6_final.odb"
 gds = "build/flowtop/results/asap7/lompoc_dae/base/6_final.gds"
 
+# Control and scan ports: the L2 port's budget in func, 30% of the scan period in shift
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.640]
+output_ns = [0.0, 0.640]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lompoc_dae.sdc"]

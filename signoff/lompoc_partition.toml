@@ -6,6 +6,40 @@ synth = "build/flow/lompoc_partition/results/asap7/lompoc_partition/base/1_2_yos
 odb = "build/flow/lompoc_partition/results/asap7/lompoc_partition/base/6_final.odb"
 gds = "build/flow/lompoc_partition/results/asap7/lompoc_partition/base/6_final.gds"
 
+# Port budgets. The core side keeps the block's budgets. The unit_* side is registered at both ends;
+# the top keeps about 250 ps of the cycle for its register and the strip wire, the partition 341 ps.
+[[timing.port]]
+name = "core_store_*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "core*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.800]
+output_ns = [0.0, 0.800]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lompoc_partition.sdc"]

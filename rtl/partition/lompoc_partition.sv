@@ -3,7 +3,7 @@
 // queues until their load data, store-data credit or value holding register allows them to issue.
 // Every port but the clock and scan pins is registered just inside the boundary.
 module lompoc_partition #(
-  parameter int EXEC_QUEUE_DEPTH = 6
+  parameter int EXEC_QUEUE_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,0 +1,58 @@
+# Partition and top flows on ORFS: make DESIGN=lompoc_partition place
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_DIR := $(abspath $(FLOW_DIR)/..)
+DESIGN ?= lompoc_partition
+WORK_HOME ?= $(REPO_DIR)/build/flow/$(DESIGN)
+RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN)/base
+REPORTS = $(WORK_HOME)/reports/asap7/$(DESIGN)/base
+LOGS = $(WORK_HOME)/logs/asap7/$(DESIGN)/base
+
+include $(FLOW_DIR)/common/asap7_cells.mk
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/$(DESIGN)/config.mk \
+	FLOW_DIR=$(FLOW_DIR) REPO_DIR=$(REPO_DIR) WORK_HOME=$(WORK_HOME) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+.PHONY: techsetup techsetup-check synth floorplan place reports image check-vt clean
+
+techsetup:
+	tclsh $(REPO_DIR)/scripts/techsetup/asap7_cells.tcl $(FLOW_DIR)/common/asap7_cells.mk
+
+# The committed cell lists must equal what the installed kit gives now.
+techsetup-check:
+	mkdir -p $(REPO_DIR)/build/flow
+	tclsh $(REPO_DIR)/scripts/techsetup/asap7_cells.tcl $(REPO_DIR)/build/flow/asap7_cells.mk
+	diff $(FLOW_DIR)/common/asap7_cells.mk $(REPO_DIR)/build/flow/asap7_cells.mk
+
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+reports: place
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/common/report_placed.tcl
+
+LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+image: place
+	echo "read_db $(RESULTS)/3_place.odb; write_def $(RESULTS)/3_place.def" > $(WORK_HOME)/write_def.tcl
+	openroad -no_init -no_splash -exit $(WORK_HOME)/write_def.tcl
+	$(PYTHON_EXE) $(FLOW_DIR)/common/save_image.py $(RESULTS)/3_place.def $(WORK_HOME)/$(DESIGN)_placed.png \
+		$(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF_DIR)/fakeregfile_128x64.lef
+
+check-vt: place
+	ODB=$(RESULTS)/3_place.odb SLVT_MAX_PERCENT=$(SLVT_MAX_PERCENT) \
+		openroad -no_init -no_splash -exit $(REPO_DIR)/scripts/techsetup/check_vt.tcl
+
+clean:
+	rm -rf $(WORK_HOME)
+
+# Any other ORFS target, for example make orfs-gui_place
+orfs-%:
+	$(ORFS) $*

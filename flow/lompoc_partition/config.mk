@@ -1,0 +1,37 @@
+# lompoc_partition on ASAP7
+
+export DESIGN_NAME = lompoc_partition
+export DESIGN_NICKNAME = lompoc_partition
+include $(FLOW_DIR)/common/settings.mk
+
+# Synthesis
+RTL_FILES ?= $(REPO_DIR)/rtl/lib/clock_gate.sv $(REPO_DIR)/rtl/lib/regfile_128x64.sv \
+	$(wildcard $(REPO_DIR)/rtl/partition/*.sv)
+export VERILOG_FILES = $(RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+EXEC_QUEUE_DEPTH ?= 8
+export VERILOG_TOP_PARAMS = EXEC_QUEUE_DEPTH $(EXEC_QUEUE_DEPTH)
+export SDC_FILE = $(REPO_DIR)/constraints/lompoc_partition.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# Floorplan
+# At EXEC_QUEUE_DEPTH 8 the placed scan netlist has 3,552 um2 of cells, the two macros 562 um2
+# and the taps 32 um2. That is 7,700 um2 of core at 54%, which we lay out 86.4 um wide (16 strap
+# pitches of 5.4 um, so both macros sit between straps the same way) and 330 rows of 0.27 um.
+# The core is inset 1.08 um from the die on every side.
+CORE_MARGIN = 1.08
+CORE_WIDTH = 86.4
+CORE_HEIGHT = 89.1
+export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN)" | bc) \
+	$(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN)" | bc)
+export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN)" | bc) \
+	$(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN)" | bc)
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/lompoc_partition/floorplan.tcl
+export PDN_TCL = $(FLOW_DIR)/lompoc_partition/pdn.tcl
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY = 0.62

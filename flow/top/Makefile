@@ -1,0 +1,31 @@
+# lompoc_dae through placement: make -C flow/top place
+
+REPO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_DIR := $(REPO_DIR)/flow
+WORK_HOME ?= $(REPO_DIR)/build/flowtop
+NUM_CORES ?= 4
+
+include $(FLOW_DIR)/common/asap7_cells.mk
+
+# DONT_USE_CELLS goes on the command line because the platform overwrites it.
+ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/top/config.mk WORK_HOME=$(WORK_HOME) \
+  FLOW_DIR=$(FLOW_DIR) REPO_DIR=$(REPO_DIR) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)' \
+  $(ORFS_ARGS)
+
+RESULTS = $(WORK_HOME)/results/asap7/lompoc_dae/base
+
+.PHONY: synth floorplan place strip_report image clean
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+strip_report: place
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/top/strip_report.tcl RUN_LOG_NAME_STEM=strip_report
+
+clean:
+	rm -rf $(WORK_HOME)

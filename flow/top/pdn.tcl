@@ -1,0 +1,61 @@
+# lompoc_dae power grid
+
+source [file join [file dirname [info script]] geometry.tcl]
+
+set block [ord::get_db_block]
+set partition_master [[ord::get_db] findMaster lompoc_partition]
+set geometry [top_geometry \
+    [ord::dbu_to_microns [$partition_master getWidth]] \
+    [ord::dbu_to_microns [$partition_master getHeight]]]
+
+# Supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and strip straps
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+
+# M7 straps
+# Three pairs in each band period, all inside the two thirds of M7 that the top owns,
+# centred a quarter period left of, on, and a quarter period right of each period edge.
+set period [dict get $geometry band_period]
+set core_left [lindex [dict get $geometry core] 0]
+set m7_width 0.544
+set m7_spacing 0.512
+set m7_pair [expr {2 * $m7_width + $m7_spacing}]
+foreach centre [list [expr {$period / 4.0}] [expr {$period * 3.0 / 4.0}] $period] {
+    set offset [expr {fmod($centre - $m7_pair / 2.0 - $core_left + $period, $period)}]
+    add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $period -offset $offset
+}
+
+# M8 and M9 mesh
+# Two straps of each rail fall under every 16 um bump pad, wherever the pad lands.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Cut pitches: pdngen's default V6 arrays break the 45 nm cut spacing, and its V8 arrays
+# fail the layout check of the M8 and M9 wires.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions
+# Their supply pins are on M6. The top's M7 straps cross them and are joined here.
+define_pdn_grid -macro -cells lompoc_partition -name partitions -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# Strip macros
+# The fakeregfiles have M4 supply pins across their full width.
+define_pdn_grid -macro -cells {fakeregfile_128x64 fakeregfile_32x46} -name strip_macros \
+    -voltage_domains CORE -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
+add_pdn_stripe -grid strip_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid strip_macros -layers {M4 M5}
+add_pdn_connect -grid strip_macros -layers {M5 M6}
