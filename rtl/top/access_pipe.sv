@@ -1,8 +1,9 @@
 // Access pipeline shared by the sixteen harts. A0 picks a memory op and a register op and reads their
 // source registers, A1 computes addresses and results and writes the register file, and A2 checks each
 // memory op against the store buffer entries of its hart. A load with no match and nothing of its hart
-// waiting takes the request register at once, and other memory ops go to the wait buffer. The pipe holds
-// from A0 to A2 only when such a load cannot take the request register or the wait buffer is full.
+// waiting takes the request register at once, and other memory ops go to the wait buffer. The memory
+// path holds from A0 to A2 when such a load cannot take the request register or the wait buffer is full,
+// while register ops keep flowing through A0 and A1.
 module access_pipe (
   input  logic             clk,
   input  logic             rst_n,
@@ -182,6 +183,7 @@ module access_pipe (
     .head_valid          (head_valid),
     .head_code           (head_code),
     .config_write_pending(register_write_valid),
+    .hart_waiting        (hart_waiting),
     .hold                (hold),
     .memory_valid        (memory_valid),
     .memory_hart         (memory_hart),
@@ -196,7 +198,7 @@ module access_pipe (
   );
 
   assign memory_advance = memory_valid && !hold;
-  assign register_advance = register_valid && !hold;
+  assign register_advance = register_valid;
 
   always_comb begin
     pick_memory_rs = '0;
@@ -243,7 +245,7 @@ module access_pipe (
       c1_valid_q <= 1'b0;
     end else begin
       if (!hold) begin
-        m1_valid_q <= memory_valid;
+        m1_valid_q <= memory_advance;
       end
       m1_first_q <= memory_advance;
       w1_valid_q <= register_advance;
@@ -331,7 +333,9 @@ module access_pipe (
   end
 
   // Register write port, configuration first
-  // A0 never picks a writing register op together with a post-increment, so one source at most is valid.
+  // A post-increment writes its base only in its first A1 cycle, even when the hold keeps it there, so
+  // later ops of its hart read the new base and the register ops that pass it meanwhile find the port
+  // free. A0 settles the port for that cycle, so one source at most is valid.
   always_comb begin
     write_enable = 1'b1;
     if (c1_valid_q) begin

@@ -2,13 +2,15 @@
 // Each slot has its own round robin over the partitions and, inside each partition, over its harts.
 // The register write port is shared by post-increment memory ops and writing register ops, so when the
 // two picks would both write, only the kind whose turn it is goes ahead and the turn passes on each use.
-// A pending configuration write keeps both kinds out, and a hold from A2 stops both slots.
+// A pending configuration write keeps both kinds out, a hold from A2 stops only the memory slot, and a
+// hart with an op in the wait buffer offers no memory op.
 module access_select (
   input  logic             clk,
   input  logic             rst_n,
   input  logic [15:0]      head_valid,
   input  logic [15:0][3:0] head_code,
   input  logic             config_write_pending,
+  input  logic [15:0]      hart_waiting,
   input  logic             hold,
   output logic             memory_valid,
   output logic [3:0]       memory_hart,
@@ -31,6 +33,7 @@ module access_select (
   logic [15:0] register_request;
   logic        conflict;
   logic        post_turn_q;
+  logic        hold_q;
   logic        memory_grant;
   logic        register_grant;
 
@@ -70,7 +73,7 @@ module access_select (
     end
   end
 
-  assign memory_request = head_valid & is_memory & ~(is_post & {16{config_write_pending}});
+  assign memory_request = head_valid & is_memory & ~(is_post & {16{config_write_pending}}) & ~hart_waiting;
   assign register_request = head_valid & ~is_memory & ~(is_writer & {16{config_write_pending}});
 
   // Memory slot
@@ -116,13 +119,15 @@ module access_select (
   assign memory_store = |(memory_pick & is_store);
   assign memory_post = |(memory_pick & is_post);
 
-  // Write port turn, settled after both picks so that it stays off the pick path
+  // Write port turn, settled after both picks so that it stays off the pick path.
+  // In a cycle after a hold the register op takes every conflict, so that a long hold cannot shut out a
+  // writing register op. The hold is taken from a flop here because the live one arrives late from A2.
   assign conflict = memory_post && |(register_pick & is_writer);
-  assign memory_valid = |memory_request && !(conflict && !post_turn_q);
-  assign register_valid = |register_request && !(conflict && post_turn_q);
+  assign memory_valid = |memory_request && !(conflict && (!post_turn_q || hold_q));
+  assign register_valid = |register_request && !(conflict && post_turn_q && !hold_q);
 
   assign memory_grant = memory_valid && !hold;
-  assign register_grant = register_valid && !hold;
+  assign register_grant = register_valid;
   assign take = (memory_pick & {16{memory_grant}}) | (register_pick & {16{register_grant}});
 
   // Pointers and turn
@@ -133,7 +138,9 @@ module access_select (
       register_partition_pointer_q <= '0;
       register_hart_pointer_q <= '0;
       post_turn_q <= 1'b0;
+      hold_q <= 1'b0;
     end else begin
+      hold_q <= hold;
       if (memory_grant) begin
         memory_partition_pointer_q <= memory_hart[3:2] + 2'd1;
         memory_hart_pointer_q[memory_hart[3:2]] <= memory_hart[1:0] + 2'd1;

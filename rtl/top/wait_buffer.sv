@@ -49,6 +49,9 @@ module wait_buffer (
   logic [DEPTH-1:0] load_pick;
   logic [DEPTH-1:0] store_pick;
   logic [23:0]      store_bit;
+  logic [DEPTH-1:0] stay;
+  logic [15:0]      hart_waiting_next;
+  logic [15:0]      hart_waiting_q;
 
   // Lowest free entry
   always_comb begin
@@ -147,23 +150,44 @@ module wait_buffer (
   assign store_valid = |store_pick;
 
   // Occupancy
+  assign stay = valid_q & ~(load_pick & {DEPTH{load_leave}}) & ~(store_pick & {DEPTH{store_leave}});
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
     end else begin
-      valid_q <= (valid_q & ~(load_pick & {DEPTH{load_leave}}) & ~(store_pick & {DEPTH{store_leave}})) | write_entry;
+      valid_q <= stay | write_entry;
     end
   end
 
   assign full = &valid_q;
 
+  // Harts with an op here, kept in a flop because A0 reads it at the start of its choice
   always_comb begin
-    hart_waiting = '0;
+    hart_waiting_next = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (stay[i]) begin
+        hart_waiting_next[entry_hart[i]] = 1'b1;
+      end
+    end
+    if (enter_valid) begin
+      hart_waiting_next[enter_hart] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hart_waiting_q <= '0;
+    end else begin
+      hart_waiting_q <= hart_waiting_next;
+    end
+  end
+
+  assign hart_waiting = hart_waiting_q;
+
+  always_comb begin
     waited_on = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (valid_q[i]) begin
-        hart_waiting[entry_hart[i]] = 1'b1;
-      end
       if (valid_q[i] && !entry_store[i]) begin
         waited_on = waited_on | match_q[i];
       end
