@@ -32,6 +32,10 @@ synth:
 floorplan: synth
 	$(ORFS) floorplan
 
+# Global placement only, as CI runs it
+global-place: floorplan
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
 place: floorplan
 	$(ORFS) place
 

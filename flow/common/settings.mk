@@ -42,3 +42,8 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS ?= 0
+
+# Supply connections for cells added by placement and repair
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/connect_supplies.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/common/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/connect_supplies.tcl

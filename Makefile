@@ -1,0 +1,67 @@
+# Lompoc-DAE: RTL, benches, models, both levels' flows and sign-off
+#
+#   make ci          what CI runs on every landing (about 20 to 30 minutes)
+#   make bench       the testbench on the RTL through signoff, both levels
+#   make model       the protocol and pipeline models (rumur), outside CI
+#   make partition   the partition through placement; make top likewise
+#   make check       the project's own placed-design checks on the partition
+
+SHELL := /bin/bash
+CI_DIR := build/ci
+PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(filter-out %FAKE.lib,$(wildcard $(PLATFORM_LIB)/asap7sc7p5t_*_LVT_SS_nldm_*.lib* $(PLATFORM_LIB)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*)) \
+	$(PLATFORM_LIB)/fakeregfile_128x64.lib $(PLATFORM_LIB)/fakeregfile_32x46.lib
+PART_CI := $(CI_DIR)/flow/lompoc_partition
+PART_CI_RESULTS := $(PART_CI)/results/asap7/lompoc_partition/base
+PART_RESULTS := build/flow/lompoc_partition/results/asap7/lompoc_partition/base
+OPENROAD := openroad -exit -no_init -no_splash
+
+.PHONY: ci bench function model partition top check ci-place ci-early ci-floorplan clean
+
+ci:
+	$(MAKE) -j3 function ci-floorplan ci-early
+	@echo "CI PASS"
+
+# Bench, coverage and mutants on the RTL, each level with its own output folder
+function:
+	signoff run signoff/lompoc_partition.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff/partition
+	signoff run signoff/lompoc_dae.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff/top
+
+bench:
+	signoff run signoff/lompoc_partition.toml --only lock,design,bench --out build/signoff/bench_partition
+	signoff run signoff/lompoc_dae.toml --only lock,design,bench --out build/signoff/bench_top
+
+model:
+	$(MAKE) -C model BUILD=$(CURDIR)/build/model
+
+# The partition through global placement, then the flow's own stop conditions
+ci-place:
+	$(MAKE) -C flow DESIGN=lompoc_partition WORK_HOME=$(CURDIR)/$(PART_CI) NUM_CORES=8 global-place
+	CHECK_ODB=$(PART_CI_RESULTS)/3_3_place_gp.odb CHECK_SDC=constraints/lompoc_partition.sdc \
+	  CHECK_LIBS="$(SLOW_LIBS)" LOMPOC_MODE=func $(OPENROAD) scripts/check_placed.tcl
+
+ci-floorplan: ci-place
+	CHECK_LEVEL=partition CHECK_ODB=$(PART_CI_RESULTS)/3_3_place_gp.odb CHECK_CONFIG=flow/lompoc_partition/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+	scripts/check_floorplan_selftest.sh $(PART_CI_RESULTS)/3_3_place_gp.odb
+
+# Constraints and taps before routing: the placed partition, and the top's synthesized netlist
+ci-early: ci-place
+	signoff run signoff/lompoc_partition.toml --early $(PART_CI_RESULTS)/3_3_place_gp.odb --out $(CI_DIR)/signoff/partition_early
+	$(MAKE) -C flow/top WORK_HOME=$(CURDIR)/$(CI_DIR)/flowtop synth
+	signoff run signoff/lompoc_dae.toml --early $(CI_DIR)/flowtop/results/asap7/lompoc_dae/base/1_2_yosys.v --out $(CI_DIR)/signoff/top_early
+
+partition:
+	$(MAKE) -C flow DESIGN=lompoc_partition place reports image
+
+top:
+	$(MAKE) -C flow/top place image
+
+check:
+	CHECK_LEVEL=partition CHECK_ODB=$(PART_RESULTS)/3_place.odb CHECK_CONFIG=flow/lompoc_partition/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_ODB=$(PART_RESULTS)/3_place.odb CHECK_SDC=constraints/lompoc_partition.sdc \
+	  CHECK_LIBS="$(SLOW_LIBS)" LOMPOC_MODE=func $(OPENROAD) scripts/check_placed.tcl
+
+clean:
+	rm -rf $(CI_DIR)
