@@ -1,0 +1,53 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (setup) and the fast corner (hold) with
+5% derates and the specification's uncertainty, from OpenROAD's placement parasitics unless the stage says
+otherwise. Area is the standard-cell area without fill, taps or macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells / area (um2)
+     - Commit
+   * - P1
+     - partition, depth 6
+     - placement
+     - +215.6
+     - 0
+     - -2.5 (before repair)
+     - 0 (trial global route)
+     - not run
+     - 21,407 / 3,264
+     - RTL of a1fcc6d
+   * - P2
+     - partition, depths 4 to 8
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 19,959 to 24,037
+     - RTL of a1fcc6d
+   * - P3
+     - partition, depth 8
+     - placement
+     - +222.0
+     - 0
+     - -2.6 (before repair)
+     - not run
+     - not run
+     - 23,689 / 3,552
+     - c289377
+
+Records: `P1 and P2: first partition placement and the queue depth <partition_first_place.rst>`_,
+`P3: partition at depth 8 <partition_depth8.rst>`_.
