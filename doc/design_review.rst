@@ -5,7 +5,7 @@ The plan was reviewed before any design work by working concrete cases
 through it: ordinary operation, limits and mode changes, and the budgets.
 Each row below is a fault that a failing case showed, with the fix now in
 the specification and what covers it. Bench runs are named by their
-``+test=`` argument.
+``+test=`` argument and model runs by their target in ``model/Makefile``.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +24,7 @@ the specification and what covers it. Bench runs are named by their
      - Held memory operations move to a four-entry wait buffer, and only a
        full wait buffer holds A2. Receive queues offer each hart's oldest
        operation.
-     - ``+test=rmw``, ``model/pipeline.m``
+     - ``read_modify_write``, ``pipeline``, ``pipeline_no_match_bits``
    * - R2
      - serious
      - Deadlock through the value hand-off. With execute strand ``V1, V2, D``
@@ -35,15 +35,15 @@ the specification and what covers it. Bench runs are named by their
        freed when its RECV leaves. Each RECV comes before the hart's next
        value operation in program order (program rules in the interface
        specification).
-     - ``model/protocol.m`` (this case, and a variant with the rule broken
-       that must fail), ``+test=r2case``, ``+test=values``
+     - ``value_store_order``, ``protocol`` (this case among its programs),
+       ``protocol_long_r2``
    * - R3
      - serious
      - A value is lost. Two value operations issue in consecutive cycles
        while the register is empty, both values land, and the second RECV
        waits for ever.
      - As R2, the register is reserved at issue.
-     - ``+test=values``, ``model/protocol.m``
+     - ``value_burst``, ``protocol_rule5_broken``
    * - R4
      - serious
      - The return trunk had one valid for all partitions, and a partition
@@ -51,7 +51,8 @@ the specification and what covers it. Bench runs are named by their
        partition 0's queue.
      - A separate registered valid for each partition. Hart, slot and data
        stay common to the partitions on each side.
-     - ``+test=returns``
+     - ``workload`` (at least 300 cycles in 1,200 with a return to another
+       core than in the cycle before)
    * - R5
      - serious
      - After a reset in mid-traffic, a response to a request taken before
@@ -61,7 +62,8 @@ the specification and what covers it. Bench runs are named by their
        cores' execute side and the L2's side reset in the same cycle, and
        the L2 answers nothing taken before it. A response naming no
        outstanding load is dropped and counted.
-     - ``+test=reset``, ``model/protocol.m``
+     - ``reset``, ``protocol`` (one reset at any point and a stray
+       response)
    * - R6
      - serious
      - A fixed priority on the register write port starves RECV and
@@ -71,7 +73,7 @@ the specification and what covers it. Bench runs are named by their
      - Round robin over partitions and harts for each slot. A
        post-increment and an ALU or RECV that both want the port take it in
        turn. Configuration writes go first.
-     - ``+test=regport``, ``model/pipeline.m``
+     - ``receive_wait``, ``pipeline``, ``pipeline_no_turn``
    * - R7
      - serious
      - With a registered ``op_ready`` and an intake register, execute
@@ -81,29 +83,29 @@ the specification and what covers it. Bench runs are named by their
      - ``op_ready`` counts the operations in the intake register and the
        pop of the same cycle. The floorplan is sized from synthesis, not
        from the depth.
-     - ``+test=onehart``
+     - ``exec_rate``
    * - R8
      - serious
      - Partitions of 80 x 85 um cannot hold 26,000 cells with scan flops of
        0.36 um\ :sup:`2` and two macros at 54%. They need about 7,100 to
        7,900 um\ :sup:`2`, and the die grows.
-     - Partitions of about 86 x 92 um in a die of about 370 x 148 um. The
-       outline is fixed at RTL freeze from the measured area.
-     - Trial synthesis cell and area counts, and the CI floorplan check of
-       the placed partition's utilization
+     - The partition is sized from its synthesized netlist, 88.56 x
+       91.26 um. The outline is fixed at RTL freeze from the measured area.
+     - ``scripts/check_floorplan.tcl`` (placed utilization within 51% to
+       57%), and the placed partition at 53.9%
    * - R9
      - moderate
      - Store data is lost at the data macros' single write port when two
        partitions send in one cycle, since the bus has no ready.
      - Store-bus credits, two receive registers a partition.
-     - ``+test=storedata``, ``model/protocol.m``
+     - ``store_data_bus``, ``protocol``
    * - R10
      - moderate
      - A registered ``issue_ready`` either repeats an operation or halves
        the issue rate.
      - A ready input drives the enable of a two-entry skid buffer, the one
        exception to registered inputs.
-     - ``+test=issueready``
+     - ``backpressure``, ``exec_rate`` (rate with ready held at 1)
    * - R11
      - moderate
      - A clock-gated register with a synchronous reset value gets no edge
@@ -111,15 +113,15 @@ the specification and what covers it. Bench runs are named by their
        configuration registers keep old values or X.
      - The registered reset is in the enable of every gate that feeds
        registers with a reset value.
-     - ``+test=reset`` (counters read after reset), the four-state
-       simulation after reset
+     - ``reset`` (registers read back after reset). The four-state
+       simulation after reset is not written yet
    * - R12
      - moderate
      - A store with its data present can wait for ever while loads take the
        request register every cycle.
      - A store whose data has been present for 16 cycles drains ahead of
        loads.
-     - ``+test=drain``, ``model/pipeline.m``
+     - ``store_drain``, ``pipeline``
    * - R13
      - moderate
      - One feed point a bump at a 50 um pitch gives about 2.5% drop at the
@@ -127,7 +129,61 @@ the specification and what covers it. Bench runs are named by their
      - Each 16 um bump pad is modelled as points along the M9 straps under
        it, about 1.3% in a like case. The split stays at 1.0% for the
        partition and 2.0% for the top.
-     - signoff's ir check at both levels, with those feed points
+     - signoff's ir check at both levels, with those feed points. Not run
+       yet
+   * - R14
+     - serious
+     - With the wait buffer of R1, the later memory operations of a hart
+       whose load waits follow it into the wait buffer. One
+       read-modify-write hart fills all four entries, the full buffer holds
+       A2, and every hart's memory operations stop again.
+     - A hart with an operation in the wait buffer offers no memory
+       operation in A0. Only operations already past A0 follow it, so a
+       hart holds at most three entries.
+     - ``read_modify_write``. Not in the models
+   * - R15
+     - serious
+     - With the fix of R14, a waiting hart's memory operations stay in its
+       partition's receive queue, which the partition's four harts share.
+       They take all 8 entries, and the other three harts stop.
+     - A hart may hold at most 6 of the 8 entries. Every credit names its
+       hart (``unit_op_credit_hart``), and credits freed together go out one
+       a cycle.
+     - ``read_modify_write`` (the read-modify-write hart shares its
+       partition with three streaming harts). Not in the models
+   * - R16
+     - serious
+     - Found by the protocol model and by the bench. Programs like the case
+       of R2, on many harts, fill the wait buffer. The held pipe then stops
+       the register slot too, so the RECVs that would free the values never
+       run, and the block deadlocks.
+     - A hold of the memory path never stops the register path. Register
+       operations are still picked and complete in A1.
+     - ``value_store_order`` (the case of R2 on four harts among twelve
+       running random programs). Not in the models
+   * - R17
+     - moderate
+     - Found in the RTL. With the fix of R16, a post-increment held in A1
+       that writes its base only when it leaves A1 needs the write port in a
+       cycle that A0 could not foresee, where it can meet the write of a
+       register operation.
+     - A post-increment writes its base exactly once, in its first A1
+       cycle, and the port is settled in A0 for that cycle. A later
+       register operation of the hart may then pass the held operation.
+     - ``backpressure``, ``mixed`` (post-increments held while the L2
+       withholds its ready, checked by the reference model)
+   * - R18
+     - serious
+     - Found by the protocol model. With the execute strand ``V, V, D, D,
+       D, D`` and the access strand ``S0, L0, S1, S1, S1, R, R`` on both
+       harts, the stores between ``L0`` and the receives fill the wait
+       buffer and the receive queue, and the receives never run. Each
+       strand alone seemed to keep rule 5.
+     - The program rule treats both strands as views of one program order,
+       with a store's address and data at one point and each value
+       operation before its RECV. Rule 5 applies to that order, which this
+       program breaks. Only programs that keep the rule are guaranteed.
+     - ``protocol_long_r2`` (must stop on the deadlock), ``protocol``
 
 The cases found sound were the slot loop (25 cycles, 30 with every step at
 its maximum, against 32 slots), the tag and macro widths, the bypass for
@@ -137,7 +193,7 @@ levels, the pin counts against the edge lengths, the converging tracks
 beside a register-file copy, scan with SDFH flops and the clock gate's test
 enable, and one clock in each mode.
 
-The bench runs ``+test=workload`` (the sustained load rate and the activity
-for power) and ``+test=config`` (configuration packets, including a read
-while the request channel is blocked) cover the rest of the interface
+The bench runs ``workload`` (the sustained load rate and the activity for
+power), ``config`` (configuration packets, including a read while the
+request channel is blocked) and ``mixed`` cover the rest of the interface
 specification.

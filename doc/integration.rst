@@ -2,11 +2,11 @@ Lompoc-DAE integration notes
 ============================
 
 Every cluster places one Lompoc-DAE between its four cores and its L2. The
-block is a 369.8 x 147.96 um rectangle, placed R0 with the cores to the north
-and the L2 to the south. Inside it, four hardened partitions (one per core)
-sit along the north edge, and the access unit that serves all four, with the L2
-port, sits in a strip along the south edge. The exact outline is the one in the LEF that is
-handed over.
+block is a 378.432 x 147.42 um rectangle, placed R0 with the cores to the
+north and the L2 to the south. Inside it, four hardened partitions (one per
+core) sit along the north edge, and the access unit that serves all four,
+with the L2 port, sits in a strip along the south edge. The exact outline is
+the one in the LEF that is handed over.
 
 Pins
 ----
@@ -15,8 +15,8 @@ All signal pins are on M5, on the die's north and south edges, at a pitch of
 0.144 um (three M5 tracks). Buses run west to east from bit 0.
 
 The 487 pins of core ``N`` sit directly above partition ``N``, each at the x
-of the partition pin that it feeds, from about ``11.2 + 92.45N`` to
-``81.2 + 92.45N`` um. Their order, west to east, is the order of the core
+of the partition pin that it feeds, from about ``12.3 + 94.61N`` to
+``82.3 + 94.61N`` um. Their order, west to east, is the order of the core
 table in the interface specification:
 
 ``coreN_op_valid``, ``coreN_op_data``, ``coreN_op_ready``,
@@ -26,8 +26,8 @@ table in the interface specification:
 ``coreN_store_data``, ``coreN_store_ready``, ``coreN_value_valid``,
 ``coreN_value_hart``, ``coreN_value_data``.
 
-The other 379 pins form one row centred on the south edge, from about 157.7
-to 212.1 um, in this order west to east:
+The other 379 pins form one row centred on the south edge, from about 162.0
+to 216.4 um, in this order west to east:
 
 .. list-table::
    :header-rows: 1
@@ -47,31 +47,37 @@ to 212.1 um, in this order west to east:
 
 The block's timing at these pins is given by its Liberty views. The budgets
 it was closed to are 470 ps outside the block at the core pins (530 ps at the
-store-data inputs) and 640 ps at the L2 pins, counted from the mean clock
-arrival at the block's registers, with a ``BUFx2_ASAP7_75t_L`` driver and a
-5 fF load at every pin. Every pin is registered just inside the block, except
-``coreN_issue_ready`` and ``l2_req_ready``, which drive skid-buffer enables.
+store-data inputs) and 640 ps at the L2, reset and scan-data pins, counted
+from the mean clock arrival at the block's registers, with a
+``BUFx2_ASAP7_75t_L`` driver and a 5 fF load at every pin. In the shift mode
+every pin has 3,000 ps against ``scan_clk``. Every data, valid and ready pin
+is registered just inside the block, except ``coreN_issue_ready`` and
+``l2_req_ready``, which drive skid-buffer enables.
 
 Clocks
 ------
 
 ``clk`` runs at 850 MHz (1.176 ns) and ``scan_clk`` at up to 100 MHz. A mux
 at the centre of the south strip, selected by ``scan_mode``, drives the
-block's whole tree from one of them. The mux is a plain AO22 cell with no
-glitch protection, so ``scan_mode`` must change only while both clocks are
-stopped low. The clock insertion delay from ``clk`` to the block's registers
-is in the Liberty views, and the cluster balances its own tree against it.
+block's whole tree from one of them. The kit has no clock mux cell, so the
+mux is an ``INVx2`` and an ``AO22x2`` with no glitch protection, and
+``scan_mode`` must change only while both clocks are stopped low. The clock
+insertion delay from ``clk`` to the block's registers is in the Liberty
+views, and the cluster balances its own tree against it.
 
 Reset
 -----
 
 ``rst_n`` is active low and must arrive synchronized to ``clk``. The block
 registers it twice, so it acts two edges after the pin, and it must stay low
-for at least four cycles. The cluster must reset the cores' execute side and
-the L2's side of the port in the same cycle as it lowers ``rst_n``, and the
-L2 must send no response for a request that it accepted before the reset.
-After scan shifting the block's state is arbitrary, so it is reset before
-functional use. The interface specification gives the exact reset timing.
+for at least four cycles. ``l2_resp_ready`` is driven by the registered reset
+itself rather than by a register that it resets, so it falls and rises one
+edge before the block's other ready and valid pins. The cluster must reset the
+cores' execute side and the L2's side of the port in the same cycle as it
+lowers ``rst_n``, and the L2 must send no response for a request that it
+accepted before the reset. After scan shifting the block's state is arbitrary,
+so it is reset before functional use. The interface specification gives the
+exact reset timing.
 
 Scan
 ----
@@ -105,9 +111,9 @@ Reserved M7 bands
 The block leaves eight vertical bands of M7 free over its full height for
 the cluster's core-to-L2 wiring, one third of the M7 tracks in all. The
 block has no shape of its own on M7 inside a band, and its abstract shows no
-obstruction there. Band ``k`` (0 to 7) runs from ``15.41 + 46.22k`` to
-``30.82 + 46.22k`` um from the west edge, snapped inward to whole M7 tracks
-(241 tracks a band). Outside the bands, M7 carries the block's own signals
+obstruction there. Band ``k`` (0 to 7) runs from ``15.768 + 47.304k`` to
+``31.536 + 47.304k`` um from the west edge, snapped inward to whole M7 tracks
+(about 246 tracks a band). Outside the bands, M7 carries the block's own signals
 and power straps, and M8 and M9 carry its power mesh.
 
 Views

@@ -25,9 +25,14 @@ must obey the rule given for each.
 
 Buses are numbered from bit 0, which is the least significant bit. Core
 numbers (``N``, 0 to 3) are also the partition numbers, and a global hart
-number is ``{core, hart}`` (0 to 15). A data output is undefined while its
-valid is 0. Every valid and ready output is defined from the edge at which
-reset takes effect (see `Reset`_).
+number is ``{core, hart}`` (0 to 15). Every valid and ready output is known
+and 0 while the block is in reset (see `Reset`_).
+
+A data output carries no meaning while its valid is 0, and a checker must
+not compare it then. In this design the data fields of ``coreN_branch_*``,
+``unit_op_*`` and ``unit_store_*`` keep the last item sent, and
+``coreN_issue_*`` and ``l2_req_*`` hold an item until it is taken. After
+reset every data field is unknown until its first item.
 
 Top-level ports
 ---------------
@@ -223,8 +228,10 @@ Execute operations
      - Payload for the lanes, passed through unchanged
 
 The block issues the execute operations of each hart in order, one operation
-a cycle for the core, and chooses among ready harts round robin. An operation
-issues only when the condition for its kind holds.
+a cycle for the core, and chooses among ready harts round robin. The choice
+starts at hart 0 after reset and moves to one past the hart last chosen, and
+the partition's choice of access operations works the same way. An
+operation issues only when the condition for its kind holds.
 
 .. list-table::
    :header-rows: 1
@@ -394,10 +401,10 @@ two operations for queue ``q`` in that cycle, in one slot or both, and every
 operation it sends is taken at the end of that cycle. If the bit is 0, the
 core sends nothing for ``q``. Operations for other queues are not affected.
 When both slots carry operations of one queue, slot 0 enters the queue first.
-An operation sent to a queue whose bit is 0 is a protocol error, and the
-block's behaviour after it is not specified.
+An operation sent to a queue whose bit is 0 is a protocol error that the
+block does not detect, and its behaviour after it is not specified.
 
-Each execute queue holds ``EXEC_QUEUE_DEPTH`` operations (6) and each access
+Each execute queue holds ``EXEC_QUEUE_DEPTH`` operations (8) and each access
 queue ``ACCESS_QUEUE_DEPTH`` (6). The partition computes the bit for the next
 cycle as
 
@@ -406,8 +413,8 @@ cycle as
 where ``count`` is the queue's content now, ``in_intake`` the number of
 operations for ``q`` in the intake register (they enter the queue at this
 edge) and ``popping`` is 1 when the queue's head leaves in this cycle. The
-rule never lets a queue overflow, and at a depth of 6 it lets one hart send
-and issue one execute operation a cycle without a break.
+rule never lets a queue overflow, and at a depth of 6 or more it lets one
+hart send and issue one execute operation a cycle without a break.
 
 Issue
 ~~~~~
@@ -429,6 +436,12 @@ Store data
 the data of a hart's store-data operations in their issue order. Data of
 different harts may interleave in any order.
 
+Taken data goes on to the access unit under the partition's two store-bus
+credits. Data that finds no credit waits in a two-entry buffer and leaves
+before newer data. ``coreN_store_ready`` for the next cycle is 1 when the
+number of lines waiting after this edge plus the present ready is at most 1.
+With store-bus credits to spare the block takes a line every cycle.
+
 Values
 ~~~~~~
 
@@ -443,25 +456,37 @@ Program rules
 The block runs any legal program to completion, whatever the timing of the
 lanes' and the L2's ready signals, as long as the lanes eventually take every
 issued operation and return its data or value, and the L2 eventually takes
-every request and answers every load. A hart's program is legal when:
+every request and answers every load. A hart's program is one sequence of
+operations of both strands, and the core sends each strand in that order.
+The program is legal when:
 
-- The core sends each strand of the hart in program order.
-- Every LOAD and LOAD_POST has exactly one load-use operation, in the same
-  order, and every STORE and STORE_POST exactly one store-data operation, in
-  the same order.
-- Every value operation has exactly one RECV, in the same order.
-- In program order, the RECV of each value comes before the hart's next value
-  operation. At most one value of a hart is therefore in flight.
+- Every LOAD and LOAD_POST has exactly one load-use operation, every STORE
+  and STORE_POST exactly one store-data operation, and every value operation
+  exactly one RECV, each pair in the same order as the others of its kind.
+- In the program order each store and its store-data operation stand at one
+  point, each load-use operation stands after its load, and each value
+  operation stands before its RECV.
+- The RECV of each value comes before the hart's next value operation in
+  the program order (rule 5). At most one value of a hart is therefore in
+  flight.
 
-The last rule keeps the value hand-off from closing a wait cycle. For
-example, with the execute strand ``V1, V2, D`` (two values and the data of
+The rules apply to the single program order, not to each strand alone. For
+example, take the execute strand ``V1, V2, D`` (two values and the data of
 store ``S``) and the access strand ``S, L, R1, R2`` (a load ``L`` of the same
-line as ``S`` and the two receives), ``L`` waits for ``D``, ``D`` waits
-behind ``V2``, ``V2`` waits for the value register, and only ``R1``, which is
-behind ``L``, frees it. ``D`` comes after ``V2`` and is the data of ``S``,
-which comes before ``R1``, so ``R1`` comes after ``V2`` in program order and
-the program breaks the rule. A legal program puts ``R1`` ahead of ``V2``, as
-in the access strand ``R1, S, L, R2`` with the same execute strand.
+line as ``S`` and the two receives). ``D`` stands at ``S`` and after ``V2``,
+so ``R1``, which comes after ``S``, comes after ``V2`` and the program breaks
+rule 5. Inside the block ``L`` waits for ``D``, ``D`` waits behind ``V2``,
+``V2`` waits for the value register, and only ``R1``, which is behind ``L``,
+frees it. A legal program puts ``R1`` ahead of ``V2``, as in the access
+strand ``R1, S, L, R2`` with the same execute strand.
+
+The block also carries many programs that break the rules, because a memory
+operation that cannot issue moves to the wait buffer and register operations
+go on while the memory path holds. Nothing is guaranteed for such programs.
+With more stores between ``L`` and ``R1`` the example above can fill the
+wait buffer and the receive queue and stop for good, and a hart that stops
+holds wait-buffer, receive-queue and store-buffer entries that other harts
+need.
 
 L2 port
 -------
@@ -588,32 +613,37 @@ of a write-only or unused address answers 0.
      - ``dropped_responses``
      - read, clear
      - 0
-     - Dropped responses and dropped configuration reads
+     - Load responses whose tag is not in use, responses of kind 3, and
+       configuration reads dropped while an answer waits
    * - ``0x0113``
      - ``wait_entries``
      - read, clear
      - 0
      - Memory operations that entered the wait buffer
 
-The counters are 32 bits wide and wrap. They count only while
-``control[0]`` is 1, and a write of any value to a counter clears it. A
-clearing write and an event in the same cycle leave the counter at 0. An
-answer carries the value the register held when the read packet was taken
-from the response channel. As an example of an address register write, a
-packet with address ``0x004D`` and value ``0x1000`` sets ``A[5]`` of hart 1
-in partition 2 to ``0x1000``.
+The counters are 32 bits wide and wrap. They count only while ``control[0]``
+is 1, and a write of any value to a counter clears it. A clearing write and an
+event in the same cycle leave the counter at 0. The load and store counters
+count requests as they enter the request register, not at the port's
+handshake. An answer carries the value the register held when the read packet
+was taken from the response channel. As an example of an address register
+write, a packet with address ``0x004D`` and value ``0x1000`` sets ``A[5]`` of
+hart 1 in partition 2 to ``0x1000``.
 
 A configuration write to an address register takes the register write port
-ahead of every access operation. Its order against access operations of the
-same hart is not specified, so software writes an address register only while
-its hart has no access operation in the block. Every access operation that
-the core sends 4 or more cycles after the write packet was taken sees the
-new value.
+ahead of every access operation. A write packet taken in cycle ``t`` is
+written at the end of cycle ``t+3``, so every access operation that the core
+sends 4 or more cycles after the packet was taken sees the new value. Its
+order against the hart's access operations already in the block that read or
+write the same register is not specified, so software writes an address
+register only while no access operation of its hart that uses the register
+is in the block.
 
 One answer register holds a read's answer until the answer enters the
 request register, where it goes ahead of every load and store. A read that
 arrives while the answer register still holds an answer is dropped and
-counted in ``dropped_responses``. The configuration master should therefore
+counted in ``dropped_responses``. A read that arrives in the cycle in which
+the previous answer enters the request register is taken. The configuration master should therefore
 send a read only after it has received the answer to the previous one.
 While the request channel is blocked the answer waits, and the response
 channel keeps taking load data and configuration packets. Configuration
@@ -659,9 +689,24 @@ Where requests meet
    * - Load data on the return trunk
      - One response a cycle becomes one return a cycle to exactly one
        partition, so the trunk never waits
-   * - A branch outcome and an older load or store of its hart
-     - Order free. The outcome can reach the core before the L2 request of
-       an older memory operation that is still in the wait buffer
+   * - A memory operation that waits or holds, and later ALU, BRANCH and
+       RECV operations of its hart
+     - Order free. Register operations go on while the memory path of the
+       access unit holds, so a branch outcome or a RECV can complete before
+       the L2 request of an older memory operation. Register contents are
+       still those of program order
+   * - Later memory operations of a hart that has an operation in the wait
+       buffer
+     - They wait in the receive queue (up to two already past A0 join the
+       wait buffer) and leave in program order after it. Other harts' memory
+       operations go on
+   * - Operations of one hart filling a partition's receive queue
+     - The hart is held at 6 of the 8 entries, and the other harts of the
+       partition keep the rest
+   * - Two receive-queue entries of one partition freed in one cycle
+     - Both credits are returned, one a cycle, each with its hart
+   * - A new load and a response with the same tag in one cycle
+     - The tag stays in use for the new load
    * - A configuration read while the request channel is blocked
      - The answer waits. Responses are still taken, and a further read while
        the answer register is full is dropped and counted
@@ -674,22 +719,40 @@ Reset
 ``rst_n`` is sampled at each rising edge of ``clk``. The block registers it
 once at the port and once more in every partition and in the top logic, so
 every part of the block enters and leaves reset at the same edge, two edges
-after the port.
+after the port. Below, ``n`` is the first edge at which ``rst_n`` is sampled
+low and ``m`` the first at which it is sampled high again. ``rst_n`` must
+stay low for at least four edges.
 
-- If ``rst_n`` is first sampled low at edge ``n``, the block's state takes
-  its reset values at edge ``n+2``. ``rst_n`` must stay low for at least four
-  edges.
-- If ``rst_n`` is first sampled high at edge ``m``, edge ``m+2`` is the first
-  ordinary edge.
-- Every valid and ready output is 0 in each cycle that follows an edge from
-  ``n+2`` to ``m+1``. The first transfer in either direction can complete at
-  edge ``m+3``, and ``l2_resp_ready`` is 1 from edge ``m+2`` on.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Edge
+   * - The block's state takes its reset values
+     - ``n+2``
+   * - ``l2_resp_ready`` is 0
+     - in the cycles after ``n+1`` to ``m``
+   * - Every other valid and ready output is 0
+     - in the cycles after ``n+2`` to ``m+1``
+   * - First ordinary edge of the block
+     - ``m+2``
+   * - First response taken on ``l2_resp_*``
+     - ``m+2``
+   * - Every ``coreN_op_ready`` bit is 1, and operations sent in that cycle
+       are taken
+     - 1 after ``m+2``, taken at ``m+3``
+   * - First transfer on any other channel
+     - ``m+3`` at the earliest
+
+``l2_resp_ready`` is the top's registered reset itself, which is why it
+falls and rises one edge before the other outputs.
 
 After reset every queue, slot, credit, store-buffer and wait-buffer entry,
 value register and tag is free, no answer is pending, ``control`` is 1 and
-the counters are 0. Address registers and the memories inside the block keep
-no defined content. Data registers have no reset, so their outputs are
-undefined until their valid is first set.
+the counters are 0. Address registers are not reset and keep their content
+through a reset, and their content after power-up is undefined. The
+memories inside the block keep no defined content.
 
 The block has one clock domain in each mode, so a reset of ``clk``'s domain
 resets the whole block. It is the cluster's reset of the load-store path. The
@@ -698,19 +761,22 @@ same cycle as it lowers ``rst_n``, and the L2 sends no response for a request
 that it accepted before the reset. A reset in mid-traffic therefore discards
 everything in flight inside the block: operations in the queues, load data,
 stores still in the store buffer (they never reach the L2), values, and any
-transfer that completes between edge ``n`` and edge ``n+2``. A request that
-is offered on ``l2_req_*`` but not yet taken is withdrawn. A stray response
-that still arrives after the reset names no tag in use, so it is dropped and
-counted.
+transfer that completes between edge ``n`` and edge ``n+2``. A load of a line
+after the reset returns what the L2 holds, which need not include a store
+that was lost in this way. A request that is offered on ``l2_req_*`` but not
+yet taken is withdrawn. A stray response that still arrives after the reset
+names no tag in use, so it is dropped and counted.
 
 Partition ports
 ---------------
 
 ``lompoc_partition`` has the core ports above without the core number
 (``core_*``), on its north edge in that table's order, and the ports below on
-its south edge. Every partition port except ``clk`` goes to or comes from a
-register just inside the boundary. The one exception is ``core_issue_ready``,
-which drives the enable of a two-entry skid buffer. Every bus between a
+its south edge. Every partition port except the clock and scan pins goes to
+or comes from a register just inside the boundary. The one exception is
+``core_issue_ready``, which drives the enable of a two-entry skid buffer.
+``scan_en`` drives the clock gates' test enables directly, and the chain
+pins join the scan flops once the chains are stitched. Every bus between a
 partition and the access unit is registered at both ends, with no logic
 between.
 
@@ -758,6 +824,10 @@ between.
      - in
      - 1
      - One operation credit returned
+   * - ``unit_op_credit_hart``
+     - in
+     - 2
+     - Hart whose receive-queue entry was freed
    * - ``unit_store_valid``
      - out
      - 1
@@ -841,10 +911,16 @@ item a cycle on each channel.
 
 - After reset the partition holds 8 operation credits (``RECEIVE_DEPTH``, the
   depth of its receive queue in the access unit) and 2 store-bus credits (its
-  two store-data receive registers). The access unit returns one operation
-  credit for every entry that leaves its receive queue and one store-bus
-  credit for every receive register that it empties. A second credit freed in
-  the same cycle is returned in a later cycle.
+  two store-data receive registers). It also counts, for each hart, the
+  operations that it has sent and that have not come back as credits. It
+  sends an operation of hart ``h`` only while that count is below 6
+  (``RECEIVE_HART_LIMIT``) and the total is below 8.
+- The access unit returns one operation credit, with its hart on
+  ``unit_op_credit_hart``, for every entry that leaves its receive queue, and
+  one store-bus credit for every receive register that it empties. It can
+  free two entries of one partition in one cycle. It then returns one credit
+  in that cycle and keeps the other in a pending count for its hart, and
+  pending credits go out one a cycle, round robin over harts.
 - A LOAD or LOAD_POST leaves the partition only with a free load-data slot of
   its hart, which it takes. Slots are taken in order, 32 a hart. A RECV
   leaves only when the hart's value has arrived, and carries it.
@@ -855,6 +931,85 @@ item a cycle on each channel.
 - ``unit_return_valid`` is the partition's own registered valid. Hart, slot
   and data are common to the two partitions on one side, and a partition
   ignores them while its valid is 0.
+
+Latencies
+---------
+
+The tables give the latencies without stalls, counted from the cycle in
+which an input is on the pins to the cycle in which the output is. The
+access unit's inputs are the partitions' ``unit_*`` outputs, so the two
+tables add up along a path. A core's load operation, for example, reaches
+``l2_req_valid`` 8 cycles after it was on ``coreN_op_*``.
+
+.. list-table:: Partition
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - From
+     - To
+     - Cycles
+   * - ``core_op_*``
+     - ``core_issue_valid`` of a plain operation
+     - 4
+   * - ``core_op_*``
+     - ``unit_op_valid``
+     - 3
+   * - ``unit_return_valid``
+     - head slot readable
+     - 2
+   * - ``unit_return_valid``
+     - its line on ``core_issue_operand``
+     - 4
+   * - Choice of a load-use operation for issue
+     - its slot reusable
+     - 1
+   * - Choice of a load-use operation for issue
+     - a load waiting for that slot on ``unit_op_*``
+     - 2
+   * - ``unit_branch_*``
+     - ``core_branch_*``
+     - 2
+   * - A value, operation credit, store-bus credit or store-data credit
+     - usable by the partition
+     - 2
+
+.. list-table:: Access unit
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - From
+     - To
+     - Cycles
+   * - ``unit_op_*`` of a load
+     - ``l2_req_valid``
+     - 5
+   * - ``unit_op_*``
+     - A0
+     - 2
+   * - A0
+     - ``l2_req_valid`` of a load
+     - 3
+   * - A0
+     - branch outcome on ``unit_branch_*``
+     - 2
+   * - A0
+     - the operation credit on ``unit_op_credit``
+     - 2
+   * - A store in A2
+     - its store-data credit on ``unit_store_credit_*``
+     - 1
+   * - Store data on ``unit_store_*``
+     - the store on ``l2_req_valid``
+     - 4 or more
+   * - ``l2_resp_valid`` of a load
+     - ``unit_return_valid``
+     - 2
+   * - ``l2_resp_valid`` of a configuration read
+     - the answer on ``l2_req_valid``
+     - 3
+
+Stores of one hart reach ``l2_req_*`` at most one every two cycles, and
+stores of different harts can follow each other every cycle.
 
 Rates and bounds
 ----------------
@@ -872,7 +1027,7 @@ a few cycles. They are measured from the ports.
      - Requirement
    * - All sixteen harts stream loads, each with its load-use operation
      - At least 0.99 load requests and 0.99 returns a cycle in steady state
-   * - One hart alone streams execute operations (``EXEC_QUEUE_DEPTH`` 6)
+   * - One hart alone streams execute operations (``EXEC_QUEUE_DEPTH`` 8)
      - One operation issued every cycle in steady state
    * - One hart alone streams loads with their load-use operations
      - One load request a cycle in steady state

@@ -43,9 +43,29 @@ Levels
      - the block
 
 The partition is instantiated without parameter overrides. Its sizing
-parameter ``EXEC_QUEUE_DEPTH`` (4 to 8) is set once, after the first
-synthesis, to the value that brings the partition nearest 26,000 cells. The
-plan and the rate requirements assume 6.
+parameter ``EXEC_QUEUE_DEPTH`` may be 4 to 8, and the rule is to take the
+value that brings the partition nearest 26,000 cells. We synthesized the
+partition at each depth with the partition flow on the committed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - ``EXEC_QUEUE_DEPTH``
+     - Cells after synthesis
+   * - 4
+     - 19,959
+   * - 5
+     - 20,902
+   * - 6
+     - 21,547
+   * - 7
+     - 22,902
+   * - 8
+     - 24,037
+
+No depth reaches 26,000, so ``EXEC_QUEUE_DEPTH`` is 8, the default of the
+RTL and of the flow.
 
 Clocks and modes
 ----------------
@@ -75,19 +95,34 @@ clock-domain crossing. Capture at speed is not a mode of this block. The
 specification's uncertainties are 35 ps for setup and 10 ps for hold in both
 modes. Setup is signed off at SS and hold also at FF.
 
+The constraints have a third mode, ``flow``, used only by the implementation
+flow. It is ``func`` with ``scan_en`` left free, so that hold repair also
+sees the paths from ``scan_en`` and the scan inputs, which ``func`` holds
+constant.
+
+The kit has no two-input clock mux, so ``clock_mux`` is an ``INVx2`` and an
+``AO22x2`` with no glitch protection. ``scan_mode`` must therefore change
+only while both clocks are stopped.
+
 Reset
 -----
 
 ``rst_n`` is active low and synchronous to ``clk``, and the cluster
 synchronizes it. The top registers it once at the port (``rst_n_port_q``).
 That register drives every partition's ``rst_n`` pin, where the partition
-registers it again, and the top logic registers it again too (``rst_n_q``),
-so the whole block enters and leaves reset at the same edge. No flip-flop has
-an asynchronous reset, because ASAP7's scan flops have none, and registers
-that hold only data have no reset. A clock gate that feeds registers with a
-reset value has the registered reset in its enable, or those registers would
-get no edge during reset. The exact timing and what a reset does to traffic
-are in the interface specification.
+registers it again (``rst_n_q``), and the top logic registers it again too
+(its own ``rst_n_q``). The whole block's state therefore takes its reset
+values at the second edge after the port samples the change, and leaves
+reset together. The one output that follows a registered reset directly is
+``l2_resp_ready``, which is the top's ``rst_n_q`` and so moves one edge
+earlier than the other valid and ready outputs.
+
+No flip-flop has an asynchronous reset, because ASAP7's scan flops have
+none, and registers that hold only data have no reset. A clock gate that
+feeds registers with a reset value has the registered reset in its enable,
+or those registers would get no edge during reset. Address registers are not
+reset and keep their content through a reset. The exact timing and what a
+reset does to traffic are in the interface specification.
 
 Units
 -----
@@ -101,7 +136,9 @@ Units
    * - ``op_intake``
      - Registers both operation slots and steers each operation by strand and hart
    * - ``exec_queue`` (4)
-     - In-order execute queue of a hart, ``EXEC_QUEUE_DEPTH`` entries, two pushes and one pop a cycle
+     - In-order execute queue of a hart, ``EXEC_QUEUE_DEPTH`` (8) entries, two pushes and one pop a
+       cycle. Entries keep bits ``[44:0]``, and the issued operation is rebuilt identical to the one
+       received
    * - ``access_queue`` (4)
      - In-order access queue of a hart, 6 entries
    * - ``access_sender``
@@ -114,7 +151,8 @@ Units
      - Issues one operation a cycle, round robin over harts whose head can issue. Reads the head slot
        for a load-use operation and drives the lanes through a register and a two-entry skid buffer
    * - ``store_forward``
-     - Takes store data from the lanes, attaches its store-buffer index and sends it to the access unit
+     - Takes store data from the lanes, attaches its store-buffer index and sends it to the access
+       unit. Each hart keeps a list of up to 24 credited indices
    * - ``value_hold``
      - One 64-bit value register a hart (free, reserved, full) for the hart's next RECV
    * - ``branch_forward``
@@ -127,17 +165,20 @@ Units
    * - Unit
      - Function
    * - ``access_receive`` (4)
-     - Receive queue of 8 entries for one partition's operations, used by all its harts, in order per hart.
-       It offers the oldest operation of each hart and returns a credit for each entry that leaves
+     - Receive queue of 8 entries for one partition's operations, at most 6 of them from one hart.
+       Each hart's entries form a list in arrival order, and the head of each hart is offered to A0.
+       Every entry that leaves returns a credit that names its hart
    * - ``access_select``
      - A0: picks at most one memory operation (M slot) and one register operation (W slot), never two of
        one hart, round robin over partitions and over harts inside each
    * - ``address_regfile``
      - 16 harts x 8 registers x 64 bits in two ``fakeregfile_128x64`` written together. Copy A is read
-       for the M slot and copy B for the W slot, with a bypass of the previous cycle's write
+       for the M slot and copy B for ALU and BRANCH, with a bypass of the previous cycle's write
    * - ``access_pipe``
-     - A1: 40-bit address adder, 64-bit post-increment adder, ALU, branch compare and the register
-       write. A2: store check and issue, with a four-entry wait buffer for held memory operations
+     - A1: one 64-bit adder for both the address and the new base, ALU, branch compare and the
+       register write. A2: store check and issue
+   * - ``wait_buffer``
+     - Four entries for memory operations that cannot issue in A2, in order for each hart
    * - ``store_buffer``
      - 24 entries (hart, line address, byte mask, data present, age). Data in three
        ``fakeregfile_32x46`` at the entry's index, bits ``[45:0]``, ``[91:46]`` and ``[127:92]``
@@ -159,31 +200,89 @@ reaches A2 two cycles after A0, where its line address is compared with
 every valid store-buffer entry of its hart in the same cycle that decides
 its issue.
 
-- A load with no match, and no older operation of its hart waiting, takes
-  the request register in A2. If the register is busy the pipe holds.
-- A load with a match goes to the wait buffer, which records the entries it
-  matched. It leaves when all of them have drained, including stores that
-  entered the buffer after it from the wait buffer.
-- A store takes the lowest free store-buffer entry and sends its store-data
-  credit to its partition. If the buffer is full it goes to the wait buffer.
-- An operation whose hart already has an operation in the wait buffer joins
-  it, so the buffer stays in order per hart. Only a hart's oldest waiting
-  operation may leave.
-- A0 to A2 hold, and nothing new is picked, only while the operation in A2
-  cannot move. It either needs the wait buffer while it is full, or it is a
-  load that cannot take the request register.
+**Selection in A0.** The candidates are the oldest operation of each hart in
+each receive queue. Each slot keeps a partition pointer, and a hart pointer
+for every partition, and a pointer moves to one past the winner only when it
+grants. A hart that has any operation in the wait buffer at the start of the
+cycle offers no memory operation, so a hart whose load waits keeps its later
+memory operations in its receive queue and leaves the wait buffer to other
+harts. A memory operation of that hart that is already in A1 or A2 still
+follows it into the wait buffer, so one hart can hold up to three entries.
 
-The write port serves a configuration write first, and no writing operation
-or post-increment is picked while one is pending. When a post-increment and
-an ALU or RECV both want the port, a turn bit lets them take it in turn. A
-store drains when it is its hart's oldest entry and its data is present, with
-one cycle to read the data macros and one to load the request register. The
-request register is loaded in this order of priority:
+**The register write port.** The port is written at the end of A1 by a
+configuration write, by an ALU or RECV, or with the base of a post-increment
+operation. A pending configuration write takes it, and no post-increment
+or writing register operation is picked in that cycle. When the memory pick
+is a post-increment and the register pick an ALU or RECV, a turn bit decides.
+The slot without the turn issues nothing in that cycle and its pointer stays.
+The turn starts with register operations after reset, passes to register
+operations after a post-increment is granted, and to post-increments after a
+writing register operation is granted. In a cycle that follows a held cycle
+the writing register operation wins, and the turn passes to post-increments.
+
+**A1.** Copy A is read for the memory operation's ``rs`` and copy B for ALU
+and BRANCH. A read of the register written at the end of the previous cycle
+takes the written value. One 64-bit adder gives both the address (its low 40
+bits) and the new base. A post-increment writes its base exactly once, in
+its first A1 cycle, even when a hold then keeps it in A1. The write port is
+settled in A0 for that cycle.
+
+**A2.** An operation counts as having an older operation of its hart
+waiting even when the hart's last waiting operation leaves the wait buffer
+in the same cycle.
+
+- A load with no match and nothing older of its hart waiting takes the
+  request register with the tag ``{partition, hart, slot}``.
+- A load with a match, or with an older operation waiting, goes to the wait
+  buffer. It records the entries it matched, without the entry that drains
+  in that cycle and with the entry that a waiting store of its hart and line
+  takes in that cycle.
+- A store with a free store-buffer entry and nothing older waiting takes the
+  lowest free entry and sends its store-data credit ``{hart, index}`` to its
+  partition. At most one entry is allocated a cycle, and a store leaving the
+  wait buffer goes first, in which case the store in A2 goes to the wait
+  buffer.
+- A store that finds the buffer full, or has an older operation waiting,
+  goes to the wait buffer.
+
+**Holds.** The operation in A2 cannot move when it needs the wait buffer and
+the buffer held four entries at the start of the cycle, or when it is a load
+that cannot take the request register. Then only the memory path holds. No
+new memory operation is picked, and the memory operations in A1 and A2 stay.
+Register operations are still picked and complete in A1, so a later ALU,
+BRANCH or RECV of a hart can pass its held memory operation. The register
+slot sees the hold only through the turn, one cycle late, so at worst one
+cycle passes in which neither slot issues.
+
+**Wait buffer.** Entries stay in arrival order, and only a hart's oldest
+waiting operation may leave. In one cycle one load and one store can leave,
+the oldest eligible of each. A waiting load leaves for the request register
+when none of the entries it matched is valid. Its matched set covers every
+store of its hart and line in the buffer, so when a waiting store of the
+same hart and line takes an entry, the younger waiting loads add that entry.
+A waiting store leaves when an entry is free.
+
+**Store buffer.** Store data arrives from each partition as ``{index,
+data}`` into the first of two receive registers, and passes to the second
+when it cannot be written at once. The data macros take one write a cycle,
+round robin over partitions and the older register first, and the write
+sets the entry's data present. The store-bus credit goes back in the cycle
+after the write. An entry can drain when it is its hart's oldest, its data
+is present and it is not already being drained. Urgent entries go first: an
+entry that a waiting load waits on, or one whose data has been present for
+16 cycles. Urgency is registered and takes effect one cycle later. Among
+entries of equal urgency the choice is round robin by index, starting after
+the last entry read. A drain takes one cycle to read the macros and one to
+load the request register, and the entry is free once its request is in the
+request register. One hart's stores therefore drain at most one every two
+cycles, and stores of different harts interleave at one a cycle.
+
+**Request register.** It is loaded in this order of priority:
 
 1. A configuration read answer.
 2. A drain that a waiting load waits on, any drain while the store buffer
-   holds more than 20 entries, or a store whose data has been present for
-   16 cycles.
+   held more than 20 entries at the start of the cycle, or a store whose
+   data has been present for 16 cycles.
 3. An operation leaving the wait buffer.
 4. The load in A2.
 5. An ordinary drain.
@@ -197,80 +296,88 @@ Flow control and ordering
    the partition, and the slot is its L2 tag ``{core, hart, slot}``. Every
    response has a place, so ``l2_resp_ready`` is 1 whenever the block is out
    of reset.
-3. Access operations cross to the access unit under credits equal to the
-   receive-queue depth. Every bus between a partition and the access unit is
-   registered at both ends. Every output of either level comes from a
-   register and every input goes to one, except that a ready input drives
-   the enable of a two-entry skid buffer.
-4. A store sends its store-data credit ``{hart, index}`` when it takes its
-   entry. The execute side issues store data only against such a credit, so
-   store data never waits for its address. The store-data bus has its own
-   credits (two receive registers a partition) because the four partitions
-   share the data macros' one write port.
+3. Access operations cross to the access unit under credits. Each
+   partition's receive queue holds 8 operations, and the partition sends an
+   operation of hart ``h`` only while ``h`` has fewer than 6 there
+   (``RECEIVE_HART_LIMIT``), so a hart whose memory operations wait leaves
+   room for the other three. Each credit names the hart of the freed entry.
+   The access unit can free two entries of one partition in a cycle (one a
+   slot), returns at most one credit a cycle to each partition and keeps the
+   rest in a pending count for each hart. Every bus between a partition and
+   the access unit is registered at both ends. Every output of either level
+   comes from a register and every input goes to one, except that a ready
+   input drives the enable of a two-entry skid buffer.
+4. A store sends its store-data credit when it takes its entry. The execute
+   side issues store data only against such a credit, so store data never
+   waits for its address. The store-data bus has its own credits (two
+   receive registers a partition) because the four partitions share the
+   data macros' one write port.
 5. A value-producing operation issues only when its hart's value register is
    free, and reserves it. The RECV stays at the head of its access queue
    until the value is there and then carries it, which frees the register.
-   The compiler places each hart's RECV ahead of its next value-producing
-   operation, so at most one value a hart is in flight.
 6. A load never passes an older store of its hart to the same line, and a
    hart's stores reach the L2 in program order. The L2 keeps requests to one
    line in the order it accepts them.
 7. At most one configuration read is outstanding, and its answer goes out on
    the request channel.
 8. A response whose tag names no outstanding load is dropped and counted.
-9. The return trunk carries hart, slot and data, common to the
-   two partitions on each side, with a separate registered valid for each
+9. The return trunk carries hart, slot and data, common to the two
+   partitions on each side, with a separate registered valid for each
    partition.
 
 Every blocking condition above waits only for work that is older in its
-hart's program order, which is why the queues that harts share cannot
-deadlock. Rule 5 keeps the value hand-off inside that argument. The
-interface specification gives the program rules that the argument needs, and
-the protocol models check it.
+hart's program order, as long as the program keeps the program rules of the
+interface specification. Those rules treat a hart's two strands as views of
+one program order, in which a store's address and data operations stand at
+one point, each load-use operation stands after its load and each value
+operation stands before its RECV. Rule 5 then needs
+each RECV to come before the hart's next value operation, which keeps the
+value hand-off inside the argument. The block is deadlock-free for programs
+that keep the rules. The wait buffer and the register path that a held
+memory path does not stop carry many programs that break them, but nothing
+is guaranteed for those.
 
-Latency budget of a load-data slot
-----------------------------------
+Latency of a load-data slot
+---------------------------
 
 A slot is taken when the load leaves the partition and is free again when
 the load-use operation that consumes it issues. To keep a hart streaming one
-load a cycle, the hart needs as many slots as the loop takes cycles.
+load a cycle, the hart needs as many slots as the loop takes cycles. The
+figures are those of the RTL without contention.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 15 15
+   :widths: 75 25
 
    * - Step
      - Cycles
-     - At most
-   * - Slot taken, operation in the partition's output register, then in the receive queue
-     - 2
-     - 2
-   * - A0, A1, A2 and the request register
-     - 4
-     - 4
+   * - Load-use issue to a reusable slot
+     - 1
+   * - Reusable slot to the waiting load on ``unit_op_*``
+     - 1
+   * - ``unit_op_*`` to ``l2_req_valid``
+     - 5
    * - L2 hit
      - 14
-     - 14
-   * - Response register, partition return register, macro write and read (readable entry)
-     - 4
-     - 5
-   * - Load-use issue to a reusable slot, inside the partition
-     - 1
-     - 5
+   * - ``l2_resp_valid`` to ``unit_return_valid``
+     - 2
+   * - ``unit_return_valid`` to a readable head slot
+     - 2
    * - Total
      - 25
-     - 30
 
-At 30 cycles the loop still fits in 32 slots. It also needs the hart's
-execute queue to take one operation a cycle, which is why ``op_ready``
-counts the operations in the intake register and the pop of the same cycle.
+The loop fits in 32 slots with 7 to spare for contention in A0 and at the
+request register. The specification allows five cycles each from an L2
+response to a readable entry and from an execute pop to a reusable slot, and
+the RTL takes 4 and 1. The loop also needs the hart's execute queue to take
+one operation a cycle, which is why ``op_ready`` counts the operations in
+the intake register and the pop of the same cycle.
 
 Floorplan
 ---------
 
-The first floorplan comes from the size estimates below, and the outline is
-fixed at RTL freeze from the measured partition area. All sizes here are
-rounded. The floorplan scripts snap them to the site, row and track grids.
+The outline is fixed at RTL freeze from the measured partition area. The
+floorplan scripts snap every size to the site, row and track grids.
 
 Partition
 ~~~~~~~~~
@@ -281,33 +388,34 @@ Partition
 
    * - Item
      - Value
-   * - Flip-flops (queues 2,350 bits, port and skid registers 1,250, store-data credits and value
-       registers 750, slot state and pointers 400), all scan flops of 0.36 um\ :sup:`2`
-     - about 4,700, 1,710 um\ :sup:`2`
-   * - Other cells, 21,300 at about 0.10 um\ :sup:`2`
-     - 2,130 um\ :sup:`2`
-   * - Standard-cell area
-     - about 3,840 um\ :sup:`2`
+   * - Core, 16 strap pitches of 5.4 um by 330 rows of 0.27 um
+     - 86.4 x 89.1 um, 7,698 um\ :sup:`2`
+   * - Die, core inset 1.08 um on every side
+     - 88.56 x 91.26 um
+   * - Standard cells after placement (5,018 of them scan flops of 0.36 um\ :sup:`2`)
+     - 23,689, 3,552 um\ :sup:`2`
    * - Two ``fakeregfile_128x64`` (8.36 x 33.6 um)
      - 562 um\ :sup:`2`
-   * - Outline 86.4 x 91.8 um, core inset 1.08 um, core 84.2 x 89.6 um
-     - 7,551 um\ :sup:`2`
-   * - Core area left by the macros, at 54% utilization
-     - 6,989 um\ :sup:`2`, room for 3,770 um\ :sup:`2` of cells
+   * - Tap cells
+     - 32 um\ :sup:`2`
+   * - Utilization (cells, taps and macros over the core)
+     - 53.9%
 
-Utilization here is standard-cell area over the core area that the macros
-leave. The estimate lands within 2% of the 54% target, which is as close as
-an estimate gets. Scan flops alone take over 40% of the cell area, so the
-count of flops, not of gates, sets the outline.
+The core was sized for 54% from the synthesized netlist at depth 8, and the
+placed partition lands at 53.9%. Scan flops take half the cell area, so the
+count of flops, not of gates, sets the outline. The width is a whole number
+of strap pitches so that both macros sit between the straps in the same
+way.
 
 The two load-data macros stand at mid-height against the west and east
 edges. Their pins are all on one long side, so the west macro is mirrored
 (MY) and both face the issue logic in the middle. The core pins run across
 the north edge on M5 in the order of the interface specification's core
-table, bit 0 first. The ``unit_*`` pins sit in the middle of the south edge
-on M5 on either side of ``clk``, which is at the edge's midpoint. The outputs
-to the access unit are on its west side, and the credits, returns, branches,
-reset and scan on its east side. Routing uses M1 to M6.
+table, bit 0 first, on every third track. The ``unit_*`` pins sit in the
+middle of the south edge on M5 on either side of ``clk``, which is at the
+edge's midpoint. The outputs to the access unit are on its west side, and
+the credits, returns, branches, reset and scan on its east side. Routing
+uses M1 to M6.
 
 Die, strip and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,13 +423,13 @@ Die, strip and channels
 The four partitions sit in a row along the north edge, all R0, with the
 access unit in a strip along the south edge. The strip height is set by its
 wiring. About 600 wires reach the access unit from each side: two
-partitions' own buses of 234 wires each (operation bus and credit 86, store
+partitions' own buses of 236 wires each (operation bus and credit 88, store
 data, bus credit and store-data credit 143, branch 4, return valid 1) and the
 135-wire return trunk. Beside a register-file copy, which is 33.6 um tall and
 blocks M4, a 50 um strip offers 342 M4 tracks below it and 781 M6 tracks
 across it, about 670 after the M6 straps. The crossing then needs about 60%
-of the tracks, or about 79% with three quarters of them usable. A lower
-strip would push this past 80%. The top routes on M1 to M7, and these buses
+of the tracks, or about 80% with three quarters of them usable. A lower
+strip would push this further. The top routes on M1 to M7, and these buses
 run along the strip on M4 and M6 because the partitions below use M1 to M6
 and the cluster keeps a third of M7.
 
@@ -333,43 +441,43 @@ and the cluster keeps a third of M7.
      - Value
    * - Strip, above a 0.54 um core margin
      - 50.22 um, plus a 1.08 um row halo below the partitions
+   * - Partitions' lower edge (rounded up to 2.16 um)
+     - 51.84 um
    * - North band for the top's port buffers
      - 4.32 um
-   * - Die height (0.54 + 50.22 + 1.08 + 91.8 + 4.32)
-     - 147.96 um
-   * - Channels between partitions
-     - about 6.05 um, no rows
+   * - Die height (51.84 + 91.26 + 4.32)
+     - 147.42 um
+   * - Channels between partitions (6 um rounded up to the 0.144 um pin grid)
+     - 6.048 um, no rows
    * - Side margins, half a channel
-     - about 3.0 um
-   * - Partition pitch (86.4 + 6.05)
-     - 92.45 um
+     - 3.024 um
+   * - Partition pitch (88.56 + 6.048)
+     - 94.608 um
    * - Die width (four partition pitches)
-     - about 369.8 um, 2.50 times the height
+     - 378.432 um, 2.57 times the height
 
 The channels hold no cells, within the specification's limit of 12 um. We
 keep them at about 6 um rather than closing them, so that each partition's
 edge pins and shapes stay clear of its neighbour and the die remains exactly
-four partition pitches wide. The strip's cells (about 3,790 um\ :sup:`2` and
-868 um\ :sup:`2` of macros) fill only about a quarter of it and gather in
-its middle.
+four partition pitches wide. The strip's cells fill only part of it and
+gather in its middle.
 
 The L2 port, the clocks, the reset and the scan ports sit at the centre of
 the south edge, with the request side to the west and the response side to
-the east. The store-data macros flank these pins at the south edge, one to
-the west (MY) and two stacked to the east (R0), beside the request register.
-The address-register copies stand one 16 um logic column further out, the
-west one mirrored, so that both face ``access_pipe`` between them. The clock
-mux is fixed at the middle of the strip on the die's centre line.
+the east. The store-data macros flank these pins at the south edge, and the
+address-register copies stand one logic column further out, the west ones
+mirrored, so that every macro faces the logic between them. The clock mux
+is fixed at the middle of the strip on the die's centre line.
 
 M7 bands
 ~~~~~~~~
 
 The cluster keeps a third of the M7 tracks over the whole block for its own
 core-to-L2 wiring. We give it eight vertical bands over the full die height,
-one in the middle third of each eighth of the die width (a 46.2 um period,
-bands about 15.4 um wide). M7 has a 0.064 um pitch, so each band holds 241
-tracks and the eight hold 1,928 of 5,778 (33.4%). Half the die's period is
-one partition pitch, so every partition sees the same two bands above it. The
+one in the middle third of each eighth of the die width (a 47.304 um period,
+bands 15.768 um wide). M7 has a 0.064 um pitch, so each band holds about 246
+tracks and the eight about 1,970 of 5,913 (33%). Two periods make one
+partition pitch, so every partition sees the same two bands above it. The
 top routes signals and its M7 power straps only outside the bands, and the
 block's abstract keeps the bands free.
 
@@ -380,16 +488,18 @@ The partition's tree is built in its own run from ``clk`` at the middle of
 its south edge, with the load-data macros' clock pins on the register tree.
 At the top, ``clock_mux`` stands at the centre of the strip, and a balanced
 trunk with buffers of equal count and wire length reaches the four partition
-clock pins, which lie 46.2 um and 138.7 um on either side of the centre. The
-top's registers and macros get a tree whose latency matches the trunk plus
-the partition's own insertion delay, so that the registers at both ends of a
-partition-to-unit bus see the clock within 30 ps of each other. The macros'
-clock pins hang on the register tree, not on a tree of their own. Flat timing
-across both levels is the judge. Clock buffers are LVT, and the trunk nets
-get a double-width, double-spacing rule.
+clock pins, which lie about 47.3 um and 141.9 um on either side of the
+centre. The top's registers and macros get a tree whose latency matches the
+trunk plus the partition's own insertion delay, so that the registers at
+both ends of a partition-to-unit bus see the clock within 30 ps of each
+other. The macros' clock pins hang on the register tree, not on a tree of
+their own. Flat timing across both levels is the judge. Clock buffers are
+LVT, and the trunk nets get a double-width, double-spacing rule.
 
 Wide registers with an enable use the ``clock_gate`` wrapper
-(``ICGx1_ASAP7_75t_L``), whose test enable is ``scan_en``.
+(``ICGx1_ASAP7_75t_L``), whose test enable is ``scan_en``. Each input valid
+of the partition goes to its own flop and also to the enable of its data
+register's clock gate.
 
 Scan
 ----
@@ -398,12 +508,13 @@ Flip-flops are mapped to ``DFFHQN`` and swapped to ``SDFH`` scan flops after
 floorplanning. Each partition has four chains and the top logic four more,
 stitched by location after placement, which gives the block 20 chains.
 Chains ``4N`` to ``4N+3`` run through partition ``N`` and chains 16 to 19
-through the top logic. With about 4,700 flops a partition and 7,900 in the
-top logic, a partition chain holds about 1,200 flops and a top chain about
-2,000, so one load of the chains takes about 20 us at 100 MHz. ``SDFHx1``
+through the top logic. With 5,018 flops a partition and about 8,500 in the
+top logic, a partition chain holds about 1,250 flops and a top chain about
+2,100, so one load of the chains takes about 21 us at 100 MHz. ``SDFHx1``
 has only an inverted output, so a chain may invert its data, and the chain
-list handed over with the netlist records each chain's order. In the RTL the
-scan outputs are tied to 0.
+list handed over with the netlist records each chain's order. In the RTL
+``scan_in`` is unused and ``scan_out`` is tied to 0 until the chains are
+stitched, and ``scan_en`` drives the clock gates' test enables directly.
 
 Power grid and IR drop
 ----------------------
@@ -437,48 +548,45 @@ draws 2.0 mW and each ``fakeregfile_32x46`` 1.0 mW, and the logic's power
 comes from the activity of the workload bench run. At the expected 1.5
 W/mm\ :sup:`2` we estimate about 2.5% at the top with one feed point a bump,
 and about 1.3% with points along the straps under the pad, against the
-top's 2.0%.
+top's 2.0%. The drop analysis has not been run yet at either level.
 
-Size estimates and threshold voltages
--------------------------------------
+Size and threshold voltages
+---------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 16 18 20 16
+   :widths: 16 22 22 20 20
 
    * - Level
-     - Cells
-     - Flip-flops
-     - Cell area (um\ :sup:`2`)
+     - Estimate
+     - Measured
      - Macros
      - Ceiling
    * - partition
-     - 26,000
-     - 4,700
-     - 3,840
+     - 26,000 cells
+     - 24,037 cells after synthesis, 23,689 placed
      - 2 x 128x64
      - 52,000
    * - top logic
-     - 17,000
-     - 7,900
-     - 3,790
+     - 17,000 cells
+     - about 27,000 cells at a quick mapping, about 8,500 of them flops
      - 2 x 128x64, 3 x 32x46
      - 34,000
    * - block
-     - 121,000
-     - 26,700
-     - 19,150
+     - 121,000 cells
+     - about 122,000 cells from the two figures above
      - 13
      -
 
-The top logic is flop-heavy because it holds the receive queues (2,700
-bits), the store buffer's tags (1,500) and store-data receive registers
-(1,060), the request path (580) and the outstanding-tag bits (512). These
-figures are estimates until the trial synthesis replaces them.
+The top logic is well over its estimate and under its ceiling. It is
+flop-heavy because it holds the receive queues, the store buffer's tags and
+store-data receive registers, the request path and the outstanding-tag bits.
+Its figure comes from a quick mapping without the flow's timing-driven
+synthesis and stays an estimate until the top is placed.
 
 SLVT cells stay at or under 35% of each level's cells. LVT is unrestricted,
 and flip-flops and clock buffers are LVT. Synthesis prefers LVT, then RVT,
-then SLVT.
+then SLVT. The placed partition has 2.8% SLVT cells.
 
 Port budgets
 ------------
@@ -512,10 +620,10 @@ at every port. Every port is driven by ``BUFx2_ASAP7_75t_L`` and loaded with
      - in, out
      - 640 ps
      - 501 ps
-   * - ``rst_n``
-     - in
-     - 470 ps
-     - 671 ps
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - in, out
+     - 640 ps
+     - 501 ps
 
 .. list-table:: Partition, mode func
    :header-rows: 1
@@ -542,8 +650,8 @@ at every port. Every port is driven by ``BUFx2_ASAP7_75t_L`` and loaded with
      - 800 ps
      - 341 ps
 
-In mode shift every port of both levels gets 3.0 ns outside, 30% of the
-10 ns period.
+In mode shift every port of both levels gets 3,000 ps outside, 30% of the
+10 ns period, against ``scan_clk``.
 
 The ``unit_*`` budgets come from the top floorplan. Each of these wires runs
 from a register in one level to a register in the other, across up to
@@ -554,7 +662,9 @@ the top. The top's share covers the repeated strip wire (about 130 ps), the
 register at the other end and the skew between the two levels' trees, about
 250 ps at SS in all, so it keeps over 500 ps in hand for where its
 registers are placed. The partition's ``rst_n`` and scan pins connect to top
-registers and pins across the same strip and get the same split.
+registers and pins across the same strip and get the same split. The top's
+``rst_n`` and scan ports sit among the L2 pins and take the L2 port's
+budget.
 
 On the core side the partition keeps the block's own budgets. The top adds
 only a port buffer in the north band and about 4 um of wire, some 20 ps,
@@ -607,14 +717,105 @@ of extraction, at both levels.
 Protocol models
 ---------------
 
-The ordering and credit rules above are model-checked in Murphi before the
-RTL is judged against them. ``model/protocol.m`` is a message model of the
-partitions, the access unit and the L2, with credits, slots as tags, store
-data and its credits, values and the value register, configuration packets
-and the cluster's reset rule. It includes the review's value hand-off case, and a
-variant with rule 5 broken must fail. ``model/pipeline.m`` models the access
-pipeline cycle by cycle, with the select, the write port, the store check,
-the wait buffer and the store buffer's drain priorities, and only the stalls
-and bypasses that this specification states. Both run at the smallest size
-at which requests collide, with the drain thresholds scaled down to it, and
-check ownership, data, order and deadlock. ``make model`` runs them.
+The ordering and credit rules are model-checked in Murphi with rumur.
+``make model`` builds every run with ``gcc -O2 -mcx16``, checks it with
+deadlock detection on two threads and a limit of five minutes, and takes
+about 4 minutes 20 seconds in all. Each variant is an edited copy of a model
+and must stop on the error it names, and an edit that changes nothing fails
+the run.
+
+``model/protocol.m`` is a message model of two partitions with one hart
+each, two load-data slots, two store-buffer entries, a wait buffer of two, a
+receive queue of two, two store-bus credits and two lines for each hart. It
+has the operation and store-bus credits, slots as tags, store-data credits,
+the value register and rule 5, the ``k``-th RECV taking the ``k``-th value,
+the wait buffer, the store buffer with its drain of each hart's oldest
+entry, the request register, an L2 that reorders responses, configuration
+reads (a second read while an answer waits is dropped and counted), a write
+that clears a counter, a stray response and one reset at any point. Each
+hart runs one of five programs (idle, the review's value hand-off case,
+read-modify-write, a store pair and a value pair). A message that a state
+does not expect is an error. It checks credit conservation, one store-data
+credit for every entry that awaits data, a pending slot for every
+outstanding tag, at most one value a hart in flight, the order of each
+hart's loads and stores at the L2, loads after older stores to their line,
+load data equal to the last older store, and freedom from deadlock. It
+leaves out branches, address registers and arithmetic (each operation names
+a fixed line), the partition's queue depths and data shared between harts.
+
+``model/pipeline.m`` models the access pipeline cycle by cycle: A0 round
+robin for both slots, the single write port with configuration first and the
+turn, the same-edge bypass with read-first macros, the store check in A2,
+the wait buffer with its matched sets, the store buffer's drain with its
+read cycle and the five request priorities, the store-data write port and
+the operation credits. It is scaled to two harts in two partitions, two
+registers a hart with 2-bit values, a line bit in place of the 40-bit
+address, a store buffer of 3 with a threshold of 2 and an age of 3 cycles, a
+wait buffer of 2 and a receive queue of 2. It checks for stale A1 operands,
+addresses, ownership, order and data, and three bounds on starvation. A
+receive-queue head waits at most 3 cycles without a hold, the write port
+passes one operation over at most once in a row, and a drainable store waits
+at most 4 cycles in which the request register is free. It also checks
+liveness. It leaves out the skid buffer, responses and returns, branches,
+real widths, and configuration reads beyond the answer's priority. The
+update of matched sets when a waiting store takes an entry behind a younger
+load of its line is reached, but the model does not show it to be needed at
+these sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Run
+     - Change and expected result
+     - States, time
+   * - ``protocol``
+     - none, no error
+     - 278,561, 8 s
+   * - ``protocol_rule5_broken``
+     - value register taken when the value arrives, stops on "value arrives
+       at a full holding register"
+     - 283, under 1 s
+   * - ``protocol_long_r2``
+     - three more stores in the review's case, stops on "deadlock"
+     - 5 s
+   * - ``protocol_no_store_check``
+     - A2 ignores the store buffer, stops on "load reaches the L2 ahead of an
+       older store"
+     - 930, under 1 s
+   * - ``protocol_drain_out_of_order``
+     - any entry with data may drain, stops on "stores of a hart reach the
+       L2 out of order"
+     - 10,298, 1 s
+   * - ``pipeline``
+     - none, no error
+     - 129,542, 85 to 95 s
+   * - ``pipeline_no_bypass``
+     - no bypass, stops on "A1 reads a stale address register"
+     - 39, under 1 s
+   * - ``pipeline_no_turn``
+     - post-increment always wins the port, stops on "the register port
+       never passes one op over twice in a row"
+     - 224, under 1 s
+   * - ``pipeline_no_match_bits``
+     - waiting loads record no matches, stops on "a waiting load matches
+       every store of its hart and line"
+     - 1,299, under 1 s
+
+The broken rule 5 gives a lost value. V1 issues, and V2 issues in the next
+cycle while the register is empty but not yet reserved, both values land and
+the second is lost. Reserving at issue removes it. The longer form of the
+review's case gives a deadlock although each strand looks legal on its own.
+Both harts run the execute strand ``V, V, D, D, D, D`` and the access strand
+``S0, L0, S1, S1, S1, R, R``, and the three stores between ``L0`` and the
+receives fill the wait buffer and the receive queue, so the receives never
+run. In one program order, where the data of ``S0`` stands at ``S0``, both
+RECVs come after the second value operation, so the program breaks rule 5
+and the program rule excludes it.
+
+Both models hold both slots while A2 cannot move, and let a waiting hart's
+later memory operations follow it into the wait buffer. They also give each
+partition one hart. The design's independent register path, the A0 rule for
+waiting harts and the per-hart receive limit are therefore not in the
+models, and the bench runs ``value_store_order`` and ``read_modify_write``
+cover them.
