@@ -2,7 +2,8 @@
 
 const
   HARTS : 2;
-  RECEIVE_DEPTH : 2;
+  RECEIVE_DEPTH : 3;
+  RECEIVE_HART_LIMIT : 2;
   WAIT_ENTRIES : 2;
   STORE_ENTRIES : 3;
   DATA_REGISTERS : 2;
@@ -25,8 +26,8 @@ const
   CONFIG_REGISTER : 1;
   CONFIG_VALUE : 2;
 
-  -- Hart 0 sends whenever it has a credit and hart 1 whenever the model chooses. Both
-  -- orders of each program pair are run, so either partition can be the late one.
+  -- Both harts share one partition. Hart 0 sends whenever it may and hart 1 whenever the
+  -- model chooses. Both orders of each program pair are run, so either hart can be the late one.
   POST_STREAM : 0;
   RECEIVE_CHAIN : 1;
   READ_MODIFY_WRITE : 2;
@@ -98,11 +99,11 @@ type
     expected_data : Ordinal;
   end;
 
-  Partition : record
+  HartState : record
     program : Program;
     pc : Pc;
-    credits : 0..RECEIVE_DEPTH;
-    credit_return : boolean;
+    queued : 0..RECEIVE_HART_LIMIT;
+    credit_pending : 0..RECEIVE_HART_LIMIT;
     data_pending : array [Entry] of Entry;
     data_pending_count : 0..STORE_ENTRIES;
     shadow : array [Register] of Value;
@@ -112,8 +113,8 @@ type
   end;
 
   ReceiveQueue : record
-    entry : array [0..RECEIVE_DEPTH-1] of Op;
-    count : 0..RECEIVE_DEPTH;
+    entry : array [0..RECEIVE_HART_LIMIT-1] of Op;
+    count : 0..RECEIVE_HART_LIMIT;
   end;
 
   DataRegisters : record
@@ -122,14 +123,17 @@ type
   end;
 
 var
-  part : array [Hart] of Partition;
+  part : array [Hart] of HartState;
   receive : array [Hart] of ReceiveQueue;
+  credit_pointer : Hart;
   head_wait : array [Hart] of 0..WAIT_CAP;
   port_losses : array [Hart] of 0..2;
 
   m_pointer : Hart;
   w_pointer : Hart;
   turn : boolean;
+  hold_q : boolean;
+  m_first : boolean;
 
   regfile : array [Hart] of array [Register] of Value;
 
@@ -140,8 +144,7 @@ var
   wait : array [WaitIndex] of Waiting;
   wait_count : 0..WAIT_ENTRIES;
   store : array [Entry] of StoreEntry;
-  data_registers : array [Hart] of DataRegisters;
-  data_pointer : Hart;
+  data_registers : DataRegisters;
   drain_valid : boolean;
   drain_entry : Entry;
 
@@ -283,9 +286,9 @@ begin
     for i : Entry do
       if i < part[h].data_pending_count & part[h].data_pending[i] = e then count := count + 1; endif;
     endfor;
-    for i : 0..DATA_REGISTERS-1 do
-      if i < data_registers[h].count & data_registers[h].entry[i] = e then count := count + 1; endif;
-    endfor;
+  endfor;
+  for i : 0..DATA_REGISTERS-1 do
+    if i < data_registers.count & data_registers.entry[i] = e then count := count + 1; endif;
   endfor;
   return count;
 end;
@@ -294,8 +297,9 @@ function Done() : boolean;
 begin
   return (forall h : Hart do
       KindOf(part[h].program, part[h].pc) = K_END & receive[h].count = 0
-      & part[h].data_pending_count = 0 & data_registers[h].count = 0
+      & part[h].data_pending_count = 0 & part[h].queued = 0
     endforall)
+    & data_registers.count = 0
     & !a1_m.valid & !a1_w.valid & !a2.valid & wait_count = 0 & !drain_valid
     & !request_valid & !answer_pending & !config_write_pending
     & (forall e : Entry do !store[e].valid endforall);
@@ -372,6 +376,7 @@ begin
   endfor;
   receive[h].count := receive[h].count - 1;
   undefine receive[h].entry[receive[h].count];
+  part[h].credit_pending := part[h].credit_pending + 1;
 end;
 
 -- A0 bookkeeping in program order, which gives what A1 and the L2 must see.
@@ -381,7 +386,6 @@ var op : Op;
 begin
   op := receive[h].entry[0];
   PopReceive(h);
-  part[h].credit_return := true;
   undefine flight;
   flight.hart := h;
   flight.op := op;
@@ -456,8 +460,8 @@ ruleset first : Program; second : Program do
       undefine part[h];
       part[h].program := (h = 0 ? first : second);
       part[h].pc := 0;
-      part[h].credits := RECEIVE_DEPTH;
-      part[h].credit_return := false;
+      part[h].queued := 0;
+      part[h].credit_pending := 0;
       part[h].data_pending_count := 0;
       part[h].stores_selected := 0;
       part[h].loads_selected := 0;
@@ -471,16 +475,17 @@ ruleset first : Program; second : Program do
       endfor;
       undefine receive[h];
       receive[h].count := 0;
-      undefine data_registers[h];
-      data_registers[h].count := 0;
       head_wait[h] := 0;
       port_losses[h] := 0;
       l2_last_store[h] := 0;
       l2_last_load[h] := 0;
     endfor;
+    credit_pointer := 0;
     m_pointer := 0;
     w_pointer := 0;
     turn := false;
+    hold_q := false;
+    m_first := false;
     undefine a1_m;
     a1_m.valid := false;
     undefine a1_w;
@@ -493,7 +498,8 @@ ruleset first : Program; second : Program do
       undefine store[e];
       store[e].valid := false;
     endfor;
-    data_pointer := 0;
+    undefine data_registers;
+    data_registers.count := 0;
     drain_valid := false;
     undefine drain_entry;
     request_valid := false;
@@ -508,21 +514,20 @@ end;
 
 -- One clock cycle
 
-ruleset send : boolean; data : 0..3; ready : boolean; config : 0..2 do
+ruleset send : boolean; data : 0..HARTS; ready : boolean; config : 0..2 do
   rule "cycle"
     (config = 1 -> events & !config_write_done) & (config = 2 -> events & !config_read_done)
   ==>
   var hold : boolean;
+      waiting : array [Hart] of boolean;
       a2_moves : boolean;
       a2_to_request : boolean;
       a2_to_wait : boolean;
       a2_to_entry : boolean;
-      leave : 0..WAIT_ENTRIES;
+      load_leaves : 0..WAIT_ENTRIES;
+      store_leaves : 0..WAIT_ENTRIES;
       free_count : 0..STORE_ENTRIES;
       lowest_free : Entry;
-      second_free : Entry;
-      grant_done : boolean;
-      winner_drain : boolean;
       write : boolean;
       write_hart : Hart;
       write_register : Register;
@@ -535,11 +540,19 @@ ruleset send : boolean; data : 0..3; ready : boolean; config : 0..2 do
       m_found : boolean;
       w_hart : Hart;
       w_found : boolean;
-      post_wins : boolean;
+      conflict : boolean;
+      memory_valid : boolean;
+      memory_grant : boolean;
+      register_valid : boolean;
       candidate : Op;
       drained : array [Entry] of boolean;
       register_free : boolean;
   begin
+    -- A0 and A2 see the wait buffer as it was at the start of the cycle
+    for h : Hart do
+      waiting[h] := OlderWaiting(h);
+    endfor;
+
     -- L2 port and skid buffer
     if request_valid & ready then
       L2Accept();
@@ -558,13 +571,10 @@ ruleset send : boolean; data : 0..3; ready : boolean; config : 0..2 do
     -- Free entries at the start of the cycle
     free_count := 0;
     undefine lowest_free;
-    undefine second_free;
     for e : Entry do
       if !store[e].valid then
         if free_count = 0 then
           lowest_free := e;
-        elsif free_count = 1 then
-          second_free := e;
         endif;
         free_count := free_count + 1;
       endif;
@@ -572,7 +582,6 @@ ruleset send : boolean; data : 0..3; ready : boolean; config : 0..2 do
     endfor;
 
     -- Urgent drain
-    grant_done := false;
     if drain_valid & Urgent(drain_entry) & !request_valid then
       request_valid := true;
       request.kind := REQ_STORE;
@@ -581,19 +590,20 @@ ruleset send : boolean; data : 0..3; ready : boolean; config : 0..2 do
       request.ordinal := store[drain_entry].ordinal;
       undefine request.expected_data;
       drained[drain_entry] := true;
-      grant_done := true;
     endif;
 
-    -- Wait buffer: at most one op leaves a cycle
-    leave := WAIT_ENTRIES;
+    -- Wait buffer: the oldest ready load and the oldest ready store may both leave
+    load_leaves := WAIT_ENTRIES;
+    store_leaves := WAIT_ENTRIES;
     for i : WaitIndex do
-      if leave = WAIT_ENTRIES & i < wait_count & OldestWaitingOfHart(i) then
+      if i < wait_count & OldestWaitingOfHart(i) then
         if IsLoad(wait[i].flight.op.kind) then
-          if !(exists e : Entry do wait[i].match[e] & store[e].valid endexists) & !request_valid then
+          if load_leaves = WAIT_ENTRIES & !request_valid
+             & !(exists e : Entry do wait[i].match[e] endexists) then
             SendRequest(wait[i].flight, REQ_LOAD);
-            leave := i;
+            load_leaves := i;
           endif;
-        elsif free_count > 0 then
+        elsif store_leaves = WAIT_ENTRIES & free_count > 0 then
           TakeEntry(wait[i].flight, lowest_free);
           for j : WaitIndex do
             if j > i & j < wait_count & wait[j].flight.hart = wait[i].flight.hart
@@ -601,18 +611,13 @@ ruleset send : boolean; data : 0..3; ready : boolean; config : 0..2 do
               wait[j].match[lowest_free] := true;
             endif;
           endfor;
-          if free_count > 1 then
-            lowest_free := second_free;
-          else
-            undefine lowest_free;
-          endif;
           free_count := free_count - 1;
-          leave := i;
+          store_leaves := i;
         endif;
       endif;
     endfor;
 
-    -- A2 store check and issue
+    -- A2 store check and issue, one store-buffer allocation a cycle
     a2_moves := true;
     a2_to_request := false;
     a2_to_wait := false;
@@ -623,7 +628,7 @@ ruleset send : boolean; data : 0..3; ready : boolean; config : 0..2 do
           error "AGU line differs from the program's";
         endif;
         if IsLoad(f.op.kind) then
-          if OlderWaiting(f.hart)
+          if waiting[f.hart]
              | exists e : Entry do store[e].valid & store[e].hart = f.hart & store[e].line = f.line endexists then
             a2_to_wait := true;
           elsif !request_valid then
@@ -632,7 +637,7 @@ ruleset send : boolean; data : 0..3; ready : boolean; config : 0..2 do
             a2_moves := false;
           endif;
         else
-          if !OlderWaiting(f.hart) & free_count > 0 then
+          if !waiting[f.hart] & free_count > 0 & store_leaves = WAIT_ENTRIES then
             a2_to_entry := true;
           else
             a2_to_wait := true;
@@ -651,8 +656,16 @@ ruleset send : boolean; data : 0..3; ready : boolean; config : 0..2 do
         endif;
       endif;
     endif;
-    if leave < WAIT_ENTRIES then
-      RemoveWait(leave);
+    if load_leaves < WAIT_ENTRIES & store_leaves < WAIT_ENTRIES & load_leaves < store_leaves then
+      RemoveWait(store_leaves);
+      RemoveWait(load_leaves);
+    else
+      if load_leaves < WAIT_ENTRIES then
+        RemoveWait(load_leaves);
+      endif;
+      if store_leaves < WAIT_ENTRIES then
+        RemoveWait(store_leaves);
+      endif;
     endif;
     if a2.valid & a2_moves & a2_to_wait then
       PushWait(a2.flight);
@@ -679,6 +692,11 @@ ruleset send : boolean; data : 0..3; ready : boolean; config : 0..2 do
     if drain_valid & drained[drain_entry] then
       undefine store[drain_entry];
       store[drain_entry].valid := false;
+      for i : WaitIndex do
+        if i < wait_count then
+          wait[i].match[drain_entry] := false;
+        endif;
+      endfor;
       drain_valid := false;
       undefine drain_entry;
     endif;
@@ -702,34 +720,29 @@ ruleset send : boolean; data : 0..3; ready : boolean; config : 0..2 do
       endfor;
     endif;
 
-    -- Store data write port, round robin over partitions
-    found := false;
-    for k : 0..HARTS-1 do
-      pick := (data_pointer + k) % HARTS;
-      if !found & data_registers[pick].count > 0 then
-        alias slot : store[data_registers[pick].entry[0]] do
-          if !slot.valid | slot.hart != pick | slot.present then
-            error "store data for an entry that does not expect it";
-          endif;
-          slot.present := true;
-        endalias;
-        if data_registers[pick].count > 1 then
-          data_registers[pick].entry[0] := data_registers[pick].entry[1];
+    -- Store data write port
+    if data_registers.count > 0 then
+      alias slot : store[data_registers.entry[0]] do
+        if !slot.valid | slot.present then
+          error "store data for an entry that does not expect it";
         endif;
-        data_registers[pick].count := data_registers[pick].count - 1;
-        undefine data_registers[pick].entry[data_registers[pick].count];
-        data_pointer := (pick + 1) % HARTS;
-        found := true;
+        slot.present := true;
+      endalias;
+      if data_registers.count > 1 then
+        data_registers.entry[0] := data_registers.entry[1];
       endif;
-    endfor;
+      data_registers.count := data_registers.count - 1;
+      undefine data_registers.entry[data_registers.count];
+    endif;
 
     -- A1 register write, configuration first
+    -- A post-increment writes its base in its first A1 cycle only, so a held one is not applied twice.
     hold := a2.valid & !a2_moves;
     write := false;
     undefine write_hart;
     undefine write_register;
     undefine write_value;
-    if !hold & a1_w.valid & WritesW(a1_w.flight.op.kind) then
+    if a1_w.valid & WritesW(a1_w.flight.op.kind) then
       write := true;
       write_hart := a1_w.flight.hart;
       if a1_w.flight.op.kind = K_RECV then
@@ -740,7 +753,7 @@ ruleset send : boolean; data : 0..3; ready : boolean; config : 0..2 do
         write_value := (a1_w.flight.operand + a1_w.flight.op.imm) % VALUES;
       endif;
     endif;
-    if !hold & a1_m.valid & IsPost(a1_m.flight.op.kind) then
+    if a1_m.valid & IsPost(a1_m.flight.op.kind) & m_first then
       if write then
         error "two writes on the register port";
       endif;
@@ -758,11 +771,87 @@ ruleset send : boolean; data : 0..3; ready : boolean; config : 0..2 do
       part[0].shadow[CONFIG_REGISTER] := CONFIG_VALUE;
     endif;
 
-    -- A0 select and the A0 to A1 and A1 to A2 moves
+    -- A0 picks, a waiting hart offering no memory op
+    m_found := false;
+    undefine m_hart;
+    for k : 0..HARTS-1 do
+      pick := (m_pointer + k) % HARTS;
+      if !m_found & receive[pick].count > 0 & !waiting[pick] then
+        candidate := receive[pick].entry[0];
+        if IsMemory(candidate.kind) & !(IsPost(candidate.kind) & config_write_pending) then
+          m_found := true;
+          m_hart := pick;
+        endif;
+      endif;
+    endfor;
+    w_found := false;
+    undefine w_hart;
+    for k : 0..HARTS-1 do
+      pick := (w_pointer + k) % HARTS;
+      if !w_found & receive[pick].count > 0 then
+        candidate := receive[pick].entry[0];
+        if !IsMemory(candidate.kind) & candidate.kind != K_END
+           & !(WritesW(candidate.kind) & config_write_pending) then
+          w_found := true;
+          w_hart := pick;
+        endif;
+      endif;
+    endfor;
+
+    -- A post-increment op and a writing W op take the port in turn. The hold reaches this choice
+    -- a cycle late, so the memory slot can win a cycle in which it is held and neither slot goes.
+    conflict := m_found & w_found;
+    if conflict then
+      conflict := IsPost(receive[m_hart].entry[0].kind) & WritesW(receive[w_hart].entry[0].kind);
+    endif;
+    memory_valid := m_found & !(conflict & (!turn | hold_q));
+    register_valid := w_found & !(conflict & turn & !hold_q);
+    memory_grant := memory_valid & !hold;
+    if conflict then
+      if !memory_valid & !hold & port_losses[m_hart] < 2 then
+        port_losses[m_hart] := port_losses[m_hart] + 1;
+      endif;
+      if !register_valid & port_losses[w_hart] < 2 then
+        port_losses[w_hart] := port_losses[w_hart] + 1;
+      endif;
+    endif;
+
+    -- Receive heads that could go but were passed over
+    for h : Hart do
+      if receive[h].count = 0 | (memory_grant & m_hart = h) | (register_valid & w_hart = h) then
+        head_wait[h] := 0;
+      elsif !IsMemory(receive[h].entry[0].kind) | (!waiting[h] & !hold) then
+        if head_wait[h] < WAIT_CAP then head_wait[h] := head_wait[h] + 1; endif;
+      endif;
+    endfor;
+
     undefine next_m;
     next_m.valid := false;
     undefine next_w;
     next_w.valid := false;
+    if register_valid then
+      if WritesW(receive[w_hart].entry[0].kind) then
+        turn := true;
+      endif;
+    endif;
+    if memory_grant then
+      port_losses[m_hart] := 0;
+      if IsPost(receive[m_hart].entry[0].kind) then
+        turn := false;
+      endif;
+      Select(m_hart, next_m);
+      m_pointer := (m_hart + 1) % HARTS;
+    endif;
+    if register_valid then
+      port_losses[w_hart] := 0;
+      Select(w_hart, next_w);
+      w_pointer := (w_hart + 1) % HARTS;
+    endif;
+    hold_q := hold;
+
+    -- Only the memory path holds
+    ReadOperand(next_m, write, write_hart, write_register, write_value);
+    ReadOperand(next_w, write, write_hart, write_register, write_value);
     if !hold then
       if a1_m.valid then
         a2 := a1_m;
@@ -770,103 +859,52 @@ ruleset send : boolean; data : 0..3; ready : boolean; config : 0..2 do
         undefine a2;
         a2.valid := false;
       endif;
-
-      m_found := false;
-      undefine m_hart;
-      for k : 0..HARTS-1 do
-        pick := (m_pointer + k) % HARTS;
-        if !m_found & receive[pick].count > 0 then
-          candidate := receive[pick].entry[0];
-          if IsMemory(candidate.kind) & !(IsPost(candidate.kind) & config_write_pending) then
-            m_found := true;
-            m_hart := pick;
-          endif;
-        endif;
-      endfor;
-      w_found := false;
-      undefine w_hart;
-      for k : 0..HARTS-1 do
-        pick := (w_pointer + k) % HARTS;
-        if !w_found & receive[pick].count > 0 then
-          candidate := receive[pick].entry[0];
-          if !IsMemory(candidate.kind) & candidate.kind != K_END
-             & !(WritesW(candidate.kind) & config_write_pending) then
-            w_found := true;
-            w_hart := pick;
-          endif;
-        endif;
-      endfor;
-
-      -- A post-increment op and a writing W op alternate on the port
-      if m_found & w_found then
-        if IsPost(receive[m_hart].entry[0].kind) & WritesW(receive[w_hart].entry[0].kind) then
-          post_wins := turn;
-          turn := !turn;
-          if post_wins then
-            if port_losses[w_hart] < 2 then port_losses[w_hart] := port_losses[w_hart] + 1; endif;
-            w_found := false;
-          else
-            if port_losses[m_hart] < 2 then port_losses[m_hart] := port_losses[m_hart] + 1; endif;
-            m_found := false;
-          endif;
-        endif;
-      endif;
-
-      for h : Hart do
-        if receive[h].count > 0 & !(m_found & m_hart = h) & !(w_found & w_hart = h) then
-          if head_wait[h] < WAIT_CAP then head_wait[h] := head_wait[h] + 1; endif;
-        else
-          head_wait[h] := 0;
-        endif;
-      endfor;
-
-      if m_found then
-        port_losses[m_hart] := 0;
-        Select(m_hart, next_m);
-        m_pointer := (m_hart + 1) % HARTS;
-      endif;
-      if w_found then
-        port_losses[w_hart] := 0;
-        Select(w_hart, next_w);
-        w_pointer := (w_hart + 1) % HARTS;
-      endif;
-
-      ReadOperand(next_m, write, write_hart, write_register, write_value);
-      ReadOperand(next_w, write, write_hart, write_register, write_value);
       a1_m := next_m;
-      a1_w := next_w;
     endif;
+    m_first := memory_grant;
+    a1_w := next_w;
 
     if write then
       regfile[write_hart][write_register] := write_value;
     endif;
 
-    -- Partitions: op credits, op sends and store data
-    for h : Hart do
-      alias p : part[h] do
-        if p.credit_return then
-          if p.credits = RECEIVE_DEPTH then
-            error "op credit arrives at a partition with every credit";
+    -- Op credit back to the partition, one a cycle, harts in turn
+    found := false;
+    for k : 0..HARTS-1 do
+      pick := (credit_pointer + k) % HARTS;
+      if !found & part[pick].credit_pending > 0 then
+        part[pick].credit_pending := part[pick].credit_pending - 1;
+        part[pick].queued := part[pick].queued - 1;
+        credit_pointer := (pick + 1) % HARTS;
+        found := true;
+      endif;
+    endfor;
+
+    -- Partition sends one access op a cycle, within its hart's limit and the queue's depth
+    found := false;
+    for k : 0..HARTS-1 do
+      pick := HARTS - 1 - k;
+      alias p : part[pick] do
+        if !found & (pick = 0 | send) & KindOf(p.program, p.pc) != K_END
+           & p.queued < RECEIVE_HART_LIMIT & part[0].queued + part[1].queued < RECEIVE_DEPTH then
+          if receive[pick].count = RECEIVE_HART_LIMIT then
+            error "access op arrives at a full receive queue";
           endif;
-          p.credits := p.credits + 1;
-          p.credit_return := false;
+          receive[pick].entry[receive[pick].count] := OpOf(p.program, p.pc);
+          receive[pick].count := receive[pick].count + 1;
+          p.queued := p.queued + 1;
+          p.pc := p.pc + 1;
+          found := true;
         endif;
       endalias;
     endfor;
-    for h : Hart do
-      alias p : part[h] do
-        if (h = 0 | send) & p.credits > 0 & KindOf(p.program, p.pc) != K_END then
-          if receive[h].count = RECEIVE_DEPTH then
-            error "access op arrives at a full receive queue";
-          endif;
-          receive[h].entry[receive[h].count] := OpOf(p.program, p.pc);
-          receive[h].count := receive[h].count + 1;
-          p.credits := p.credits - 1;
-          p.pc := p.pc + 1;
-        endif;
-        if (data / (h + 1)) % 2 = 1 & p.data_pending_count > 0 & data_registers[h].count < DATA_REGISTERS then
-          data_registers[h].entry[data_registers[h].count] := p.data_pending[0];
-          data_registers[h].count := data_registers[h].count + 1;
+
+    -- Store data from the lanes, one hart a cycle
+    if data > 0 then
+      alias p : part[data - 1] do
+        if p.data_pending_count > 0 & data_registers.count < DATA_REGISTERS then
+          data_registers.entry[data_registers.count] := p.data_pending[0];
+          data_registers.count := data_registers.count + 1;
           for i : 0..STORE_ENTRIES-2 do
             if i + 1 < p.data_pending_count then
               p.data_pending[i] := p.data_pending[i + 1];
@@ -876,7 +914,7 @@ ruleset send : boolean; data : 0..3; ready : boolean; config : 0..2 do
           undefine p.data_pending[p.data_pending_count];
         endif;
       endalias;
-    endfor;
+    endif;
 
     -- Configuration packets from the response channel
     if config = 1 then
@@ -892,9 +930,8 @@ end;
 -- Invariants
 
 invariant "op credits are conserved"
-  forall h : Hart do
-    part[h].credits + (part[h].credit_return ? 1 : 0) + receive[h].count = RECEIVE_DEPTH
-  endforall;
+  (forall h : Hart do part[h].queued = receive[h].count + part[h].credit_pending endforall)
+  & part[0].queued + part[1].queued <= RECEIVE_DEPTH;
 
 invariant "every entry awaiting data has one store-data credit"
   forall e : Entry do

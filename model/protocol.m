@@ -1,11 +1,12 @@
--- Lompoc-DAE message model: partitions, access unit and L2
+-- Lompoc-DAE message model: one partition, the access unit and the L2
 
 const
   HARTS : 2;
   SLOTS : 2;
   STORE_ENTRIES : 2;
   WAIT_ENTRIES : 2;
-  RECEIVE_DEPTH : 2;
+  RECEIVE_DEPTH : 3;
+  RECEIVE_HART_LIMIT : 2;
   BUS_CREDITS : 2;
   LINES : 2;
   PROGRAM_LENGTH : 8;
@@ -21,6 +22,10 @@ const
   VALUE_PAIR : 4;
   PROGRAM_COUNT : 5;
 
+  -- Pair run alone, in which the held memory path must not stop register ops
+  STORE_REGISTER_OPS : 5;
+  REVIEW_R2_STORES : 6;
+
   -- The pair that also sees a reset, configuration packets and a stray response
   EVENT_FIRST : READ_MODIFY_WRITE;
   EVENT_SECOND : VALUE_PAIR;
@@ -28,6 +33,7 @@ const
   -- Variants, switched by the Makefile
   RESERVE_AT_ARRIVAL : false;
   LONG_R2 : false;
+  HOLD_STOPS_REGISTER_OPS : false;
 
 type
   Hart : 0..HARTS-1;
@@ -36,9 +42,9 @@ type
   Line : 0..LINES-1;
   Pc : 0..PROGRAM_LENGTH;
   Ordinal : 0..ORDINAL_LIMIT;
-  Program : 0..PROGRAM_COUNT-1;
+  Program : 0..REVIEW_R2_STORES;
 
-  AccessKind : enum { A_END, A_LOAD, A_STORE, A_RECV };
+  AccessKind : enum { A_END, A_LOAD, A_STORE, A_RECV, A_REGISTER };
   ExecKind : enum { E_END, E_USE, E_DATA, E_VALUE };
   SlotState : enum { SLOT_FREE, SLOT_PENDING, SLOT_FILLED };
   HoldState : enum { HOLD_FREE, HOLD_RESERVED, HOLD_FULL };
@@ -93,13 +99,13 @@ type
     lane_data_count : 0..STORE_ENTRIES;
     lane_value : array [0..1] of Ordinal;
     lane_value_count : 0..2;
-    op_credits : 0..RECEIVE_DEPTH;
-    bus_credits : 0..BUS_CREDITS;
+    queued : 0..RECEIVE_HART_LIMIT;
+    credit_pending : 0..RECEIVE_HART_LIMIT;
   end;
 
   ReceiveQueue : record
-    entry : array [0..RECEIVE_DEPTH-1] of Message;
-    count : 0..RECEIVE_DEPTH;
+    entry : array [0..RECEIVE_HART_LIMIT-1] of Message;
+    count : 0..RECEIVE_HART_LIMIT;
   end;
 
   BusRegisters : record
@@ -108,6 +114,12 @@ type
   end;
 
   Waiting : record
+    hart : Hart;
+    op : Message;
+  end;
+
+  Stage : record
+    valid : boolean;
     hart : Hart;
     op : Message;
   end;
@@ -137,15 +149,15 @@ type
 
 var
   part : array [Hart] of Partition;
+  bus_credits : 0..BUS_CREDITS;
 
   receive : array [Hart] of ReceiveQueue;
-  pipe_valid : boolean;
-  pipe_hart : Hart;
-  pipe : Message;
+  a1 : Stage;
+  a2 : Stage;
   wait : array [0..WAIT_ENTRIES-1] of Waiting;
   wait_count : 0..WAIT_ENTRIES;
   store : array [Entry] of StoreEntry;
-  bus : array [Hart] of BusRegisters;
+  bus : BusRegisters;
   request_valid : boolean;
   request : Request;
   outstanding : array [Hart] of array [Slot] of boolean;
@@ -178,7 +190,7 @@ begin
   switch program
   case REVIEW_R2:
     if LONG_R2 then
-      -- three more stores between L and R1 fill the wait buffer and the receive queue
+      -- three more stores between L and R1 fill the hart's share of the receive queue
       switch pc
       case 0: op.kind := A_STORE; op.line := 0;
       case 1: op.kind := A_LOAD; op.line := 0;
@@ -209,6 +221,19 @@ begin
     case 0: op.kind := A_RECV;
     case 1: op.kind := A_LOAD; op.line := 1;
     case 2: op.kind := A_RECV;
+    endswitch;
+  case STORE_REGISTER_OPS:
+    switch pc
+    case 0, 1: op.kind := A_STORE; op.line := 0;
+    case 2, 3: op.kind := A_REGISTER;
+    endswitch;
+  case REVIEW_R2_STORES:
+    switch pc
+    case 0: op.kind := A_STORE; op.line := 0;
+    case 1: op.kind := A_STORE; op.line := 1;
+    case 2: op.kind := A_LOAD; op.line := 1;
+    case 3: op.kind := A_REGISTER;
+    case 4, 5: op.kind := A_RECV;
     endswitch;
   endswitch;
   return op;
@@ -252,6 +277,16 @@ begin
     case 0: return E_VALUE;
     case 1: return E_USE;
     case 2: return E_VALUE;
+    endswitch;
+  case STORE_REGISTER_OPS:
+    switch pc
+    case 0, 1: return E_DATA;
+    endswitch;
+  case REVIEW_R2_STORES:
+    switch pc
+    case 0, 1: return E_VALUE;
+    case 2, 3: return E_DATA;
+    case 4: return E_USE;
     endswitch;
   endswitch;
   return E_END;
@@ -300,9 +335,9 @@ begin
       if i < part[h].credit_count & part[h].credit[i] = e then count := count + 1; endif;
       if i < part[h].lane_data_count & part[h].lane_data[i].index = e then count := count + 1; endif;
     endfor;
-    for i : 0..BUS_CREDITS-1 do
-      if i < bus[h].count & bus[h].entry[i].index = e then count := count + 1; endif;
-    endfor;
+  endfor;
+  for i : 0..BUS_CREDITS-1 do
+    if i < bus.count & bus.entry[i].index = e then count := count + 1; endif;
   endfor;
   return count;
 end;
@@ -385,8 +420,8 @@ begin
   part[h].credit_count := 0;
   part[h].lane_data_count := 0;
   part[h].lane_value_count := 0;
-  part[h].op_credits := RECEIVE_DEPTH;
-  part[h].bus_credits := BUS_CREDITS;
+  part[h].queued := 0;
+  part[h].credit_pending := 0;
 end;
 
 -- Block and L2 port reset together, as the reset contract requires. L2 contents survive.
@@ -396,8 +431,6 @@ begin
     ClearPartition(h, part[h].program);
     undefine receive[h];
     receive[h].count := 0;
-    undefine bus[h];
-    bus[h].count := 0;
     l2_last_store[h] := 0;
     l2_last_load[h] := 0;
     for l : Line do
@@ -409,9 +442,13 @@ begin
       response[h][s].valid := false;
     endfor;
   endfor;
-  pipe_valid := false;
-  undefine pipe_hart;
-  undefine pipe;
+  bus_credits := BUS_CREDITS;
+  undefine bus;
+  bus.count := 0;
+  undefine a1;
+  a1.valid := false;
+  undefine a2;
+  a2.valid := false;
   undefine wait;
   wait_count := 0;
   for e : Entry do
@@ -434,19 +471,19 @@ begin
   return forall h : Hart do
       AccessKindOf(h) = A_END
       & ExecOpOf(part[h].program, part[h].exec_pc) = E_END
-      & receive[h].count = 0
-      & bus[h].count = 0
+      & part[h].queued = 0
       & part[h].lane_data_count = 0
       & part[h].lane_value_count = 0
       & (forall s : Slot do !response[h][s].valid & !outstanding[h][s] endforall)
     endforall
-    & !pipe_valid & wait_count = 0 & !request_valid & !answer_waiting
+    & bus.count = 0 & !a1.valid & !a2.valid
+    & wait_count = 0 & !request_valid & !answer_waiting
     & (forall e : Entry do !store[e].valid endforall);
 end;
 
 -- Start: one program per hart
 
-ruleset first : Program; second : Program do
+ruleset first : 0..PROGRAM_COUNT-1; second : 0..PROGRAM_COUNT-1 do
   startstate "programs"
     for h : Hart do
       for l : Line do
@@ -465,6 +502,19 @@ ruleset first : Program; second : Program do
     endif;
     ResetBlock();
   end;
+end;
+
+startstate "held memory path"
+  for h : Hart do
+    for l : Line do
+      memory[h][l] := 0;
+    endfor;
+  endfor;
+  reset_done := false;
+  events := false;
+  part[0].program := STORE_REGISTER_OPS;
+  part[1].program := REVIEW_R2_STORES;
+  ResetBlock();
 end;
 
 startstate "programs with events"
@@ -486,7 +536,8 @@ ruleset h : Hart do
 
   rule "send access op"
     AccessKindOf(h) != A_END
-    & part[h].op_credits > 0
+    & part[h].queued < RECEIVE_HART_LIMIT
+    & part[0].queued + part[1].queued < RECEIVE_DEPTH
     & (AccessKindOf(h) != A_LOAD
        | part[h].slot[part[h].allocate].state = SLOT_FREE)
     & (AccessKindOf(h) != A_RECV | part[h].hold = HOLD_FULL)
@@ -523,8 +574,8 @@ ruleset h : Hart do
       part[h].hold := HOLD_FREE;
       undefine part[h].hold_value;
     endswitch;
-    part[h].op_credits := part[h].op_credits - 1;
-    if receive[h].count = RECEIVE_DEPTH then
+    part[h].queued := part[h].queued + 1;
+    if receive[h].count = RECEIVE_HART_LIMIT then
       error "access op arrives at a full receive queue";
     endif;
     receive[h].entry[receive[h].count] := message;
@@ -598,15 +649,15 @@ ruleset h : Hart do
   end;
 
   rule "lanes return store data"
-    part[h].lane_data_count > 0 & part[h].bus_credits > 0
+    part[h].lane_data_count > 0 & bus_credits > 0
   ==>
   begin
-    part[h].bus_credits := part[h].bus_credits - 1;
-    if bus[h].count = BUS_CREDITS then
+    bus_credits := bus_credits - 1;
+    if bus.count = BUS_CREDITS then
       error "store data arrives at full receive registers";
     endif;
-    bus[h].entry[bus[h].count] := part[h].lane_data[0];
-    bus[h].count := bus[h].count + 1;
+    bus.entry[bus.count] := part[h].lane_data[0];
+    bus.count := bus.count + 1;
     for i : 0..STORE_ENTRIES-2 do
       if i + 1 < part[h].lane_data_count then
         part[h].lane_data[i] := part[h].lane_data[i + 1];
@@ -620,94 +671,133 @@ end;
 
 -- Access unit
 
+procedure PopReceive(h : Hart; var message : Message);
+begin
+  message := receive[h].entry[0];
+  if receive[h].count > 1 then
+    receive[h].entry[0] := receive[h].entry[1];
+  endif;
+  receive[h].count := receive[h].count - 1;
+  undefine receive[h].entry[receive[h].count];
+  part[h].credit_pending := part[h].credit_pending + 1;
+end;
+
+function HeadKind(h : Hart) : AccessKind;
+begin
+  if receive[h].count = 0 then
+    return A_END;
+  endif;
+  return receive[h].entry[0].kind;
+end;
+
+function A2CanMove() : boolean;
+begin
+  if !a2.valid then
+    return true;
+  endif;
+  if OlderWaiting(a2.hart)
+     | (a2.op.kind = A_LOAD & StoreMatch(a2.hart, a2.op.line))
+     | (a2.op.kind = A_STORE & !FreeEntryExists()) then
+    return wait_count < WAIT_ENTRIES;
+  endif;
+  return a2.op.kind = A_STORE | !request_valid;
+end;
+
 ruleset h : Hart do
 
-  -- A held pipe selects nothing, neither M nor W ops.
-  rule "select op"
-    !pipe_valid & receive[h].count > 0
+  -- A hart with an op in the wait buffer offers no memory op, but ops already in A1 and A2 go on.
+  rule "select memory op"
+    !a1.valid & (HeadKind(h) = A_LOAD | HeadKind(h) = A_STORE) & !OlderWaiting(h)
+  ==>
+  begin
+    a1.valid := true;
+    a1.hart := h;
+    PopReceive(h, a1.op);
+  end;
+
+  rule "select register op"
+    (HeadKind(h) = A_RECV | HeadKind(h) = A_REGISTER)
+    & (HOLD_STOPS_REGISTER_OPS -> A2CanMove())
   ==>
   var message : Message;
   begin
-    message := receive[h].entry[0];
-    for i : 0..RECEIVE_DEPTH-2 do
-      if i + 1 < receive[h].count then
-        receive[h].entry[i] := receive[h].entry[i + 1];
-      endif;
-    endfor;
-    receive[h].count := receive[h].count - 1;
-    undefine receive[h].entry[receive[h].count];
-    if part[h].op_credits = RECEIVE_DEPTH then
-      error "op credit arrives at a partition with every credit";
-    endif;
-    part[h].op_credits := part[h].op_credits + 1;
-    if message.kind = A_RECV then
-      if message.value != message.ordinal then
-        error "receive takes the wrong value";
-      endif;
-    else
-      pipe_valid := true;
-      pipe_hart := h;
-      pipe := message;
+    PopReceive(h, message);
+    if message.kind = A_RECV & message.value != message.ordinal then
+      error "receive takes the wrong value";
     endif;
   end;
 
-  rule "write store data"
-    bus[h].count > 0
+  rule "return op credit"
+    part[h].credit_pending > 0
   ==>
-  var data : StoreData;
   begin
-    data := bus[h].entry[0];
-    if bus[h].count > 1 then
-      bus[h].entry[0] := bus[h].entry[1];
-    endif;
-    bus[h].count := bus[h].count - 1;
-    undefine bus[h].entry[bus[h].count];
-    if !store[data.index].valid | store[data.index].hart != h | store[data.index].present then
-      error "store data for an entry that does not expect it";
-    endif;
-    store[data.index].present := true;
-    store[data.index].data := data.data;
-    if part[h].bus_credits = BUS_CREDITS then
-      error "store-bus credit arrives at a partition with every credit";
-    endif;
-    part[h].bus_credits := part[h].bus_credits + 1;
+    part[h].credit_pending := part[h].credit_pending - 1;
+    part[h].queued := part[h].queued - 1;
   end;
 
+end;
+
+rule "A1 to A2"
+  a1.valid & !a2.valid
+==>
+begin
+  a2 := a1;
+  undefine a1;
+  a1.valid := false;
+end;
+
+rule "write store data"
+  bus.count > 0
+==>
+var data : StoreData;
+begin
+  data := bus.entry[0];
+  if bus.count > 1 then
+    bus.entry[0] := bus.entry[1];
+  endif;
+  bus.count := bus.count - 1;
+  undefine bus.entry[bus.count];
+  if !store[data.index].valid | store[data.index].present then
+    error "store data for an entry that does not expect it";
+  endif;
+  store[data.index].present := true;
+  store[data.index].data := data.data;
+  if bus_credits = BUS_CREDITS then
+    error "store-bus credit arrives at a partition with every credit";
+  endif;
+  bus_credits := bus_credits + 1;
 end;
 
 rule "A2 load issues"
-  pipe_valid & pipe.kind = A_LOAD
-  & !StoreMatch(pipe_hart, pipe.line) & !OlderWaiting(pipe_hart) & !request_valid
+  a2.valid & a2.op.kind = A_LOAD
+  & !StoreMatch(a2.hart, a2.op.line) & !OlderWaiting(a2.hart) & !request_valid
 ==>
 begin
-  IssueLoad(pipe_hart, pipe);
-  pipe_valid := false;
-  undefine pipe;
-  undefine pipe_hart;
+  IssueLoad(a2.hart, a2.op);
+  undefine a2;
+  a2.valid := false;
 end;
 
 rule "A2 store takes entry"
-  pipe_valid & pipe.kind = A_STORE
-  & FreeEntryExists() & !OlderWaiting(pipe_hart)
+  a2.valid & a2.op.kind = A_STORE
+  & FreeEntryExists() & !OlderWaiting(a2.hart)
 ==>
 begin
-  TakeEntry(pipe_hart, pipe);
-  pipe_valid := false;
-  undefine pipe;
-  undefine pipe_hart;
+  TakeEntry(a2.hart, a2.op);
+  undefine a2;
+  a2.valid := false;
 end;
 
 rule "A2 op waits"
-  pipe_valid & wait_count < WAIT_ENTRIES
-  & (OlderWaiting(pipe_hart)
-     | (pipe.kind = A_LOAD & StoreMatch(pipe_hart, pipe.line))
-     | (pipe.kind = A_STORE & !FreeEntryExists()))
+  a2.valid & wait_count < WAIT_ENTRIES
+  & (OlderWaiting(a2.hart)
+     | (a2.op.kind = A_LOAD & StoreMatch(a2.hart, a2.op.line))
+     | (a2.op.kind = A_STORE & !FreeEntryExists()))
 ==>
 begin
-  PushWait(pipe_hart, pipe);
-  pipe_valid := false;
-  undefine pipe;
-  undefine pipe_hart;
+  PushWait(a2.hart, a2.op);
+  undefine a2;
+  a2.valid := false;
 end;
 
 ruleset i : 0..WAIT_ENTRIES-1 do
@@ -885,10 +975,11 @@ end;
 -- Invariants
 
 invariant "op credits are conserved"
-  forall h : Hart do part[h].op_credits + receive[h].count = RECEIVE_DEPTH endforall;
+  (forall h : Hart do part[h].queued = receive[h].count + part[h].credit_pending endforall)
+  & part[0].queued + part[1].queued <= RECEIVE_DEPTH;
 
 invariant "store-bus credits are conserved"
-  forall h : Hart do part[h].bus_credits + bus[h].count = BUS_CREDITS endforall;
+  bus_credits + bus.count = BUS_CREDITS;
 
 invariant "every entry awaiting data has one store-data credit"
   forall e : Entry do
