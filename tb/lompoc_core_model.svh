@@ -37,6 +37,8 @@ class lompoc_core_model;
   longint store_transfers;
   bit     store_transfer_now;
   longint ready_low [8];
+  lompoc_grant_spacing issue_spacing;
+  lompoc_grant_spacing branch_spacing;
 
   function new(int core, lompoc_reference scoreboard);
     this.core = core;
@@ -60,6 +62,8 @@ class lompoc_core_model;
     store_transfer_now = 1'b0;
     for (int q = 0; q < 8; q++)
       ready_low[q] = 0;
+    issue_spacing = new($sformatf("core %0d execute issue over its harts", core), HARTS_PER_CORE);
+    branch_spacing = new($sformatf("core %0d branch outcomes over its harts", core), HARTS_PER_CORE);
     reset();
   endfunction
 
@@ -97,8 +101,10 @@ class lompoc_core_model;
         ready_low[q]++;
 
     // Branch outcomes
-    if (seen.branch_valid)
+    if (seen.branch_valid) begin
       scoreboard.check_branch(core, int'(seen.branch_hart), seen.branch_taken);
+      branch_spacing.note(int'(seen.branch_hart));
+    end
 
     // Issued ops
     drive.issue_ready = !issue_stall && ($urandom_range(99) < issue_ready_percent);
@@ -159,6 +165,7 @@ class lompoc_core_model;
     int kind = scoreboard.check_issue(core, op, operand);
     lane_item_t item;
     issues[hart]++;
+    issue_spacing.note(hart);
     if (kind == EXEC_STORE_DATA) begin
       item.data = scoreboard.store_stream[g].pop_front();
       if (store_batch > 0)

@@ -104,6 +104,8 @@ class lompoc_l2_model;
       if (seen.req_kind == REQ_STORE)
         write_line(seen.req_addr, seen.req_mask, seen.req_data);
     end
+    if (!(seen.req_valid && drive.req_ready && seen.req_kind == REQ_LOAD))
+      scoreboard.last_cycle_without_load = longint'(bench_cycle);
     request_waiting = seen.req_valid && !drive.req_ready;
     held_request = seen;
 

@@ -55,7 +55,16 @@ class lompoc_reference;
   int     receive_wait_max;
   int     receive_waits;
   int     store_drain_max;
+  int     store_drain_min;
   int     store_drains;
+  lompoc_grant_spacing load_spacing;
+
+  // A store may not drain ahead of loads before its data has waited 16 cycles. It is
+  // judged only when the port took a load in every cycle since its data came, the
+  // sign that a load sat in A2 throughout.
+  bit     drain_floor_check;
+  longint last_cycle_without_load;
+  int     drain_floor_checks;
 
   function new();
     for (int g = 0; g < HARTS; g++)
@@ -66,7 +75,12 @@ class lompoc_reference;
     receive_wait_max = 0;
     receive_waits = 0;
     store_drain_max = 0;
+    store_drain_min = 1 << 30;
     store_drains = 0;
+    load_spacing = new("load requests over the sixteen harts", HARTS);
+    drain_floor_check = 1'b0;
+    last_cycle_without_load = 0;
+    drain_floor_checks = 0;
     clear();
   endfunction
 
@@ -241,6 +255,7 @@ class lompoc_reference;
     if (expected.last_store >= stores_seen[g])
       fail($sformatf("hart %0d load %0d to line %h left before its older store %0d to that line",
                      g, index, expected.line, expected.last_store));
+    load_spacing.note(g);
     last_slot[g] = slot;
     tag_busy[request.req_tag] = 1'b1;
     tag_hart[request.req_tag] = g;
@@ -263,6 +278,7 @@ class lompoc_reference;
     int g;
     int index;
     int late;
+    int waited;
     expected_store_t expected;
     if (request.req_tag != '0)
       fail($sformatf("store request with tag %h, stores carry tag 0", request.req_tag));
@@ -299,9 +315,18 @@ class lompoc_reference;
     if (!store_data_cycle[g].exists(index))
       fail($sformatf("hart %0d store %0d reached the L2 before the lanes sent its data", g, index));
     else begin
+      waited = int'(bench_cycle - store_data_cycle[g][index]);
       store_drains++;
-      if (int'(bench_cycle - store_data_cycle[g][index]) > store_drain_max)
-        store_drain_max = int'(bench_cycle - store_data_cycle[g][index]);
+      if (waited > store_drain_max)
+        store_drain_max = waited;
+      if (waited < store_drain_min)
+        store_drain_min = waited;
+      if (drain_floor_check && last_cycle_without_load <= store_data_cycle[g][index]) begin
+        drain_floor_checks++;
+        if (waited < 16)
+          fail($sformatf("hart %0d store %0d drained %0d cycles after its data while loads took every request cycle",
+                         g, index, waited));
+      end
     end
     stores_seen[g]++;
     store_requests_total++;

@@ -173,6 +173,12 @@ module lompoc_tb;
   longint progress_cycle = 0;
   longint store_four_way = 0;
   bit     stalls_done = 1'b0;
+  lompoc_grant_spacing core_branch_spacing;
+  bit     store_share_check = 1'b0;
+  int     store_share_worst = 0;
+  int     store_share_spans = 0;
+  bit     store_share_open = 1'b0;
+  longint store_share_taken [CORES];
 
   // Every model acts at the falling edge: it sees the outputs of the current
   // cycle and drives inputs that the block samples at the next rising edge.
@@ -237,6 +243,12 @@ module lompoc_tb;
     end
     if (transfers == CORES)
       store_four_way++;
+    if (active)
+      for (int c = 0; c < CORES; c++)
+        if (core_branch_valid[c])
+          core_branch_spacing.note(c);
+    if (store_share_check)
+      check_store_share();
 
     l2_seen.req_valid = l2_req_valid;
     l2_seen.req_kind = l2_req_kind;
@@ -268,6 +280,37 @@ module lompoc_tb;
       $display("BENCH FAIL: test %s stopped at cycle %0d after %0d error(s)", test_name, bench_cycle, error_count);
       $finish;
     end
+  endfunction
+
+  // Through each span of cycles in which all four cores offer store data, the
+  // round robin of the macro write port over partitions keeps their counts together
+  function automatic void check_store_share();
+    longint low;
+    longint high;
+    for (int c = 0; c < CORES; c++)
+      if (!core_store_valid[c]) begin
+        store_share_open = 1'b0;
+        return;
+      end
+    if (!store_share_open) begin
+      store_share_open = 1'b1;
+      store_share_spans++;
+      for (int c = 0; c < CORES; c++)
+        store_share_taken[c] = 0;
+    end
+    for (int c = 0; c < CORES; c++)
+      if (cores[c].store_transfer_now)
+        store_share_taken[c]++;
+    low = store_share_taken[0];
+    high = store_share_taken[0];
+    for (int c = 1; c < CORES; c++) begin
+      if (store_share_taken[c] < low)
+        low = store_share_taken[c];
+      if (store_share_taken[c] > high)
+        high = store_share_taken[c];
+    end
+    if (int'(high - low) > store_share_worst)
+      store_share_worst = int'(high - low);
   endfunction
 
   // The registered reset is active from the third cycle of rst_n low to the
@@ -451,10 +494,14 @@ module lompoc_tb;
     loads = l2.load_requests;
     returns = l2.returns;
     switches = l2.return_switches;
+    scoreboard.load_spacing.start();
     cycles(window);
     for (int g = 0; g < HARTS; g++)
       if (scoreboard.expected_loads[g].size() == 0)
         fail($sformatf("hart %0d ran out of loads inside the measurement window", g));
+    // Round robin over partitions and over the harts of each gives every hart
+    // exactly one load in sixteen while all of them have loads waiting
+    scoreboard.load_spacing.stop(15);
     load_rate = real'(l2.load_requests - loads) / window;
     return_rate = real'(l2.returns - returns) / window;
     $display("steady window: cycles %0d to %0d (%0.1f ns to %0.1f ns)", window_start, window_start + window,
@@ -511,18 +558,34 @@ module lompoc_tb;
              scoreboard.stores_seen[0]);
     // Without the wait buffer the fifteen harts get about 0.1; with it they lose only the
     // read-modify-write hart's own share of the port and the cycles that its full wait buffer holds A2
-    check_bound("load requests a cycle of the fifteen streaming harts", others, 0.85, 1'b0);
+    check_bound("load requests a cycle of the fifteen streaming harts", others, 0.9, 1'b0);
     finish_run();
   endtask
 
-  // Values, stores and same-line loads interleaved, with the review's deadlock case on four harts
+  // Execute strand V1, V2, D, U; access strand S, L (same line), R1, R2
+  function automatic void review_case(int g, logic [31:0] offset);
+    logic [63:0] first = sext($urandom);
+    logic [63:0] second = sext($urandom);
+    logic [63:0] line_start;
+    scoreboard.emit_exec(g, EXEC_VALUE, {64'd0, first});
+    scoreboard.emit_exec(g, EXEC_VALUE, {64'd0, second});
+    scoreboard.emit_exec(g, EXEC_STORE_DATA, generator.store_data(g));
+    scoreboard.emit_exec(g, EXEC_LOAD_USE);
+    line_start = scoreboard.read_register(g, 0) + sext(offset);
+    line_start[3:0] = 4'd0;
+    scoreboard.emit_access(g, OP_STORE, 0, 0, $urandom_range(7), offset);
+    scoreboard.emit_access(g, OP_LOAD, 0, 0, 0, 32'(line_start - scoreboard.read_register(g, 0)) + 32'($urandom_range(15)));
+    scoreboard.emit_access(g, OP_RECV, 4, 0, 0, 0);
+    scoreboard.emit_access(g, OP_RECV, 5, 0, 0, 0);
+    generator.branch(g, 0, 4, first[31:0]);
+    generator.branch(g, 0, 5, second[31:0]);
+  endfunction
+
+  // Values, stores and same-line loads interleaved, with the review's deadlock case
+  // on four harts and then on all sixteen
   task automatic test_value_store_order();
     int directed [4] = '{0, 5, 10, 15};
     statement_mix_t mix;
-    logic [63:0] first;
-    logic [63:0] second;
-    logic [31:0] offset;
-    logic [63:0] line_start;
 
     mix = full_mix();
     mix.value = 10;
@@ -535,27 +598,22 @@ module lompoc_tb;
           generator.random_statement(g, mix);
     end
     foreach (directed[i])
-      for (int repeat_index = 0; repeat_index < 12; repeat_index++) begin
-        // Execute strand V1, V2, D, U; access strand S, L (same line), R1, R2
-        first = sext($urandom);
-        second = sext($urandom);
-        offset = 32'(repeat_index * 64);
-        scoreboard.emit_exec(directed[i], EXEC_VALUE, {64'd0, first});
-        scoreboard.emit_exec(directed[i], EXEC_VALUE, {64'd0, second});
-        scoreboard.emit_exec(directed[i], EXEC_STORE_DATA, generator.store_data(directed[i]));
-        scoreboard.emit_exec(directed[i], EXEC_LOAD_USE);
-        line_start = scoreboard.read_register(directed[i], 0) + sext(offset);
-        line_start[3:0] = 4'd0;
-        scoreboard.emit_access(directed[i], OP_STORE, 0, 0, $urandom_range(7), offset);
-        scoreboard.emit_access(directed[i], OP_LOAD, 0, 0, 0,
-                               32'(line_start - scoreboard.read_register(directed[i], 0)) + 32'($urandom_range(15)));
-        scoreboard.emit_access(directed[i], OP_RECV, 4, 0, 0, 0);
-        scoreboard.emit_access(directed[i], OP_RECV, 5, 0, 0, 0);
-        generator.branch(directed[i], 0, 4, first[31:0]);
-        generator.branch(directed[i], 0, 5, second[31:0]);
-      end
+      for (int repeat_index = 0; repeat_index < 12; repeat_index++)
+        review_case(directed[i], 32'(repeat_index * 64));
     configure_cores(100, 100, 3, 12, 6, 20);
     leave_reset();
+    wait_drained("four-hart program", 4000);
+
+    // The same case on all sixteen harts at once against slow value lanes. The
+    // wait buffer fills and holds the memory path, and only the register path,
+    // which keeps running, can deliver the receives that free the values.
+    for (int g = 0; g < HARTS; g++)
+      for (int repeat_index = 0; repeat_index < 5; repeat_index++)
+        review_case(g, 32'h8000 + 32'(repeat_index * 64));
+    scoreboard.wait_entries_floor += 80;
+    configure_cores(100, 100, 3, 12, 30, 60);
+    wait_drained("review case on sixteen harts", 6000);
+    $display("review case on sixteen harts, five times each, finished by cycle %0d", bench_cycle);
     finish_run();
   endtask
 
@@ -668,7 +726,28 @@ module lompoc_tb;
       fail("the load streams ended before the receives");
     // Up to eight older ops of the hart sit in its partition's receive queue,
     // and each waits at most one round of the four partitions and the turn bit.
-    check_bound("cycles from a value to its receive's branch outcome", scoreboard.receive_wait_max, 100, 1'b1);
+    check_bound("cycles from a value to its receive's branch outcome", scoreboard.receive_wait_max, 64, 1'b1);
+    wait_drained("receive program", 3000);
+
+    // Every hart streams branches, so the register slot of A0 rotates over
+    // the partitions and over the harts of each
+    for (int g = 13; g < HARTS; g++)
+      generator.init_registers(g);
+    wait_drained("register set-up", 500);
+    for (int g = 0; g < HARTS; g++)
+      repeat (100)
+        generator.branch(g, $urandom_range(7), $urandom_range(7, 4), $urandom);
+    cycles(80);
+    core_branch_spacing.start();
+    for (int c = 0; c < CORES; c++)
+      cores[c].branch_spacing.start();
+    cycles(1000);
+    for (int g = 0; g < HARTS; g++)
+      if (scoreboard.expected_branches[g].size() == 0)
+        fail($sformatf("hart %0d ran out of branches inside the fairness window", g));
+    core_branch_spacing.stop(3);
+    for (int c = 0; c < CORES; c++)
+      cores[c].branch_spacing.stop(3);
     finish_run();
   endtask
 
@@ -712,7 +791,58 @@ module lompoc_tb;
     check_bound("plain ops a cycle, hart 0 alone", real'(cores[0].issues[0] - alone) / window, 0.99, 1'b0);
     check_bound("plain ops a cycle, hart 9 beside a full queue", real'(cores[2].issues[1] - beside) / window, 0.99, 1'b0);
     check_bound("load-use ops a cycle, hart 6 streaming loads", real'(cores[1].issues[2] - streaming) / window, 0.99, 1'b0);
+    wait_drained("single streams", 3000);
+
+    // All sixteen harts stream plain ops, so each core's issue rotates over its harts
+    for (int g = 0; g < HARTS; g++)
+      repeat (300)
+        generator.plain(g);
+    cycles(40);
+    for (int c = 0; c < CORES; c++)
+      cores[c].issue_spacing.start();
+    cycles(800);
+    for (int g = 0; g < HARTS; g++)
+      if (scoreboard.expected_issues[g].size() == 0)
+        fail($sformatf("hart %0d ran out of plain ops inside the fairness window", g));
+    for (int c = 0; c < CORES; c++)
+      cores[c].issue_spacing.stop(3);
+    wait_drained("plain streams", 3000);
+
+    // One hart's loads and three harts' branches leave a receive queue together,
+    // two entries a cycle, so credits back up; then every hart must stream alone again
+    for (int c = 0; c < CORES; c++) begin
+      for (int h = 0; h < HARTS_PER_CORE; h++)
+        generator.init_registers(c * HARTS_PER_CORE + h);
+      for (int round = 0; round < HARTS_PER_CORE; round++) begin
+        for (int h = 0; h < HARTS_PER_CORE; h++)
+          for (int i = 0; i < 40; i++)
+            if (h == round)
+              generator.load(c * HARTS_PER_CORE + h, 1, 32'(i * 16));
+            else
+              generator.branch(c * HARTS_PER_CORE + h, $urandom_range(7), $urandom_range(7, 4), $urandom);
+        wait_drained("loads beside branches", 2000);
+      end
+    end
+    for (int g = 0; g < HARTS; g++)
+      stream_alone(g);
+    $display("every hart streamed alone at one load a cycle after the double-free bursts");
     finish_run();
+  endtask
+
+  // One hart streams loads with the rest of the block idle; it needs every op credit of its partition back
+  task automatic stream_alone(int g);
+    longint loads;
+    for (int i = 0; i < 170; i++)
+      generator.load_post(g, 0, 32'd16);
+    cycles(60);
+    loads = scoreboard.loads_seen[g];
+    cycles(100);
+    if (scoreboard.expected_loads[g].size() == 0)
+      fail($sformatf("hart %0d ran out of loads inside its window", g));
+    if (scoreboard.loads_seen[g] - loads < 99)
+      fail($sformatf("hart %0d alone sent %0d loads in 100 cycles, at least 99 expected", g,
+                     scoreboard.loads_seen[g] - loads));
+    wait_drained("single-hart stream", 1000);
   endtask
 
   // All four partitions send store data in the same cycles
@@ -726,8 +856,12 @@ module lompoc_tb;
     for (int c = 0; c < CORES; c++)
       cores[c].store_batch = 32;
     leave_reset();
+    store_share_check = 1'b1;
     wait_drained("stores", 4000);
+    store_share_check = 1'b0;
     check_bound("cycles with store data from all four cores", real'(store_four_way), 8, 1'b0);
+    check_bound("spans in which all four cores offer store data", real'(store_share_spans), 8, 1'b0);
+    check_bound("store lines taken in one span, most minus fewest over the cores", real'(store_share_worst), 2, 1'b1);
     finish_run();
   endtask
 
@@ -756,29 +890,76 @@ module lompoc_tb;
     join_none
     wait_drained("program", 8000);
     stalls_done = 1'b1;
+
+    // Memory ops held in A2 by a slow L2 while the same harts' register ops pass them
+    for (int g = 0; g < HARTS; g++)
+      repeat (6)
+        high_base_round(g);
+    configure_cores(100, 100, 1, 6, 5, 20);
+    l2.ready_percent = 30;
+    wait_drained("held post-increments", 8000);
     finish_run();
   endtask
 
-  // One store among fifteen harts streaming loads
+  // Post-increments on a base with its high word set (bit 43 among them), checked
+  // through later addresses and through branches on the shifted-down high bits
+  function automatic void high_base_round(int g);
+    logic [31:0] high = ($urandom & 32'h7FFF_F003) | 32'h0000_0800;
+    logic [63:0] data = {($urandom & 32'h7FFF_FFFF) | 32'h0000_0800, $urandom};
+    generator.alu(g, 6, 0, 0, high);
+    repeat (3)
+      generator.load_post(g, 0, 32'd16);
+    generator.store(g, 0, 32'd32, 3, 1'b1);
+    generator.load_post(g, 0, 32'hFFFF_FFF0);
+    generator.alu(g, 5, 4, 0, 32'd32);
+    generator.branch(g, 0, 4, 32'(scoreboard.read_register(g, 4)));
+    generator.branch(g, 0, 4, 32'(scoreboard.read_register(g, 4)) ^ 32'h0000_0800);
+    generator.value(g, 5, data);
+    generator.alu(g, 0, 0, 0, 32'd64);
+    generator.load(g, 0, 32'd8);
+    generator.load_post(g, 0, 32'd16);
+    generator.alu(g, 5, 6, 5, 32'd32);
+    generator.branch(g, 0, 6, 32'(scoreboard.read_register(g, 6)));
+    generator.alu(g, 5, 7, 0, 32'd40);
+    generator.branch(g, 0, 7, 32'(scoreboard.read_register(g, 7)));
+  endfunction
+
+  // Stores alone, then one store among fifteen harts streaming loads, then stores
+  // that find the low entries held by stores whose data is late
   task automatic test_store_drain();
     int stores = 10;
     int waited = 0;
+
+    // With the request register free an ordinary drain goes at once. Every other
+    // store is followed by a load of the hart to another line, which passes it.
+    generator.init_registers(15);
+    for (int i = 0; i < 8; i++) begin
+      repeat (30)
+        generator.reserved(15);
+      generator.store(15, 0, 32'(i * 64), 3);
+      if (i % 2 == 1)
+        generator.load(15, 0, 32'(i * 64 + 32));
+    end
+    cores[3].store_delay_min = 1;
+    cores[3].store_delay_max = 2;
+    leave_reset();
+    wait_drained("stores alone", 1000);
+    check_bound("cycles from store data to its L2 request in an idle block", scoreboard.store_drain_max, 12, 1'b1);
+
+    scoreboard.store_drain_max = 0;
+    scoreboard.drain_floor_check = 1'b1;
     for (int g = 0; g < 15; g++) begin
       generator.init_registers(g);
       for (int i = 0; i < 150; i++)
         generator.load(g, 1, 32'(i * 16));
     end
-    generator.init_registers(15);
     for (int i = 0; i < stores; i++) begin
       repeat (30)
         generator.reserved(15);
-      generator.store(15, 0, 32'(i * 64), 3);
+      generator.store(15, 0, 32'(i * 64 + 4096), 3);
     end
-    cores[3].store_delay_min = 1;
-    cores[3].store_delay_max = 2;
-    leave_reset();
 
-    while (scoreboard.stores_seen[15] < stores && waited < 4000) begin
+    while (scoreboard.stores_seen[15] < stores + 8 && waited < 4000) begin
       @(posedge clk);
       waited++;
     end
@@ -786,7 +967,39 @@ module lompoc_tb;
       fail("the load streams ended before the last store");
     // Sixteen cycles of waiting with its data present, plus the path into the data macros and out to the port
     check_bound("cycles from store data to its L2 request", scoreboard.store_drain_max, 40, 1'b1);
-    finish_run();
+    wait_drained("loads and one store", 3000);
+
+    // Hart 8 adds one store whose data comes late each step, so the step's store
+    // of hart 15 takes entry 1, then 2, up to 18, and must wait out its sixteen
+    // cycles behind the loads. Both harts spend 40 register-slot ops a step.
+    scoreboard.store_drain_max = 0;
+    for (int g = 0; g < 8; g++)
+      for (int i = 0; i < 250; i++)
+        generator.load(g, 1, 32'(i * 16 + 8192));
+    generator.init_registers(8);
+    cores[2].store_delay_min = 1800;
+    cores[2].store_delay_max = 1850;
+    for (int step = 0; step < 18; step++) begin
+      generator.store(8, 2, 32'(step * 16), 3);
+      repeat (40)
+        generator.reserved(8);
+      repeat (20)
+        generator.reserved(15);
+      generator.store(15, 0, 32'(step * 64 + 8192), $urandom_range(7));
+      repeat (20)
+        generator.reserved(15);
+    end
+    while (scoreboard.stores_seen[15] < stores + 26 && waited < 8000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (scoreboard.stores_seen[8] > 0)
+      fail("the stores that hold the low entries drained before hart 15's last store");
+    if (scoreboard.expected_loads[1].size() == 0)
+      fail("the load streams ended before hart 15's last store");
+    check_bound("cycles from store data to its L2 request, entries 1 to 18", scoreboard.store_drain_max, 40, 1'b1);
+    check_bound("stores judged against the sixteen-cycle floor", scoreboard.drain_floor_checks, 26, 1'b0);
+    finish_run(6000);
   endtask
 
   // Configuration packets, a read while the request channel is blocked, and the counters
@@ -922,6 +1135,7 @@ module lompoc_tb;
     for (int c = 0; c < CORES; c++)
       cores[c] = new(c, scoreboard);
     l2 = new(scoreboard);
+    core_branch_spacing = new("branch outcomes over the four partitions", CORES);
     models_built = 1'b1;
     $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
 
@@ -929,14 +1143,14 @@ module lompoc_tb;
     case (test_name)
       "workload":          begin cycle_limit = 12000; test_workload(); end
       "read_modify_write": begin cycle_limit = 6000;  test_read_modify_write(); end
-      "value_store_order": begin cycle_limit = 6000;  test_value_store_order(); end
+      "value_store_order": begin cycle_limit = 12000; test_value_store_order(); end
       "value_burst":       begin cycle_limit = 6000;  test_value_burst(); end
       "reset":             begin cycle_limit = 6000;  test_reset(); end
-      "receive_wait":      begin cycle_limit = 6000;  test_receive_wait(); end
-      "exec_rate":         begin cycle_limit = 6000;  test_exec_rate(); end
+      "receive_wait":      begin cycle_limit = 9000;  test_receive_wait(); end
+      "exec_rate":         begin cycle_limit = 16000; test_exec_rate(); end
       "store_data_bus":    begin cycle_limit = 6000;  test_store_data_bus(); end
-      "backpressure":      begin cycle_limit = 12000; test_backpressure(); end
-      "store_drain":       begin cycle_limit = 6000;  test_store_drain(); end
+      "backpressure":      begin cycle_limit = 20000; test_backpressure(); end
+      "store_drain":       begin cycle_limit = 12000; test_store_drain(); end
       "config":            begin cycle_limit = 8000;  test_config(); end
       "mixed":             begin cycle_limit = 8000;  test_mixed(); end
       default: begin

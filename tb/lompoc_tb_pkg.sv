@@ -182,6 +182,7 @@ package lompoc_tb_pkg;
     return {mix, ~mix, mix ^ 32'h85EB_CA6B, {mix[15:0], mix[31:16]}};
   endfunction
 
+  `include "lompoc_grant_spacing.svh"
   `include "lompoc_reference.svh"
   `include "lompoc_generator.svh"
   `include "lompoc_core_model.svh"
