@@ -34,9 +34,10 @@ bench:
 model:
 	$(MAKE) -C model BUILD=$(CURDIR)/build/model
 
-# The partition through global placement, then the flow's own stop conditions
+# The partition through global placement, then the flow's own stop conditions. The flows run
+# their own steps in order, so they get no share of the parallel jobs above.
 ci-place:
-	$(MAKE) -C flow DESIGN=lompoc_partition WORK_HOME=$(CURDIR)/$(PART_CI) NUM_CORES=8 global-place
+	$(MAKE) -j1 -C flow DESIGN=lompoc_partition WORK_HOME=$(CURDIR)/$(PART_CI) NUM_CORES=8 global-place
 	CHECK_ODB=$(PART_CI_RESULTS)/3_3_place_gp.odb CHECK_SDC=constraints/lompoc_partition.sdc \
 	  CHECK_LIBS="$(SLOW_LIBS)" LOMPOC_MODE=func $(OPENROAD) scripts/check_placed.tcl
 
@@ -48,7 +49,7 @@ ci-floorplan: ci-place
 # Constraints and taps before routing: the placed partition, and the top's synthesized netlist
 ci-early: ci-place
 	signoff run signoff/lompoc_partition.toml --early $(PART_CI_RESULTS)/3_3_place_gp.odb --out $(CI_DIR)/signoff/partition_early
-	$(MAKE) -C flow/top WORK_HOME=$(CURDIR)/$(CI_DIR)/flowtop synth
+	$(MAKE) -j1 -C flow/top WORK_HOME=$(CURDIR)/$(CI_DIR)/flowtop NUM_CORES=4 synth
 	signoff run signoff/lompoc_dae.toml --early $(CI_DIR)/flowtop/results/asap7/lompoc_dae/base/1_2_yosys.v --out $(CI_DIR)/signoff/top_early
 
 partition:
