@@ -15,6 +15,10 @@ PART_CI := $(CI_DIR)/flow/lompoc_partition
 PART_CI_RESULTS := $(PART_CI)/results/asap7/lompoc_partition/base
 PART_RESULTS := build/flow/lompoc_partition/results/asap7/lompoc_partition/base
 OPENROAD := openroad -exit -no_init -no_splash
+TOP_CI := $(CURDIR)/$(CI_DIR)/flowtop
+TOP_CI_NETLIST := $(TOP_CI)/results/asap7/lompoc_dae/base/1_2_yosys.v
+
+include flow/common/asap7_cells.mk
 
 .PHONY: ci bench function model partition top check ci-place ci-early ci-floorplan clean
 
@@ -49,8 +53,9 @@ ci-floorplan: ci-place
 # Constraints and taps before routing: the placed partition, and the top's synthesized netlist
 ci-early: ci-place
 	signoff run signoff/lompoc_partition.toml --early $(PART_CI_RESULTS)/3_3_place_gp.odb --out $(CI_DIR)/signoff/partition_early
-	$(MAKE) -j1 -C flow/top WORK_HOME=$(CURDIR)/$(CI_DIR)/flowtop NUM_CORES=4 synth
-	signoff run signoff/lompoc_dae.toml --early $(CI_DIR)/flowtop/results/asap7/lompoc_dae/base/1_2_yosys.v --out $(CI_DIR)/signoff/top_early
+	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk FLOW_DIR=$(CURDIR)/flow REPO_DIR=$(CURDIR) \
+	  WORK_HOME=$(TOP_CI) NUM_CORES=4 'DONT_USE_CELLS=$(DONT_USE_CELLS)' $(TOP_CI_NETLIST)
+	signoff run signoff/lompoc_dae.toml --early $(TOP_CI_NETLIST) --out $(CI_DIR)/signoff/top_early
 
 partition:
 	$(MAKE) -C flow DESIGN=lompoc_partition place reports image

@@ -79,18 +79,17 @@ foreach inst $macros {
     set box [$inst getBBox]
     set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
     result [expr {$inside && [$inst isFixed]}] macro_placed "[$inst getName] at [um [$box xMin]] [um [$box yMin]] [$inst getOrient], fixed [$inst isFixed]"
+    # The keep-out is the row cut around the macro: no row may reach within the halo.
     set intruders 0
     set x0 [expr {[$box xMin] - $halo * $dbu}]
     set x1 [expr {[$box xMax] + $halo * $dbu}]
     set y0 [expr {[$box yMin] - $halo * $dbu}]
     set y1 [expr {[$box yMax] + $halo * $dbu}]
-    foreach other [$block getInsts] {
-        set master [$other getMaster]
-        if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} continue
-        set cell [$other getBBox]
-        if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} { incr intruders }
+    foreach row [$block getRows] {
+        set cut [$row getBBox]
+        if {[$cut xMax] > $x0 && [$cut xMin] < $x1 && [$cut yMax] > $y0 && [$cut yMin] < $y1} { incr intruders }
     }
-    result [expr {$intruders == 0}] macro_keepout "[$inst getName]: $intruders cells within $halo um"
+    result [expr {$intruders == 0}] macro_keepout "[$inst getName]: $intruders rows within $halo um"
 }
 
 # Pin sides and order. core_* pins in the core's pin order along the north edge, lowest bit first.
