@@ -50,11 +50,15 @@ ci-floorplan: ci-place
 	  $(OPENROAD) scripts/check_floorplan.tcl
 	scripts/check_floorplan_selftest.sh $(PART_CI_RESULTS)/3_3_place_gp.odb
 
-# Constraints and taps before routing: the placed partition, and the top's synthesized netlist
+# Constraints and taps before routing: the placed partition, and the top's synthesized netlist. The top
+# takes the partition from a Liberty view, which CI writes from the partition's global placement.
 ci-early: ci-place
 	signoff run signoff/lompoc_partition.toml --early $(PART_CI_RESULTS)/3_3_place_gp.odb --out $(CI_DIR)/signoff/partition_early
+	CHECK_ODB=$(PART_CI_RESULTS)/3_3_place_gp.odb CHECK_SDC=constraints/lompoc_partition.sdc CHECK_LIBS="$(SLOW_LIBS)" \
+	  LOMPOC_MODE=func VIEW_LIB=$(PART_CI_RESULTS)/lompoc_partition_slow.lib $(OPENROAD) scripts/placed_partition_view.tcl
 	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk FLOW_DIR=$(CURDIR)/flow REPO_DIR=$(CURDIR) \
-	  WORK_HOME=$(TOP_CI) NUM_CORES=4 'DONT_USE_CELLS=$(DONT_USE_CELLS)' $(TOP_CI_NETLIST)
+	  WORK_HOME=$(TOP_CI) PARTITION_VIEWS=$(CURDIR)/$(PART_CI_RESULTS) NUM_CORES=4 'DONT_USE_CELLS=$(DONT_USE_CELLS)' \
+	  $(TOP_CI_NETLIST)
 	signoff run signoff/lompoc_dae.toml --early $(TOP_CI_NETLIST) --out $(CI_DIR)/signoff/top_early
 
 partition:

@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 	FLOW_DIR=$(FLOW_DIR) REPO_DIR=$(REPO_DIR) WORK_HOME=$(WORK_HOME) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: techsetup techsetup-check synth floorplan place reports image check-vt clean
+.PHONY: techsetup techsetup-check synth floorplan place reports image check-vt clean cts grt route finish views route-image
 
 techsetup:
 	tclsh $(REPO_DIR)/scripts/techsetup/asap7_cells.tcl $(FLOW_DIR)/common/asap7_cells.mk
@@ -38,6 +38,38 @@ global-place: floorplan
 
 place: floorplan
 	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+# Global route alone, to judge a change before detailed routing
+grt: cts
+	$(ORFS) grt
+
+route: cts
+	$(ORFS) route
+
+# Fill, final report, 6_final.odb and the merged GDS
+finish: route
+	$(ORFS) finish
+
+# Picture of the routed block
+route-image: finish
+	$(PYTHON_EXE) $(FLOW_DIR)/common/routed_image.py $(RESULTS)/6_final.gds \
+		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(REPO_DIR)/build/flow/$(DESIGN)_routed.png
+
+# Timing views at each corner, each in a session of its own, and the abstract LEF. With several
+# corners loaded, every view would get the slow corner's clock-to-output.
+VIEWS = $(WORK_HOME)/views
+ABSTRACT = $(REPO_DIR)/build/flow/abstract
+views: finish
+	for corner in slow fast typical; do \
+		$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			CORNERS=$$corner VIEWS_DIR=$(VIEWS) || exit 1; \
+	done
+	mkdir -p $(ABSTRACT)
+	cp $(RESULTS)/$(DESIGN).lef $(ABSTRACT)/$(DESIGN).lef
+	cp $(VIEWS)/$(DESIGN)_slow.lib $(ABSTRACT)/$(DESIGN).lib
 
 reports: place
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/common/report_placed.tcl

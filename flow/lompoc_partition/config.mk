@@ -35,3 +35,23 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
 export PLACE_DENSITY = 0.62
+
+# Scan chains, stitched by location once global placement has put the flops down
+export SCAN_CHAIN_BITS = 0 1 2 3
+export SCAN_PORT_BUFFER = $(MIN_BUF_CELL_AND_PORTS)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/post_global_place.tcl
+
+# Clock tree
+# Timing repair runs in POST_CTS_TCL, after the SDC is read again against the built tree. ORFS
+# has unset SDC_FILE by then, so the path goes under a name of our own.
+export FLOW_SDC_FILE = $(SDC_FILE)
+# The builder takes the largest buffer offered for every level. A leaf here clocks about ten
+# flops within a few um (10 fF or so), which BUFx4 drives with a slew near 15 ps, and BUFx12 is
+# ample for the trunk, so the tree gets those sizes of the LVT clock buffer list.
+export CTS_BUF_LIST := $(filter BUFx4_% BUFx8_% BUFx12_%,$(CTS_BUF_LIST))
+export PRE_CTS_TCL = $(FLOW_DIR)/common/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Views
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -14,7 +14,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/top/config.mk WORK_HOME
 
 RESULTS = $(WORK_HOME)/results/asap7/lompoc_dae/base
 
-.PHONY: synth floorplan place strip_report image clean
+.PHONY: synth floorplan place strip_report check image clean
 synth:
 	$(ORFS) synth
 
@@ -24,8 +24,15 @@ floorplan:
 place:
 	$(ORFS) place
 
-strip_report: place
+strip_report:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/top/strip_report.tcl RUN_LOG_NAME_STEM=strip_report
+
+check:
+	CHECK_ODB=$(RESULTS)/3_place.odb openroad -no_init -no_splash -threads 1 -exit $(FLOW_DIR)/top/check_floorplan.tcl
+
+image:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/top/image.tcl RUN_LOG_NAME_STEM=image IMAGE_RECTS=$(WORK_HOME)/lompoc_dae_placed.txt
+	$(PYTHON_EXE) $(FLOW_DIR)/top/image.py $(WORK_HOME)/lompoc_dae_placed.txt $(WORK_HOME)/lompoc_dae_placed.png
 
 clean:
 	rm -rf $(WORK_HOME)

@@ -31,7 +31,7 @@ set site_width [[$mux_row getSite] getWidth]
 set row_left [[$mux_row getBBox] xMin]
 set row_bottom [[$mux_row getBBox] yMin]
 
-# The first free span of sites from the centre eastward, clear of the taps
+# The first free span of sites from the center eastward, clear of the taps
 set mux_width 0
 foreach inst $mux_cells { incr mux_width [[$inst getMaster] getWidth] }
 set taken {}

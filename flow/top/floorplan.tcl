@@ -61,8 +61,18 @@ foreach inst $partitions x [dict get $geometry partition_x] {
 # Strip macros
 # Every fakeregfile has its pins on one long edge, so each macro faces a column of logic
 # toward the middle, and the western ones are mirrored. The store-data macros flank the
-# L2 pins at the south edge and the address-register copies stand further out. None is
-# stacked on another, so horizontal routes keep M2 and M4 over two thirds of the strip.
+# L2 pins, the low and middle thirds of the line on the west side next to l2_req_data,
+# and the address-register copies stand outermost. None is stacked on another, so the
+# strip keeps M2 and M4 for the partitions' buses over two thirds of its height. The
+# copies, twice as tall, are also kept out from under the partitions' south pin rows,
+# where each bus drops into the strip.
+proc store_data_rank {inst} {
+    foreach part {low middle high} rank {0 1 2} {
+        if {[string match *$part* [$inst getName]]} { return $rank }
+    }
+    utl::error FLW 906 "floorplan: store-data macro [$inst getName] names no low, middle or high part"
+}
+
 set south_ports 0
 foreach bterm [$block getBTerms] {
     if {![string match core* [$bterm getName]]} { incr south_ports }
@@ -76,19 +86,45 @@ set register_copies [instances_of $block fakeregfile_128x64]
 require_count $register_copies 2 "fakeregfile_128x64 instances"
 set store_data [instances_of $block fakeregfile_32x46]
 require_count $store_data 3 "fakeregfile_32x46 instances"
-set store_width [ord::dbu_to_microns [[[lindex $store_data 0] getMaster] getWidth]]
+set store_data [lsort -command {apply {{a b} {expr {[store_data_rank $a] - [store_data_rank $b]}}}} $store_data]
+lassign $store_data store_low store_middle store_high
+set store_width [ord::dbu_to_microns [[$store_low getMaster] getWidth]]
 set copy_width [ord::dbu_to_microns [[[lindex $register_copies 0] getMaster] getWidth]]
 
-set west_store_x [snap_down [expr {$center_x - $store_data_offset - $store_width}] 0.432]
-set west_copy_x [snap_down [expr {$west_store_x - $column_width - $copy_width}] 0.432]
-set east_store_x [snap_up [expr {$center_x + $store_data_offset}] 0.432]
-set east_store2_x [snap_up [expr {$east_store_x + $store_width + $column_width}] 0.432]
-set east_copy_x [snap_up [expr {$east_store2_x + $store_width + $column_width}] 0.432]
+set low_x [snap_down [expr {$center_x - $store_data_offset - $store_width}] 0.432]
+set middle_x [snap_down [expr {$low_x - $column_width - $store_width}] 0.432]
+set west_copy_x [snap_down [expr {$middle_x - $column_width - $copy_width}] 0.432]
+set high_x [snap_up [expr {$center_x + $store_data_offset}] 0.432]
+set east_copy_x [snap_up [expr {$high_x + $store_width + $column_width}] 0.432]
+
+set pin_rows {}
+foreach inst $partitions {
+    set bottom [[$inst getBBox] yMin]
+    set left {}
+    set right {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        if {[$box yMin] != $bottom} continue
+        lappend left [ord::dbu_to_microns [$box xMin]]
+        lappend right [ord::dbu_to_microns [$box xMax]]
+    }
+    lappend pin_rows [list [tcl::mathfunc::min {*}$left] [tcl::mathfunc::max {*}$right]]
+}
+foreach row $pin_rows {
+    lassign $row left right
+    if {$west_copy_x < $right + 2.0 && $west_copy_x + $copy_width > $left - 2.0} {
+        set west_copy_x [snap_down [expr {$left - 2.0 - $copy_width}] 0.432]
+    }
+    if {$east_copy_x < $right + 2.0 && $east_copy_x + $copy_width > $left - 2.0} {
+        set east_copy_x [snap_up [expr {$right + 2.0}] 0.432]
+    }
+}
 
 place_macro -macro_name [[lindex $register_copies 0] getName] -location [list $west_copy_x $macro_y] -orientation MY
-place_macro -macro_name [[lindex $store_data 0] getName] -location [list $west_store_x $macro_y] -orientation MY
-place_macro -macro_name [[lindex $store_data 1] getName] -location [list $east_store_x $macro_y] -orientation R0
-place_macro -macro_name [[lindex $store_data 2] getName] -location [list $east_store2_x $macro_y] -orientation R0
+place_macro -macro_name [$store_middle getName] -location [list $middle_x $macro_y] -orientation MY
+place_macro -macro_name [$store_low getName] -location [list $low_x $macro_y] -orientation MY
+place_macro -macro_name [$store_high getName] -location [list $high_x $macro_y] -orientation R0
 place_macro -macro_name [[lindex $register_copies 1] getName] -location [list $east_copy_x $macro_y] -orientation R0
 
 # Cluster's M7 bands

@@ -22,14 +22,14 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offs
 
 # M7 straps
 # Three pairs in each band period, all inside the two thirds of M7 that the top owns,
-# centred a quarter period left of, on, and a quarter period right of each period edge.
+# centered a quarter period left of, on, and a quarter period right of each period edge.
 set period [dict get $geometry band_period]
 set core_left [lindex [dict get $geometry core] 0]
 set m7_width 0.544
 set m7_spacing 0.512
 set m7_pair [expr {2 * $m7_width + $m7_spacing}]
-foreach centre [list [expr {$period / 4.0}] [expr {$period * 3.0 / 4.0}] $period] {
-    set offset [expr {fmod($centre - $m7_pair / 2.0 - $core_left + $period, $period)}]
+foreach center [list [expr {$period / 4.0}] [expr {$period * 3.0 / 4.0}] $period] {
+    set offset [expr {fmod($center - $m7_pair / 2.0 - $core_left + $period, $period)}]
     add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $period -offset $offset
 }
 

@@ -1,4 +1,4 @@
-# lompoc_dae pins: core buses above their partitions, L2 port and control at the south centre
+# lompoc_dae pins: core buses above their partitions, L2 port and control at the south center
 
 source [file join [file dirname [info script]] geometry.tcl]
 

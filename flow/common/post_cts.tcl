@@ -1,0 +1,144 @@
+# After the clock tree: macro clock pins, constraints against the tree, timing repair
+
+set block [ord::get_db_block]
+set tree_buffers $::env(CTS_BUF_LIST)
+
+# Macro clock pins
+# Each macro gets a clock buffer of its own beside its pins, hung on the register tree near the
+# nearest leaf buffer. The walk down from the clock root follows tree buffers only and stops at
+# clock gates, so no macro lands on a gated branch, and a leaf counts only where it clocks
+# registers directly. A macro's two clock pins load 50 fF, several times a leaf's ten flops, so
+# its buffer is the strongest of the tree's list. Even so it takes about as long as two tree
+# levels, so it is driven from the net one level above the leaf buffers.
+set strongest ""
+foreach name $tree_buffers {
+    set master [[ord::get_db] findMaster $name]
+    if {$strongest eq "" || [$master getWidth] > [$strongest getWidth]} { set strongest $master }
+}
+set leaves {}
+foreach entry $::macro_clock_pins {
+    lassign $entry iterm root_net
+    dict lappend macro_pins [$iterm getInst] $iterm
+    if {[dict exists $leaves $root_net]} continue
+    dict set leaves $root_net {}
+    set pending [list $root_net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set registers 0
+        foreach sink [$net getITerms] {
+            if {[$sink isOutputSignal]} continue
+            set inst [$sink getInst]
+            if {[[$inst getMaster] getName] in $tree_buffers} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+                }
+            } elseif {![get_property [sta::find_instance [$inst getName]] is_clock_gate]} {
+                incr registers
+            }
+        }
+        if {$registers && $net ne $root_net} { dict lappend leaves $root_net $net }
+    }
+}
+
+proc buffer_input {buffer} {
+    foreach terminal [$buffer getITerms] {
+        if {[$terminal isInputSignal]} { return [$terminal getNet] }
+    }
+}
+
+set index 0
+dict for {macro pins} $macro_pins {
+    set pin_x 0
+    set pin_y 0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        set pin_x [expr {$pin_x + $x / [llength $pins]}]
+        set pin_y [expr {$pin_y + $y / [llength $pins]}]
+    }
+    set root_net [lindex [lsearch -index 0 -inline $::macro_clock_pins [lindex $pins 0]] 1]
+    set best_distance inf
+    foreach net [dict get $leaves $root_net] {
+        lassign [[$net getFirstOutput] getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set leaf_buffer [[$net getFirstOutput] getInst]
+        }
+    }
+    if {$best_distance == inf} { error "post_cts: no register-tree leaf for [$macro getName]" }
+
+    set feed [buffer_input $leaf_buffer]
+    set upper_driver [$feed getFirstOutput]
+    if {$upper_driver ne "NULL" && [[[$upper_driver getInst] getMaster] getName] in $tree_buffers} {
+        set feed [buffer_input [$upper_driver getInst]]
+    }
+
+    set buffer [odb::dbInst_create $block $strongest clkbuf_macro_$index]
+    set clock_net [odb::dbNet_create $block clknet_macro_$index]
+    $clock_net setSigType CLOCK
+    foreach terminal [$buffer getITerms] {
+        if {[$terminal isInputSignal]} { $terminal connect $feed }
+        if {[$terminal isOutputSignal]} { $terminal connect $clock_net }
+    }
+    foreach iterm $pins { $iterm connect $clock_net }
+    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "post_cts: %s clocked by %s from %s, near %s %.1f um away" [$macro getName] [$buffer getName] \
+        [$feed getName] [$leaf_buffer getName] [expr {$best_distance / 1000.0}]]
+    incr index
+}
+
+# Constraints again
+# Port budgets count from the registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+# Clock tree figures before repair
+set report [open $::env(REPORTS_DIR)/4_clock_tree.rpt w]
+puts $report "Clock tree of $::env(DESIGN_NAME), placement parasitics, clock wires modelled on M5"
+puts $report ""
+set registers [all_registers -clock_pins]
+set clock_slew 0.0
+foreach pin $registers { set clock_slew [expr {max($clock_slew, [get_property $pin slew_max])}] }
+set tree_cells 0
+foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} { incr tree_cells }
+}
+puts $report [format "%-34s %d" "tree buffers" $tree_cells]
+puts $report [format "%-34s %d" "register and macro clock pins" [llength $registers]]
+puts $report [format "%-34s %.1f ps" "worst clock pin slew (slow)" $clock_slew]
+foreach corner $::env(CORNERS) {
+    foreach clock [all_clocks] {
+        puts $report [format "%-34s %.1f ps" "mean insertion delay, $corner" \
+            [mean_clock_arrival [get_full_name $clock] $corner]]
+    }
+}
+puts $report ""
+close $report
+foreach corner $::env(CORNERS) {
+    report_clock_latency -scenes $corner -digits 1 >> $::env(REPORTS_DIR)/4_clock_tree.rpt
+    report_clock_skew -setup -scenes $corner -digits 1 >> $::env(REPORTS_DIR)/4_clock_tree.rpt
+    report_clock_skew -hold -scenes $corner -digits 1 >> $::env(REPORTS_DIR)/4_clock_tree.rpt
+}
+
+# Timing repair at both corners
+# Nearly every scan link (QN straight to the next SI) misses hold by a few ps once the hold
+# margin is added, so repair may insert far more buffers than its default budget of 20% of the
+# instances. A cap of half the instances still stops a runaway.
+set cells_before [sta::network_leaf_instance_count]
+repair_timing_helper -max_buffer_percent 50
+detailed_placement
+check_placement -verbose
+source $::env(FLOW_DIR)/common/connect_supplies.tcl
+
+set report [open $::env(REPORTS_DIR)/4_clock_tree.rpt a]
+puts $report ""
+puts $report "After timing repair"
+puts $report [format "%-34s %d" "cells added" [expr {[sta::network_leaf_instance_count] - $cells_before}]]
+puts $report [format "%-34s %.1f ps" "setup WNS, slow" [worst_slack -corner slow -max]]
+puts $report [format "%-34s %.1f ps" "setup TNS, slow" [total_negative_slack -corner slow -max]]
+puts $report [format "%-34s %.1f ps" "hold WNS, fast" [worst_slack -corner fast -min]]
+puts $report [format "%-34s %.1f ps" "hold TNS, fast" [total_negative_slack -corner fast -min]]
+close $report
