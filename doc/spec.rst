@@ -428,8 +428,11 @@ data, bus credit and store-data credit 143, branch 4, return valid 1) and the
 135-wire return trunk. Beside a register-file copy, which is 33.6 um tall and
 blocks M4, a 50 um strip offers 342 M4 tracks below it and 781 M6 tracks
 across it, about 670 after the M6 straps. The crossing then needs about 60%
-of the tracks, or about 80% with three quarters of them usable. A lower
-strip would push this further. The top routes on M1 to M7, and these buses
+of the tracks, or about 80% with three quarters of them usable. In the
+first placements that was not enough: global routing overflowed where the
+outer buses and the return trunk cross address-register copy B (266
+overflows, 211 on M6), so the strip was raised to 56 um, which routes with
+no overflow. The top routes on M1 to M7, and these buses
 run along the strip on M4 and M6 because the partitions below use M1 to M6
 and the cluster keeps a third of M7.
 
@@ -440,13 +443,13 @@ and the cluster keeps a third of M7.
    * - Item
      - Value
    * - Strip, above a 0.54 um core margin
-     - 50.22 um, plus a 1.08 um row halo below the partitions
+     - 56.70 um, plus a 1.08 um row halo below the partitions
    * - Partitions' lower edge (rounded up to 2.16 um)
-     - 51.84 um
+     - 58.32 um
    * - North band for the top's port buffers
      - 4.32 um
-   * - Die height (51.84 + 91.26 + 4.32)
-     - 147.42 um
+   * - Die height (58.32 + 91.26 + 4.32)
+     - 153.90 um
    * - Channels between partitions (6 um rounded up to the 0.144 um pin grid)
      - 6.048 um, no rows
    * - Side margins, half a channel
@@ -454,7 +457,7 @@ and the cluster keeps a third of M7.
    * - Partition pitch (88.56 + 6.048)
      - 94.608 um
    * - Die width (four partition pitches)
-     - 378.432 um, 2.57 times the height
+     - 378.432 um, 2.46 times the height
 
 The channels hold no cells, within the specification's limit of 12 um. We
 keep them at about 6 um rather than closing them, so that each partition's
