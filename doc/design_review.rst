@@ -73,7 +73,8 @@ the specification and what covers it. Bench runs are named by their
      - Round robin over partitions and harts for each slot. A
        post-increment and an ALU or RECV that both want the port take it in
        turn. Configuration writes go first.
-     - ``receive_wait``, ``pipeline``, ``pipeline_no_turn``
+     - ``receive_wait``, ``pipeline``, ``pipeline_no_turn``,
+       ``pipeline_no_hold_turn``
    * - R7
      - serious
      - With a registered ``op_ready`` and an intake register, execute
@@ -140,7 +141,8 @@ the specification and what covers it. Bench runs are named by their
      - A hart with an operation in the wait buffer offers no memory
        operation in A0. Only operations already past A0 follow it, so a
        hart holds at most three entries.
-     - ``read_modify_write``. Not in the models
+     - ``read_modify_write``, ``pipeline`` and ``protocol`` (two harts
+       sharing a partition)
    * - R15
      - serious
      - With the fix of R14, a waiting hart's memory operations stay in its
@@ -150,7 +152,8 @@ the specification and what covers it. Bench runs are named by their
        hart (``unit_op_credit_hart``), and credits freed together go out one
        a cycle.
      - ``read_modify_write`` (the read-modify-write hart shares its
-       partition with three streaming harts). Not in the models
+       partition with three streaming harts), ``pipeline`` and ``protocol``
+       (a receive queue of 3 with at most 2 for each hart)
    * - R16
      - serious
      - Found by the protocol model and by the bench. Programs like the case
@@ -160,7 +163,8 @@ the specification and what covers it. Bench runs are named by their
      - A hold of the memory path never stops the register path. Register
        operations are still picked and complete in A1.
      - ``value_store_order`` (the case of R2 on four harts among twelve
-       running random programs). Not in the models
+       running random programs), ``protocol`` (held memory path),
+       ``protocol_hold_stops_register_ops`` (must stop on the deadlock)
    * - R17
      - moderate
      - Found in the RTL. With the fix of R16, a post-increment held in A1
@@ -171,19 +175,22 @@ the specification and what covers it. Bench runs are named by their
        cycle, and the port is settled in A0 for that cycle. A later
        register operation of the hart may then pass the held operation.
      - ``backpressure``, ``mixed`` (post-increments held while the L2
-       withholds its ready, checked by the reference model)
+       withholds its ready, checked by the reference model), ``pipeline``,
+       ``pipeline_post_writes_twice`` (must stop on two writes on the
+       register port)
    * - R18
      - serious
      - Found by the protocol model. With the execute strand ``V, V, D, D,
        D, D`` and the access strand ``S0, L0, S1, S1, S1, R, R`` on both
-       harts, the stores between ``L0`` and the receives fill the wait
-       buffer and the receive queue, and the receives never run. Each
+       harts, the stores between ``L0`` and the receives stay in the
+       receive queue behind the waiting load, and the receives never run. Each
        strand alone seemed to keep rule 5.
      - The program rule treats both strands as views of one program order,
        with a store's address and data at one point and each value
        operation before its RECV. Rule 5 applies to that order, which this
        program breaks. Only programs that keep the rule are guaranteed.
-     - ``protocol_long_r2`` (must stop on the deadlock), ``protocol``
+     - ``protocol_long_r2`` and ``protocol_r2_stores_both`` (must stop on
+       the deadlock), ``protocol``
 
 The cases found sound were the slot loop (25 cycles, 30 with every step at
 its maximum, against 32 slots), the tag and macro widths, the bypass for

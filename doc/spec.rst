@@ -721,104 +721,181 @@ Protocol models
 ---------------
 
 The ordering and credit rules are model-checked in Murphi with rumur.
-``make model`` builds every run with ``gcc -O2 -mcx16``, checks it with
-deadlock detection on two threads and a limit of five minutes, and takes
-about 4 minutes 20 seconds in all. Each variant is an edited copy of a model
-and must stop on the error it names, and an edit that changes nothing fails
-the run.
+``make model`` builds every run with ``gcc -O2 -mcx16`` and checks it with
+deadlock detection on two threads and a limit of five minutes. The 13 runs
+take about 8.5 minutes in all with their compiles, and no run takes more
+than 2.5 minutes. Each variant is an edited copy of a model and must stop
+on the error it names, and an edit that changes nothing fails the run.
 
-``model/protocol.m`` is a message model of two partitions with one hart
-each, two load-data slots, two store-buffer entries, a wait buffer of two, a
-receive queue of two, two store-bus credits and two lines for each hart. It
-has the operation and store-bus credits, slots as tags, store-data credits,
-the value register and rule 5, the ``k``-th RECV taking the ``k``-th value,
-the wait buffer, the store buffer with its drain of each hart's oldest
-entry, the request register, an L2 that reorders responses, configuration
-reads (a second read while an answer waits is dropped and counted), a write
-that clears a counter, a stray response and one reset at any point. Each
-hart runs one of five programs (idle, the review's value hand-off case,
-read-modify-write, a store pair and a value pair). A message that a state
-does not expect is an error. It checks credit conservation, one store-data
-credit for every entry that awaits data, a pending slot for every
-outstanding tag, at most one value a hart in flight, the order of each
-hart's loads and stores at the L2, loads after older stores to their line,
-load data equal to the last older store, and freedom from deadlock. It
-leaves out branches, address registers and arithmetic (each operation names
-a fixed line), the partition's queue depths and data shared between harts.
+Both models put two harts in one partition, so the harts share its receive
+queue. The queue holds 3 operations and a hart may have at most 2 of them,
+which scales the design's 8 and 6 and still leaves the other hart room when
+one waits. In both, memory and register operations are picked separately, a
+hart with an operation in the wait buffer offers no memory operation, and a
+hold stops only the memory path.
 
-``model/pipeline.m`` models the access pipeline cycle by cycle: A0 round
-robin for both slots, the single write port with configuration first and the
-turn, the same-edge bypass with read-first macros, the store check in A2,
-the wait buffer with its matched sets, the store buffer's drain with its
-read cycle and the five request priorities, the store-data write port and
-the operation credits. It is scaled to two harts in two partitions, two
-registers a hart with 2-bit values, a line bit in place of the 40-bit
-address, a store buffer of 3 with a threshold of 2 and an age of 3 cycles, a
-wait buffer of 2 and a receive queue of 2. It checks for stale A1 operands,
-addresses, ownership, order and data, and three bounds on starvation. A
-receive-queue head waits at most 3 cycles without a hold, the write port
-passes one operation over at most once in a row, and a drainable store waits
-at most 4 cycles in which the request register is free. It also checks
-liveness. It leaves out the skid buffer, responses and returns, branches,
-real widths, and configuration reads beyond the answer's priority. The
-update of matched sets when a waiting store takes an entry behind a younger
-load of its line is reached, but the model does not show it to be needed at
-these sizes.
+``model/protocol.m`` is a message model of the partition, the access unit
+and the L2. Each hart has two load-data slots and two lines of its own, and
+the access unit has two store-buffer entries, a wait buffer of two and two
+store-bus registers that the harts share. It has the operation credits
+counted for each hart, slots as tags, store-data and store-bus credits, the
+value register and rule 5, the ``k``-th RECV taking the ``k``-th value, the
+memory path as A1 and A2, the wait buffer, the store buffer with its drain
+of each hart's oldest entry, the request register and an L2 that reorders
+responses. A message that a state does not expect is an error.
+
+Every pair of five programs is a start state: idle, the review's value
+hand-off case, read-modify-write, a store pair and a value pair. The pair of
+read-modify-write and the value pair also sees configuration reads (a second
+read while an answer waits is dropped and counted), a write that clears a
+counter, a stray response and one reset at any point. One more start state
+holds the memory path. Hart 0 runs two stores and two register operations,
+and hart 1 runs the review's case with two stores and a register operation
+added. The model checks credit conservation, one store-data credit for every
+entry that awaits data, a pending slot for every outstanding tag, at most
+one value a hart in flight, the order of each hart's loads and stores at the
+L2, loads after older stores to their line, load data equal to the last
+older store, and freedom from deadlock. It leaves out branches, address
+registers and arithmetic (each operation names a fixed line), data shared
+between harts, and the return of one credit a cycle. Its credits come back
+in any order and at any time.
+
+``model/pipeline.m`` models the access pipeline with one rule firing for
+each clock cycle. It has these parts of the design:
+
+- A0 round robin for each slot, with the waiting-hart mask taken at the
+  start of the cycle.
+- The single write port with configuration first and the turn, including
+  the register operation's win in the cycle after a hold.
+- A post-increment that writes its base only in its first A1 cycle, and the
+  same-edge bypass with read-first macros.
+- The store check in A2, with one store-buffer entry taken a cycle and a
+  waiting store served first.
+- The wait buffer, from which one load and one store can leave in a cycle,
+  with matched sets that are cleared when the named entry is freed.
+- The store buffer's drain with its read cycle, the five request
+  priorities, the store-data write port and the operation credits, returned
+  one a cycle with the harts in turn.
+
+The L2 takes or refuses the request register freely in every cycle. The
+model is scaled to two registers a hart with 2-bit values, a line bit in
+place of the 40-bit address, a store buffer of 3 with a threshold of 2 and
+an age of 3 cycles, two store-data receive registers and a wait buffer
+of 2. Hart 0 sends whenever it may and hart 1 whenever the model chooses.
+Every ordered pair of three programs (a post-increment stream, a receive
+chain and read-modify-write) is a start state, so either hart can be the
+late one, and the pair of the first two also sees a configuration write and
+a configuration read.
+
+The pipeline model checks for stale A1 operands, addresses, ownership,
+order and data, for liveness, and for three bounds on starvation:
+
+- A receive-queue head waits at most 3 cycles in which it could have gone.
+- The write port passes one operation over at most once in a row.
+- A drainable store waits at most 4 cycles in which the request register is
+  free.
+
+It leaves out the skid buffer, responses and returns, branches and real
+widths. Its credits reach the partition in the next cycle, where the
+design takes three. With one partition there is no contention between
+partitions for the store-data write port. A configuration write takes the
+port in the first cycle that no operation writes it, while no
+post-increment or writing register operation is picked.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 30 45 25
 
    * - Run
      - Change and expected result
      - States, time
    * - ``protocol``
      - none, no error
-     - 278,561, 8 s
+     - 3,079,859, 87 s
    * - ``protocol_rule5_broken``
      - value register taken when the value arrives, stops on "value arrives
        at a full holding register"
-     - 283, under 1 s
+     - 404, under 1 s
    * - ``protocol_long_r2``
      - three more stores in the review's case, stops on "deadlock"
-     - 5 s
+     - 32,738, under 1 s
+   * - ``protocol_r2_stores_both``
+     - the review's case with stores on both harts of the held start state,
+       stops on "deadlock"
+     - 465,517, 12 s
+   * - ``protocol_hold_stops_register_ops``
+     - a held memory path also stops register operations, stops on
+       "deadlock"
+     - 679,165, 15 to 17 s
    * - ``protocol_no_store_check``
      - A2 ignores the store buffer, stops on "load reaches the L2 ahead of an
        older store"
-     - 930, under 1 s
+     - 4,503, under 1 s
    * - ``protocol_drain_out_of_order``
      - any entry with data may drain, stops on "stores of a hart reach the
        L2 out of order"
-     - 10,298, 1 s
+     - 40,822, 1 s
    * - ``pipeline``
      - none, no error
-     - 129,542, 85 to 95 s
+     - 205,715, 107 to 131 s
    * - ``pipeline_no_bypass``
      - no bypass, stops on "A1 reads a stale address register"
      - 39, under 1 s
    * - ``pipeline_no_turn``
      - post-increment always wins the port, stops on "the register port
        never passes one op over twice in a row"
-     - 224, under 1 s
+     - 1,753, under 1 s
+   * - ``pipeline_no_hold_turn``
+     - the turn without the register operation's win after a hold, stops on
+       the same error
+     - 4,550, 1 s
+   * - ``pipeline_post_writes_twice``
+     - a held post-increment writes its base in every A1 cycle, stops on
+       "two writes on the register port"
+     - 1,494, 1 s
    * - ``pipeline_no_match_bits``
      - waiting loads record no matches, stops on "a waiting load matches
        every store of its hart and line"
-     - 1,299, under 1 s
+     - 4,620, under 1 s
+
+A run that stops reports the states it explored up to the error, and with
+two threads that count varies a little from run to run.
 
 The broken rule 5 gives a lost value. V1 issues, and V2 issues in the next
-cycle while the register is empty but not yet reserved, both values land and
-the second is lost. Reserving at issue removes it. The longer form of the
-review's case gives a deadlock although each strand looks legal on its own.
-Both harts run the execute strand ``V, V, D, D, D, D`` and the access strand
-``S0, L0, S1, S1, S1, R, R``, and the three stores between ``L0`` and the
-receives fill the wait buffer and the receive queue, so the receives never
-run. In one program order, where the data of ``S0`` stands at ``S0``, both
-RECVs come after the second value operation, so the program breaks rule 5
-and the program rule excludes it.
+cycle while the register is empty but not yet reserved, both values land
+and the second is lost. Reserving at issue removes it.
 
-Both models hold both slots while A2 cannot move, and let a waiting hart's
-later memory operations follow it into the wait buffer. They also give each
-partition one hart. The design's independent register path, the A0 rule for
-waiting harts and the per-hart receive limit are therefore not in the
-models, and the bench runs ``value_store_order`` and ``read_modify_write``
-cover them.
+The held start state shows why a hold must leave register operations
+alone. Hart 0 runs the access strand ``S, S, G, G``, where ``G`` is a
+register operation. Hart 1 runs the access strand ``S0, S1, L, G, R1, R2``
+(``L`` on the line of ``S1``) and the execute strand ``V1, V2, D0, D1, U``.
+The stores of hart 1 take both store-buffer entries and wait for data that
+stands behind ``V2``. The stores of hart 0 find the buffer full and fill the
+wait buffer, and the load of hart 1 then holds A2. The ``G`` operations fill
+the receive queue, two of hart 0 and one of hart 1. When the hold also stops
+register operations they never leave, ``R1`` is never sent, and ``V2``,
+``D0`` and ``D1`` never issue. With the register path free of the hold, the
+``G`` operations complete, ``R1`` frees the value register and both
+programs finish.
+
+A post-increment that writes its base in every cycle it is held in A1, not
+only in its first, meets the write of a RECV that passes it, and the port
+sees two writes in one cycle. The turn alone is not enough either. While
+the memory slot is held it keeps the turn and issues nothing, so a waiting
+ALU operation loses the port twice in a row. Letting the register operation
+win in the cycle after a hold removes this.
+
+Programs outside the program rule can deadlock, and the two R2 variants are
+kept as examples. In ``protocol_long_r2`` a hart runs the execute strand
+``V, V, D, D, D, D`` and the access strand ``S0, L0, S1, S1, S1, R, R``.
+``L0`` waits for the data of ``S0``, which stands behind the second value
+operation, and the three stores behind ``L0`` fill the hart's share of the
+receive queue, so the first RECV is never sent. Each strand looks legal on
+its own, but in the program order where the data of ``S0`` stands at
+``S0``, both RECVs come after the second value operation, so the program
+breaks rule 5. ``protocol_r2_stores_both`` runs the program of hart 1 in
+the held start state on both harts and deadlocks although the register path
+is free of the hold. Only programs that keep the program rule are
+guaranteed. One that breaks it deadlocks once the operations between a
+waiting operation and the next RECV fill its hart's share of the receive
+queue.
