@@ -56,7 +56,7 @@ finish: route
 # Picture of the routed block
 route-image: finish
 	$(PYTHON_EXE) $(FLOW_DIR)/common/routed_image.py $(RESULTS)/6_final.gds \
-		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(REPO_DIR)/build/flow/$(DESIGN)_routed.png
+		$(REPO_DIR)/build/flow/$(DESIGN)_routed.png
 
 # Timing views at each corner, each in a session of its own, and the abstract LEF. With several
 # corners loaded, every view would get the slow corner's clock-to-output.

@@ -49,5 +49,27 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - 23,689 / 3,552
      - c289377
 
-Records: `P1 and P2: first partition placement and the queue depth <partition_first_place.rst>`_,
+   * - T3
+     - top, stand-in abstract
+     - placement, global route
+     - -22.4 (partition paths untimed)
+     - -161.4
+     - not run
+     - 0
+     - not run
+     - 35,739
+     - RTL of ed13f88, flow of 0122bc8
+   * - T4
+     - top, depth-8 partition view
+     - placement
+     - -48.35
+     - -2,104
+     - not run
+     - not converged
+     - not run
+     - 34,065 synthesized
+     - a37c739
+
+Records: `T1 to T3: first top-level placements <top_first_place.rst>`_,
+`T4: top placed against a timed view <top_place_timed.rst>`_, `P1 and P2: first partition placement and the queue depth <partition_first_place.rst>`_,
 `P3: partition at depth 8 <partition_depth8.rst>`_.

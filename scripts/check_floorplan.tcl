@@ -156,7 +156,9 @@ foreach bterm [$block getBTerms] {
 }
 result [expr {$off_south == 0}] pin_side_south "$off_south of [llength $south_x] pins off the south edge"
 set clock_x [lindex [pin_place [$block findBTerm clk]] 0]
-result [expr {abs($clock_x - $die_width / 2) < 2.0}] clock_pin "clk at x $clock_x, die middle [expr {$die_width / 2}]"
+# The top has clk and scan_clk either side of the middle, the partition clk alone on it.
+set clock_tolerance [expr {$level eq "partition" ? 2.0 : 5.0}]
+result [expr {abs($clock_x - $die_width / 2) < $clock_tolerance}] clock_pin "clk at x $clock_x, die middle [expr {$die_width / 2}]"
 if {$level eq "top"} {
     set low [tcl::mathfunc::min {*}$south_x]
     set high [tcl::mathfunc::max {*}$south_x]
