@@ -70,6 +70,17 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - 34,065 synthesized
      - a37c739
 
-Records: `T1 to T3: first top-level placements <top_first_place.rst>`_,
+   * - B4
+     - partition, depth 8
+     - GDS, whole sign-off run
+     - +111.8 (extracted)
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 32,166 / 4,260
+     - flow of this commit
+
+Records: `B1 to B4: partition to GDS <partition_routed.rst>`_, `T1 to T3: first top-level placements <top_first_place.rst>`_,
 `T4: top placed against a timed view <top_place_timed.rst>`_, `P1 and P2: first partition placement and the queue depth <partition_first_place.rst>`_,
 `P3: partition at depth 8 <partition_depth8.rst>`_.

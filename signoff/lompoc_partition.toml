@@ -62,3 +62,9 @@ reason = "scan flops are swapped in and chained after placement; the RTL ties sc
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.v"]
+
+# Only execute ops reach the lanes, so the strand bit of every issued op is 0 by the specification
+[[allow]]
+what = "constant_output"
+names = ["core_issue_op[47]"]
+reason = "the issue port carries execute ops only, whose strand bit is 0 by the op format"

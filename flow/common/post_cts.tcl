@@ -106,9 +106,9 @@ set tree_cells 0
 foreach inst [$block getInsts] {
     if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} { incr tree_cells }
 }
-puts $report [format "%-34s %d" "tree buffers" $tree_cells]
+puts $report [format "%-34s %d" "tree buffers and dummy loads" $tree_cells]
 puts $report [format "%-34s %d" "register and macro clock pins" [llength $registers]]
-puts $report [format "%-34s %.1f ps" "worst clock pin slew (slow)" $clock_slew]
+puts $report [format "%-34s %.1f ps" "worst clock pin slew, slow" $clock_slew]
 foreach corner $::env(CORNERS) {
     foreach clock [all_clocks] {
         puts $report [format "%-34s %.1f ps" "mean insertion delay, $corner" \

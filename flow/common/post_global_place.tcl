@@ -46,9 +46,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set strip [lrange $flops $first $last]
 
     # Lanes
-    # Each chain walks its strip in vertical lanes, up one and down the next, so that it starts
-    # and ends at the south edge near the scan pins. A lane of width w costs about
-    # 1 / (density * w) + w / 3 of wire a flop, which is least at w = sqrt(3 / density).
+    # Each chain walks its strip in vertical lanes, up one and down the next, so that both of its
+    # ends lie at the bottom of the strip, on the edge that holds the scan pins. A lane of width w
+    # costs about 1 / (density * w) + w / 3 of wire a flop, which is least at w = sqrt(3 / density).
     set xs [lmap flop $strip {lindex $flop 1}]
     set ys [lmap flop $strip {lindex $flop 2}]
     set left [tcl::mathfunc::min {*}$xs]

@@ -2,7 +2,7 @@
 
 # Clock wire model
 # The platform models clock wires at 51 ohm/um, a thin-layer figure. Clock nets are routed on
-# M4 and above, mostly on M5 at 19 ohm/um, so the builder sizes and spaces its buffers for M5.
+# M4 and above, so the builder sizes and spaces its buffers for M5 at 19 ohm/um.
 set_wire_rc -clock -layer M5
 
 # Macro clock pins

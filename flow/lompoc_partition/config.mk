@@ -45,9 +45,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/post_global_place.tcl
 # Timing repair runs in POST_CTS_TCL, after the SDC is read again against the built tree. ORFS
 # has unset SDC_FILE by then, so the path goes under a name of our own.
 export FLOW_SDC_FILE = $(SDC_FILE)
-# The builder takes the largest buffer offered for every level. A leaf here clocks about ten
-# flops within a few um (10 fF or so), which BUFx4 drives with a slew near 15 ps, and BUFx12 is
-# ample for the trunk, so the tree gets those sizes of the LVT clock buffer list.
+
+# The builder takes the largest buffer it is offered for every level, which gave a tree of
+# BUFx24 here. A leaf clocks about ten flops within a few um, so the tree gets only the BUFx4,
+# BUFx8 and BUFx12 sizes of the LVT clock-buffer list.
 export CTS_BUF_LIST := $(filter BUFx4_% BUFx8_% BUFx12_%,$(CTS_BUF_LIST))
 export PRE_CTS_TCL = $(FLOW_DIR)/common/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl

@@ -17,7 +17,7 @@ the design review in [doc/design_review.rst](doc/design_review.rst). Runs and th
 
 ## Targets and results
 
-The design is **not signed off**: no level has been routed or run through a whole `signoff run` yet. Figures
+The design is **not signed off**: the partition has had one whole `signoff run` (SIGNOFF FAIL on two items), the top none. Figures
 name the run (see [runs/](runs/README.rst)) and the commit they came from.
 
 | Target (the specification's) | Measured | Run, commit |
@@ -33,7 +33,8 @@ name the run (see [runs/](runs/README.rst)) and the commit they came from.
 | Load requests a cycle, at least 0.99 | 1.000 | bench workload, cb71df3 |
 | Returns a cycle, at least 0.99 | 1.000 | bench workload, cb71df3 |
 | Bench, coverage, mutants (signoff) | pass at both levels; mutants top 28/30 and 19/20, partition 29/30 and 20/20 | cb71df3 |
-| Hold, routing, IR drop, DRC, LVS, RC fit, slack correlation | not run yet | |
+| Partition routed, whole `signoff run` | setup +111.8 ps (SS), hold +2.3 ps (FF), DRC 0, IR 0.78% (limit 1.0%); SIGNOFF FAIL on structure (now allowed, not rerun) and record | B4, this commit's flow |
+| Top: clock tree, routing, IR, DRC, LVS; RC fit, slack correlation | not run yet | |
 
 ## What is closed and what is open
 
