@@ -79,7 +79,7 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 32,166 / 4,260
-     - flow of this commit
+     - flow of df158a6
 
 Records: `B1 to B4: partition to GDS <partition_routed.rst>`_, `T1 to T3: first top-level placements <top_first_place.rst>`_,
 `T4: top placed against a timed view <top_place_timed.rst>`_, `P1 and P2: first partition placement and the queue depth <partition_first_place.rst>`_,

@@ -33,7 +33,7 @@ name the run (see [runs/](runs/README.rst)) and the commit they came from.
 | Load requests a cycle, at least 0.99 | 1.000 | bench workload, cb71df3 |
 | Returns a cycle, at least 0.99 | 1.000 | bench workload, cb71df3 |
 | Bench, coverage, mutants (signoff) | pass at both levels; mutants top 28/30 and 19/20, partition 29/30 and 20/20 | cb71df3 |
-| Partition routed, whole `signoff run` | setup +111.8 ps (SS), hold +2.3 ps (FF), DRC 0, IR 0.78% (limit 1.0%); SIGNOFF FAIL on structure (now allowed, not rerun) and record | B4, this commit's flow |
+| Partition routed, whole `signoff run` | setup +111.8 ps (SS), hold +2.3 ps (FF), DRC 0, IR 0.78% (limit 1.0%); SIGNOFF FAIL on structure (now allowed, not rerun) and record | B4, flow of df158a6 |
 | Top: clock tree, routing, IR, DRC, LVS; RC fit, slack correlation | not run yet | |
 
 ## What is closed and what is open
