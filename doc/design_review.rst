@@ -191,6 +191,52 @@ the specification and what covers it. Bench runs are named by their
        program breaks. Only programs that keep the rule are guaranteed.
      - ``protocol_long_r2`` and ``protocol_r2_stores_both`` (must stop on
        the deadlock), ``protocol``
+   * - R19
+     - serious
+     - A hart runs out of load-data slots. With the access strand ``L1`` to
+       ``L33``, ``S`` and the execute strand ``D, E1`` (``E1`` the load-use
+       operation of ``L1``, ``D`` the data of store ``S``), ``L33`` waits
+       for a slot at the head of the access queue with ``S`` behind it,
+       ``D`` waits for the credit of ``S``, and ``E1``, which would free the
+       slot, waits behind ``D``. The program kept every program rule.
+     - The slot rule: the load-use operation of a hart's load ``n`` comes
+       before its load ``n+32`` in program order. The reference model
+       refuses bench programs that break it.
+     - ``exec_rate`` (a hart with all 32 slots out before its first
+       load-use operation, and no load leaving before the load-use
+       operation that frees its slot), ``protocol`` (slot start state),
+       ``protocol_slot_rule_broken`` (must stop on the deadlock)
+   * - R20
+     - moderate
+     - The plan's ``op_ready`` counts the intake register and the pop but
+       not the two operations that the core may send in the cycle the bit
+       is read. An empty queue of depth 8 whose head waits is then sent ten
+       operations. With the full rule a depth of 4 still falls short: a
+       hart that the core feeds one operation a cycle issues only two in
+       three.
+     - A bit covers its own cycle only, and the bit for the next cycle
+       keeps room for two operations in each of the two cycles (interface
+       specification). ``EXEC_QUEUE_DEPTH`` is at least 5.
+     - ``exec_rate`` (queues sent two operations a cycle behind a waiting
+       head, checked against the rule in every cycle, and a hart fed one
+       operation a cycle), the depth sweep in the specification
+   * - R21
+     - moderate
+     - A reset pulse of one or two cycles. The block acts on ``rst_n`` two
+       edges late, so its outputs still carry an issued operation, a branch
+       outcome or a load request from before the reset after a core or the
+       L2, reset by the same signal, has left reset. The response to such a
+       request can meet a new load with the same tag.
+     - The top logic and the partitions clear at one edge, and one edge of
+       reset clears the whole block. The cluster holds ``rst_n`` low for at
+       least three cycles, so the cores and the L2 stay in reset until the
+       block has cleared.
+     - ``reset`` (pulses of three cycles in mid-traffic with the cores and
+       the L2 following ``rst_n``, three of them while stores and
+       store-data credits are on their way, and a check on the pulse
+       length). With ``+reset_low=1`` the run fails on the pulse check and
+       on stale transfers, and with ``+peer_wait=2`` added only on the
+       pulse check
 
 The cases found sound were the slot loop (25 cycles, 30 with every step at
 its maximum, against 32 slots), the tag and macro widths, the bypass for

@@ -70,7 +70,7 @@ Reset
 
 ``rst_n`` is active low and must arrive synchronized to ``clk``. The block
 registers it twice, so it acts two edges after the pin, and it must stay low
-for at least four cycles. ``l2_resp_ready`` is driven by the registered reset
+for at least three cycles. ``l2_resp_ready`` is driven by the registered reset
 itself rather than by a register that it resets, so it falls and rises one
 edge before the block's other ready and valid pins. The cluster must reset the
 cores' execute side and the L2's side of the port in the same cycle as it

@@ -397,12 +397,18 @@ Operations in
 
 ``coreN_op_ready`` is not a handshake ready. It grants each queue a right to
 receive. If ``coreN_op_ready[q]`` is 1 in a cycle, the core may send up to
-two operations for queue ``q`` in that cycle, in one slot or both, and every
-operation it sends is taken at the end of that cycle. If the bit is 0, the
-core sends nothing for ``q``. Operations for other queues are not affected.
-When both slots carry operations of one queue, slot 0 enters the queue first.
-An operation sent to a queue whose bit is 0 is a protocol error that the
-block does not detect, and its behaviour after it is not specified.
+two operations for queue ``q`` in that same cycle, in one slot or both, and
+every operation it sends is taken at the end of that cycle. If the bit is 0,
+the core sends nothing for ``q``. Operations for other queues are not
+affected. When both slots carry operations of one queue, slot 0 enters the
+queue first. An operation sent to a queue whose bit is 0 is a protocol error
+that the block does not detect, and its behaviour after it is not specified.
+
+The bit covers the cycle it is in and nothing later. Operations sent in cycle
+``t`` go into the intake register at the end of ``t`` and into the queue at
+the end of ``t+1``. The bit for ``t+1`` is settled at the end of ``t``,
+before the block knows what the core sent in ``t``, so it keeps room both for
+two operations in ``t`` and for two in ``t+1``.
 
 Each execute queue holds ``EXEC_QUEUE_DEPTH`` operations (8) and each access
 queue ``ACCESS_QUEUE_DEPTH`` (6). The partition computes the bit for the next
@@ -413,8 +419,18 @@ cycle as
 where ``count`` is the queue's content now, ``in_intake`` the number of
 operations for ``q`` in the intake register (they enter the queue at this
 edge) and ``popping`` is 1 when the queue's head leaves in this cycle. The
-rule never lets a queue overflow, and at a depth of 6 or more it lets one
-hart send and issue one execute operation a cycle without a break.
+rule never lets a queue overflow. As an example, take an empty execute queue
+whose head cannot issue, and a core that sends it two operations in every
+cycle the bit allows. The bit is 1 in cycles 0 to 3 and 0 from cycle 4 on,
+and the eight operations fill the queue exactly. An access queue takes two
+operations in each of cycles 0 to 2. An odd depth leaves one entry unused in
+this case.
+
+At a depth of 5 or more the rule lets one hart send and issue one execute
+operation a cycle without a break, whether the core sends it one operation
+every cycle or two in every cycle that the bit allows. At a depth of 4 only
+the second pattern keeps that rate, and a core that sends one operation a
+cycle gets two issues in three cycles, so the depth must not be set below 5.
 
 Issue
 ~~~~~
@@ -469,6 +485,10 @@ The program is legal when:
 - The RECV of each value comes before the hart's next value operation in
   the program order (rule 5). At most one value of a hart is therefore in
   flight.
+- The load-use operation of the hart's load ``n`` comes before its load
+  ``n+32`` in the program order (the slot rule). Load ``n+32`` takes the
+  load-data slot that this load-use operation frees, so at most 32 loads of
+  a hart stand ahead of their load-use operations.
 
 The rules apply to the single program order, not to each strand alone. For
 example, take the execute strand ``V1, V2, D`` (two values and the data of
@@ -479,6 +499,16 @@ rule 5. Inside the block ``L`` waits for ``D``, ``D`` waits behind ``V2``,
 ``V2`` waits for the value register, and only ``R1``, which is behind ``L``,
 frees it. A legal program puts ``R1`` ahead of ``V2``, as in the access
 strand ``R1, S, L, R2`` with the same execute strand.
+
+The slot rule is needed for the same reason. Take the access strand ``L1``
+to ``L33``, ``S`` and the execute strand ``D, E1``, where ``E1`` is the
+load-use operation of ``L1`` and ``D`` the data of store ``S``. ``L1`` to
+``L32`` take all 32 slots, and ``L33`` waits at the head of the access queue
+for the slot of ``L1`` with ``S`` behind it. ``D`` waits for the store-data
+credit that ``S`` would bring, and ``E1``, which would free the slot, waits
+behind ``D``. ``L33`` stands before ``E1`` in the program order, so the
+program breaks the slot rule. The legal order puts ``L33`` after ``E1``, as
+in the access strand ``L1`` to ``L32``, ``S``, ``L33``.
 
 The block also carries many programs that break the rules, because a memory
 operation that cannot issue moves to the wait buffer and register operations
@@ -721,7 +751,7 @@ once at the port and once more in every partition and in the top logic, so
 every part of the block enters and leaves reset at the same edge, two edges
 after the port. Below, ``n`` is the first edge at which ``rst_n`` is sampled
 low and ``m`` the first at which it is sampled high again. ``rst_n`` must
-stay low for at least four edges.
+stay low for at least three edges (``n``, ``n+1`` and ``n+2``).
 
 .. list-table::
    :header-rows: 1
@@ -766,6 +796,18 @@ after the reset returns what the L2 holds, which need not include a store
 that was lost in this way. A request that is offered on ``l2_req_*`` but not
 yet taken is withdrawn. A stray response that still arrives after the reset
 names no tag in use, so it is dropped and counted.
+
+The block's own state needs only one edge of reset. Every register with a
+reset value takes it in a single edge, and a pulse of one edge clears the
+block as completely as a longer one. The three edges are what the cluster
+must give, because the block acts on ``rst_n`` two edges late. Until edge
+``n+2`` its outputs still carry traffic from before the reset, such as an
+issued operation, a branch outcome or a load request. With three edges the
+cores' execute side and the L2's side, which are reset by the same signal,
+are still in reset when the block's state clears, and they never take such
+an item. With a shorter pulse a core that has left reset can take an
+operation issued before it, and the L2 can take a load request whose
+response may later meet a new load with the same tag.
 
 Partition ports
 ---------------
@@ -1028,6 +1070,8 @@ a few cycles. They are measured from the ports.
    * - All sixteen harts stream loads, each with its load-use operation
      - At least 0.99 load requests and 0.99 returns a cycle in steady state
    * - One hart alone streams execute operations (``EXEC_QUEUE_DEPTH`` 8)
+     - One operation issued every cycle in steady state
+   * - The same, with the core sending the hart exactly one operation a cycle
      - One operation issued every cycle in steady state
    * - One hart alone streams loads with their load-use operations
      - One load request a cycle in steady state

@@ -6,7 +6,7 @@ export BUILD
 CHECK = ./check.sh
 
 RUNS = protocol protocol_rule5_broken protocol_long_r2 protocol_r2_stores_both \
-       protocol_hold_stops_register_ops \
+       protocol_hold_stops_register_ops protocol_slot_rule_broken \
        protocol_no_store_check protocol_drain_out_of_order \
        pipeline pipeline_no_bypass pipeline_no_turn pipeline_no_hold_turn \
        pipeline_post_writes_twice pipeline_no_match_bits
@@ -37,6 +37,11 @@ protocol_r2_stores_both:
 protocol_hold_stops_register_ops:
 	$(CHECK) $@ protocol.m "deadlock" \
 	  's/^  HOLD_STOPS_REGISTER_OPS : false;/  HOLD_STOPS_REGISTER_OPS : true;/'
+
+# A load that waits for a slot ahead of the store whose data op frees it
+protocol_slot_rule_broken:
+	$(CHECK) $@ protocol.m "deadlock" \
+	  's/^  SLOT_RULE_BROKEN : false;/  SLOT_RULE_BROKEN : true;/'
 
 protocol_no_store_check:
 	$(CHECK) $@ protocol.m "load reaches the L2 ahead of an older store" \

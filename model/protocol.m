@@ -26,6 +26,9 @@ const
   STORE_REGISTER_OPS : 5;
   REVIEW_R2_STORES : 6;
 
+  -- Run alone: every load-data slot taken ahead of a store whose data blocks the first load-use op
+  SLOT_EXHAUSTION : 7;
+
   -- The pair that also sees a reset, configuration packets and a stray response
   EVENT_FIRST : READ_MODIFY_WRITE;
   EVENT_SECOND : VALUE_PAIR;
@@ -34,6 +37,7 @@ const
   RESERVE_AT_ARRIVAL : false;
   LONG_R2 : false;
   HOLD_STOPS_REGISTER_OPS : false;
+  SLOT_RULE_BROKEN : false;
 
 type
   Hart : 0..HARTS-1;
@@ -42,7 +46,7 @@ type
   Line : 0..LINES-1;
   Pc : 0..PROGRAM_LENGTH;
   Ordinal : 0..ORDINAL_LIMIT;
-  Program : 0..REVIEW_R2_STORES;
+  Program : 0..SLOT_EXHAUSTION;
 
   AccessKind : enum { A_END, A_LOAD, A_STORE, A_RECV, A_REGISTER };
   ExecKind : enum { E_END, E_USE, E_DATA, E_VALUE };
@@ -235,6 +239,25 @@ begin
     case 3: op.kind := A_REGISTER;
     case 4, 5: op.kind := A_RECV;
     endswitch;
+  case SLOT_EXHAUSTION:
+    -- The slot rule puts the load-use op of load n ahead of load n+SLOTS, so the third
+    -- load stands behind the store and its data op. Broken, the third load waits for a
+    -- slot at the head of the access strand with the store behind it.
+    if SLOT_RULE_BROKEN then
+      switch pc
+      case 0: op.kind := A_LOAD; op.line := 0;
+      case 1: op.kind := A_LOAD; op.line := 1;
+      case 2: op.kind := A_LOAD; op.line := 0;
+      case 3: op.kind := A_STORE; op.line := 0;
+      endswitch;
+    else
+      switch pc
+      case 0: op.kind := A_LOAD; op.line := 0;
+      case 1: op.kind := A_LOAD; op.line := 1;
+      case 2: op.kind := A_STORE; op.line := 0;
+      case 3: op.kind := A_LOAD; op.line := 0;
+      endswitch;
+    endif;
   endswitch;
   return op;
 end;
@@ -287,6 +310,11 @@ begin
     case 0, 1: return E_VALUE;
     case 2, 3: return E_DATA;
     case 4: return E_USE;
+    endswitch;
+  case SLOT_EXHAUSTION:
+    switch pc
+    case 0: return E_DATA;
+    case 1, 2, 3: return E_USE;
     endswitch;
   endswitch;
   return E_END;
@@ -514,6 +542,19 @@ startstate "held memory path"
   events := false;
   part[0].program := STORE_REGISTER_OPS;
   part[1].program := REVIEW_R2_STORES;
+  ResetBlock();
+end;
+
+startstate "slot exhaustion"
+  for h : Hart do
+    for l : Line do
+      memory[h][l] := 0;
+    endfor;
+  endfor;
+  reset_done := false;
+  events := false;
+  part[0].program := SLOT_EXHAUSTION;
+  part[1].program := READ_MODIFY_WRITE;
   ResetBlock();
 end;
 

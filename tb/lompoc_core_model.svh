@@ -16,9 +16,12 @@ class lompoc_core_model;
   int value_delay_min;
   int value_delay_max;
   bit sending;
+  int flood_queue;      // when set, this queue gets the slots whenever it may take ops
+  int flood_width;      // and this many of them (1 or 2)
 
   // Op sender
   int rotation;
+  longint store_sent [HARTS_PER_CORE][$];
 
   // Lanes
   lane_item_t   store_pending [HARTS_PER_CORE][$];
@@ -37,6 +40,7 @@ class lompoc_core_model;
   longint store_transfers;
   bit     store_transfer_now;
   longint ready_low [8];
+  int     store_credit_min;
   lompoc_grant_spacing issue_spacing;
   lompoc_grant_spacing branch_spacing;
 
@@ -53,7 +57,10 @@ class lompoc_core_model;
     value_delay_min = 1;
     value_delay_max = 3;
     sending = 1'b1;
+    flood_queue = -1;
+    flood_width = 2;
     rotation = 0;
+    store_credit_min = 1 << 30;
     store_rotation = 0;
     value_rotation = 0;
     for (int h = 0; h < HARTS_PER_CORE; h++)
@@ -73,6 +80,7 @@ class lompoc_core_model;
       store_pending[h].delete();
       value_pending[h].delete();
       value_awaited[h] = 1'b0;
+      store_sent[h].delete();
     end
     store_presenting = 1'b0;
     store_hart = 0;
@@ -167,6 +175,7 @@ class lompoc_core_model;
     issues[hart]++;
     issue_spacing.note(hart);
     if (kind == EXEC_STORE_DATA) begin
+      check_store_credit(hart, op);
       item.data = scoreboard.store_stream[g].pop_front();
       if (store_batch > 0)
         item.due = (longint'(bench_cycle) / longint'(store_batch) + 1) * longint'(store_batch);
@@ -184,22 +193,49 @@ class lompoc_core_model;
     end
   endfunction
 
+  // A store-data op issues only against the credit of a store that the core has sent, and
+  // that credit cannot arrive sooner than the shortest path through the access unit
+  function void check_store_credit(int hart, logic [47:0] op);
+    longint waited;
+    if (store_sent[hart].size() == 0) begin
+      fail($sformatf("core %0d store-data op %h issued before the core sent hart %0d's matching store", core, op, hart));
+      return;
+    end
+    waited = longint'(bench_cycle) - store_sent[hart].pop_front();
+    if (waited < store_credit_min)
+      store_credit_min = int'(waited);
+    if (waited < STORE_CREDIT_CYCLES)
+      fail($sformatf("core %0d store-data op %h issued %0d cycles after its store was sent, at least %0d expected",
+                     core, op, waited, STORE_CREDIT_CYCLES));
+  endfunction
+
+  function int queue_available(int q);
+    int g = core * HARTS_PER_CORE + q % HARTS_PER_CORE;
+    return (q >= 4) ? scoreboard.access_stream[g].size() : scoreboard.exec_stream[g].size();
+  endfunction
+
   // Up to two ops a cycle, each for a queue whose ready bit is set; slot 0 is the older
   function void send_ops(logic [7:0] op_ready, ref core_inputs_t drive);
     bit allowed [8];
     int taken [8];
     logic [47:0] ops [2];
     int count = 0;
+    int limit = 2;
     for (int q = 0; q < 8; q++) begin
       allowed[q] = op_ready[q] && ($urandom_range(99) < op_percent);
       taken[q] = 0;
     end
+    if (flood_queue >= 0 && allowed[flood_queue] && queue_available(flood_queue) > 0) begin
+      for (int q = 0; q < 8; q++)
+        if (q != flood_queue)
+          allowed[q] = 1'b0;
+      limit = flood_width;
+    end
     for (int pass = 0; pass < 2; pass++)
-      for (int i = 0; i < 8 && count < 2; i++) begin
+      for (int i = 0; i < 8 && count < limit; i++) begin
         int q = (rotation + i) % 8;
         int g = core * HARTS_PER_CORE + q % HARTS_PER_CORE;
-        int available = (q >= 4) ? scoreboard.access_stream[g].size() : scoreboard.exec_stream[g].size();
-        if (allowed[q] && available > taken[q]) begin
+        if (allowed[q] && queue_available(q) > taken[q]) begin
           ops[count] = (q >= 4) ? scoreboard.access_stream[g][taken[q]] : scoreboard.exec_stream[g][taken[q]];
           taken[q]++;
           count++;
@@ -207,9 +243,13 @@ class lompoc_core_model;
       end
     for (int q = 0; q < 8; q++) begin
       int g = core * HARTS_PER_CORE + q % HARTS_PER_CORE;
+      logic [47:0] sent;
       for (int n = 0; n < taken[q]; n++)
-        if (q >= 4)
-          void'(scoreboard.access_stream[g].pop_front());
+        if (q >= 4) begin
+          sent = scoreboard.access_stream[g].pop_front();
+          if (int'(sent[44:41]) == OP_STORE || int'(sent[44:41]) == OP_STORE_POST)
+            store_sent[q % HARTS_PER_CORE].push_back(longint'(bench_cycle));
+        end
         else
           void'(scoreboard.exec_stream[g].pop_front());
     end

@@ -22,6 +22,7 @@ class lompoc_reference;
   bit               expected_branches [HARTS][$];
   expected_answer_t expected_answers  [$];
   int               loads_emitted  [HARTS];
+  int               load_uses_emitted [HARTS];
   int               stores_emitted [HARTS];
   int               last_store_to_line [HARTS][logic [35:0]];
   int               last_load_to_line  [HARTS][logic [35:0]];
@@ -32,6 +33,7 @@ class lompoc_reference;
   int           load_uses_issued [HARTS];
   int           issued [HARTS];
   int           last_slot [HARTS];
+  int           slots_in_use_max [HARTS];
   logic [127:0] load_data [HARTS][int];
   bit           tag_busy  [512];
   int           tag_hart  [512];
@@ -66,6 +68,10 @@ class lompoc_reference;
   longint last_cycle_without_load;
   int     drain_floor_checks;
 
+  // A load may leave only once the load-use op of the load 32 before it has freed its slot.
+  // It is judged only where the lanes take every op at once, so that the port shows each pop.
+  bit     slot_order_check;
+
   function new();
     for (int g = 0; g < HARTS; g++)
       exec_serial[g] = 0;
@@ -79,6 +85,7 @@ class lompoc_reference;
     store_drains = 0;
     load_spacing = new("load requests over the sixteen harts", HARTS);
     drain_floor_check = 1'b0;
+    slot_order_check = 1'b0;
     last_cycle_without_load = 0;
     drain_floor_checks = 0;
     clear();
@@ -107,12 +114,14 @@ class lompoc_reference;
       end
       receives_emitted[g] = 0;
       loads_emitted[g] = 0;
+      load_uses_emitted[g] = 0;
       stores_emitted[g] = 0;
       loads_seen[g] = 0;
       stores_seen[g] = 0;
       load_uses_issued[g] = 0;
       issued[g] = 0;
       last_slot[g] = -1;
+      slots_in_use_max[g] = 0;
       store_data_delivered[g] = 0;
       value_cycles[g].delete();
     end
@@ -147,6 +156,8 @@ class lompoc_reference;
     logic [42:0] payload = {4'(g), 16'(exec_serial[g]), 23'($urandom)};
     logic [47:0] op = exec_op(g % HARTS_PER_CORE, kind, payload);
     exec_serial[g]++;
+    if (kind == EXEC_LOAD_USE)
+      load_uses_emitted[g]++;
     exec_stream[g].push_back(op);
     expected_issues[g].push_back(op);
     if (kind == EXEC_STORE_DATA) begin
@@ -191,8 +202,12 @@ class lompoc_reference;
     endcase
   endfunction
 
+  // The slot rule: the load-use op of load n stands before load n+32 in the hart's program
   function void expect_load(int g, logic [35:0] line);
     expected_load_t entry;
+    if (loads_emitted[g] >= load_uses_emitted[g] + SLOTS)
+      $fatal(1, "bench program breaks the slot rule: hart %0d load %0d comes before the load-use op of load %0d",
+             g, loads_emitted[g], loads_emitted[g] - SLOTS);
     entry.line = line;
     entry.last_store = last_store_to_line[g].exists(line) ? last_store_to_line[g][line] : -1;
     expected_loads[g].push_back(entry);
@@ -252,6 +267,9 @@ class lompoc_reference;
                      g, index, slot, last_slot[g]));
     if (tag_busy[request.req_tag])
       fail($sformatf("hart %0d load %0d: tag %h is still outstanding", g, index, request.req_tag));
+    if (slot_order_check && index >= SLOTS && load_uses_issued[g] <= index - SLOTS)
+      fail($sformatf("hart %0d load %0d left in slot %0d before the load-use op of load %0d freed it",
+                     g, index, slot, index - SLOTS));
     if (expected.last_store >= stores_seen[g])
       fail($sformatf("hart %0d load %0d to line %h left before its older store %0d to that line",
                      g, index, expected.line, expected.last_store));
@@ -262,6 +280,8 @@ class lompoc_reference;
     tag_index[request.req_tag] = index;
     outstanding++;
     loads_seen[g]++;
+    if (loads_seen[g] - load_uses_issued[g] > slots_in_use_max[g])
+      slots_in_use_max[g] = loads_seen[g] - load_uses_issued[g];
     load_requests_total++;
     if (counters_enabled)
       load_request_count++;
@@ -435,6 +455,12 @@ class lompoc_reference;
   function void note_value(int g);
     value_cycles[g].push_back(longint'(bench_cycle));
     progress++;
+  endfunction
+
+  // The op_ready rule: a bit covers the ops of its own cycle, and the bit for the next cycle
+  // keeps room for two ops in each of the two
+  function bit op_ready_next(int count, int in_intake, bit popping, bit ready, int depth);
+    return count + in_intake - int'(popping) + (ready ? 2 : 0) + 2 <= depth;
   endfunction
 
   // End of run

@@ -167,8 +167,12 @@ module lompoc_tb;
   bit     reset_hold = 1'b1;
   int     reset_cycles = 0;
   int     release_cycles = 0;
+  int     reset_low = RESET_LOW_MIN;
+  int     peer_wait = 0;
+  int     short_pulses = 0;
+  bit     reset_known = 1'b0;
   bit     active = 1'b0;
-  bit     op_ready_risen [CORES][8];
+  int     exec_depth = EXEC_QUEUE_DEPTH;
   longint last_progress = 0;
   longint progress_cycle = 0;
   longint store_four_way = 0;
@@ -179,6 +183,20 @@ module lompoc_tb;
   int     store_share_spans = 0;
   bit     store_share_open = 1'b0;
   longint store_share_taken [CORES];
+
+  // One queue watched against the op_ready rule while its head waits
+  bit     watch_on = 1'b0;
+  int     watch_core;
+  int     watch_queue;
+  int     watch_depth;
+  int     watch_count;
+  int     watch_intake;
+  bit     watch_ready;
+  int     watch_cycles;
+  int     watch_double;
+
+  // Store ops seen on the cores' op ports since the reset test last cleared the count
+  int     store_ops_sent = 0;
 
   // Every model acts at the falling edge: it sees the outputs of the current
   // cycle and drives inputs that the block samples at the next rising edge.
@@ -209,10 +227,12 @@ module lompoc_tb;
       release_cycles = 0;
     end
     else begin
+      if (!rst_n && reset_known)
+        check_pulse();
       rst_n = 1'b1;
       release_cycles++;
     end
-    active = rst_n && release_cycles >= 3;
+    active = rst_n && release_cycles > peer_wait;
 
     check_reset_outputs();
 
@@ -229,6 +249,7 @@ module lompoc_tb;
       core_drive = '0;
       if (active)
         core_drive = cores[c].step(core_seen);
+      check_op_rule(c, core_seen.op_ready, core_drive);
       core_op_valid[c] = core_drive.op_valid;
       core_op_data[c] = core_drive.op_data;
       core_issue_ready[c] = core_drive.issue_ready;
@@ -313,35 +334,79 @@ module lompoc_tb;
       store_share_worst = int'(high - low);
   endfunction
 
-  // The registered reset is active from the third cycle of rst_n low to the
-  // second cycle after it rises. Valid and ready outputs, which come from
-  // flops, are judged 0 from the fourth cycle of reset to the end of that span.
+  // The block's state takes its reset values at the third edge of a low rst_n and
+  // keeps them to the second edge after rst_n is sampled high. Valid and ready
+  // outputs come from flops, so they are 0 from the fourth cycle of the pulse to the
+  // third cycle after it. l2_resp_ready is the top's registered reset and moves
+  // one cycle earlier. Cycles are counted from the first with rst_n low.
   function automatic void check_reset_outputs();
-    bit quiet = reset_cycles >= 4 && (!rst_n || release_cycles <= 2);
+    int  since_fall = rst_n ? reset_cycles + release_cycles : reset_cycles;
+    bit  quiet = since_fall >= 4 && (!rst_n || release_cycles <= 3);
+    bit  response_closed = since_fall >= 3 && (!rst_n || release_cycles <= 2);
+    if (response_closed)
+      reset_known = 1'b1;
+    if (reset_known && l2_resp_ready !== !response_closed)
+      fail($sformatf("l2_resp_ready is %b in cycle %0d of a reset of %0d cycles (%0d after rst_n rose)", l2_resp_ready,
+                     since_fall, rst_n ? reset_cycles : 0, rst_n ? release_cycles : 0));
     if (quiet) begin
       for (int c = 0; c < CORES; c++)
         if (core_op_ready[c] != '0 || core_issue_valid[c] || core_branch_valid[c] || core_store_ready[c])
           fail($sformatf("core %0d port active in reset: op_ready %b issue_valid %b branch_valid %b store_ready %b",
                          c, core_op_ready[c], core_issue_valid[c], core_branch_valid[c], core_store_ready[c]));
-      if (l2_req_valid || l2_resp_ready)
-        fail($sformatf("L2 port active in reset: req_valid %b resp_ready %b", l2_req_valid, l2_resp_ready));
+      if (l2_req_valid)
+        fail("l2_req_valid is 1 in reset");
     end
-    if (!rst_n)
+    if (rst_n && release_cycles == 4)
       for (int c = 0; c < CORES; c++)
-        for (int q = 0; q < 8; q++)
-          op_ready_risen[c][q] = 1'b0;
-    else if (release_cycles <= 5)
-      for (int c = 0; c < CORES; c++)
-        for (int q = 0; q < 8; q++)
-          if (core_op_ready[c][q])
-            op_ready_risen[c][q] = 1'b1;
-    if (rst_n && release_cycles == 5)
-      for (int c = 0; c < CORES; c++)
-        for (int q = 0; q < 8; q++)
-          if (!op_ready_risen[c][q])
-            fail($sformatf("core %0d op_ready[%0d] still 0 five cycles after reset", c, q));
-    if (rst_n && release_cycles >= 4 && !l2_resp_ready)
-      fail("l2_resp_ready is 0 while the block is out of reset");
+        if (core_op_ready[c] !== 8'hFF)
+          fail($sformatf("core %0d op_ready is %b in the first cycle after reset, all ones expected", c, core_op_ready[c]));
+  endfunction
+
+  // The cluster must hold rst_n low for RESET_LOW_MIN cycles. A shorter pulse is
+  // reported here and fails the run at its end, so that the run still shows what
+  // the block did with it.
+  function automatic void check_pulse();
+    if (reset_cycles < RESET_LOW_MIN) begin
+      short_pulses++;
+      $display("rst_n low for %0d cycle(s) at cycle %0d, the specification's minimum is %0d",
+               reset_cycles, bench_cycle, RESET_LOW_MIN);
+    end
+  endfunction
+
+  // The core may send ops for a queue only in a cycle in which its op_ready bit is 1
+  function automatic void check_op_rule(int c, logic [7:0] op_ready, core_inputs_t drive);
+    int sent [8];
+    for (int q = 0; q < 8; q++)
+      sent[q] = 0;
+    for (int slot = 0; slot < 2; slot++)
+      if (drive.op_valid[slot]) begin
+        logic [47:0] op = drive.op_data[48*slot +: 48];
+        int q = op[47] ? HARTS_PER_CORE + int'(op[46:45]) : int'(op[46:45]);
+        sent[q]++;
+        if (op[47] && (int'(op[44:41]) == OP_STORE || int'(op[44:41]) == OP_STORE_POST))
+          store_ops_sent++;
+        if (op_ready[q] !== 1'b1)
+          fail($sformatf("core %0d sent op %h for queue %0d while its op_ready bit was %b", c, op, q, op_ready[q]));
+      end
+    if (watch_on && c == watch_core)
+      watch_step(op_ready[watch_queue], sent[watch_queue]);
+  endfunction
+
+  // The watched queue neither pops nor takes ops from elsewhere, so its op_ready bit
+  // follows the rule from the ops that the core sent
+  function automatic void watch_step(logic ready, int sent);
+    if (watch_cycles > 0 && ready !== watch_ready)
+      fail($sformatf("core %0d op_ready[%0d] is %b in watched cycle %0d, the rule gives %b (queue %0d, intake %0d)",
+                     watch_core, watch_queue, ready, watch_cycles, watch_ready, watch_count, watch_intake));
+    if (ready && sent == 2)
+      watch_double++;
+    watch_ready = scoreboard.op_ready_next(watch_count, watch_intake, 1'b0, ready, watch_depth);
+    watch_count += watch_intake;
+    watch_intake = sent;
+    watch_cycles++;
+    if (watch_count + watch_intake > watch_depth)
+      fail($sformatf("core %0d queue %0d of depth %0d was given %0d ops while its head waited",
+                     watch_core, watch_queue, watch_depth, watch_count + watch_intake));
   endfunction
 
   // Test sequencing; the tasks below act at rising edges, between the models' steps
@@ -409,11 +474,20 @@ module lompoc_tb;
   endtask
 
   task automatic finish_run(int limit = 4000);
+    int credit_min = 1 << 30;
     wait_drained("program", limit);
     check_counters();
     cycles(24);
     if (!all_quiet())
       fail($sformatf("activity after the end of the program: %s", scoreboard.pending_report()));
+    for (int c = 0; c < CORES; c++)
+      if (cores[c].store_credit_min < credit_min)
+        credit_min = cores[c].store_credit_min;
+    if (credit_min < (1 << 30))
+      $display("shortest time from a store op to its store-data op's issue: %0d cycles (bound at least %0d)",
+               credit_min, STORE_CREDIT_CYCLES);
+    if (short_pulses > 0)
+      fail($sformatf("%0d rst_n pulse(s) shorter than the specification's %0d cycles", short_pulses, RESET_LOW_MIN));
     $display("checked in %0d cycles: %0d load requests, %0d store requests, %0d returns; longest store drain %0d cycles",
              bench_cycle, scoreboard.load_requests_total, scoreboard.store_requests_total, l2.returns,
              scoreboard.store_drain_max);
@@ -646,11 +720,17 @@ module lompoc_tb;
     finish_run();
   endtask
 
-  // Reset in mid-traffic, stray responses after it, and counters read back
+  // Resets of reset_low cycles in mid-traffic, with the cores and the L2 following
+  // rst_n itself. The first falls with loads outstanding and is followed by stray
+  // responses. Each of the next three falls in the cycle after a core sent a store op,
+  // while store-data credits wait unused, so that stores and credits are on their way
+  // when the block clears. None of them may take an entry or give a credit afterwards.
   task automatic test_reset();
     statement_mix_t mix = full_mix();
+    statement_mix_t store_mix = full_mix();
     logic [8:0] stray_tag = '0;
     longint strays;
+    int waited;
 
     for (int g = 0; g < HARTS; g++) begin
       generator.init_registers(g);
@@ -662,7 +742,7 @@ module lompoc_tb;
     cycles(120);
     l2.config_write(CONFIG_CONTROL, 64'd0);
     cycles(150);
-    for (int waited = 0; waited < 400 && scoreboard.outstanding < 2; waited++)
+    for (waited = 0; waited < 400 && scoreboard.outstanding < 2; waited++)
       @(posedge clk);
 
     for (int t = 511; t >= 0; t--)
@@ -670,9 +750,10 @@ module lompoc_tb;
         stray_tag = 9'(t);
     if (scoreboard.outstanding < 2)
       fail("the reset did not fall in mid-traffic");
-    $display("reset at cycle %0d with %0d loads outstanding", bench_cycle, scoreboard.outstanding);
+    $display("reset of %0d cycle(s) at cycle %0d with %0d loads outstanding", reset_low, bench_cycle,
+             scoreboard.outstanding);
 
-    enter_reset(2);
+    enter_reset(reset_low);
     for (int g = 0; g < HARTS; g++) begin
       generator.init_registers(g);
       repeat (40)
@@ -688,13 +769,65 @@ module lompoc_tb;
     l2.send(RESP_RESERVED, 9'($urandom), {$urandom, $urandom, $urandom, $urandom});
     strays++;
     scoreboard.dropped_count = strays;
-    cycles(8);
     leave_reset();
 
     read_config(CONFIG_CONTROL, 64'd1);
     read_config(CONFIG_IDENT, IDENT_VALUE);
+    wait_drained("program after the first reset", 4000);
+    check_counters();
+
+    // Stores on their way to the access unit
+    store_mix.store = 10;
+    store_mix.store_post = 3;
+    store_mix.same_line_load = 6;
+    store_mix.far_load = 0;
+    for (int round = 0; round < 4; round++) begin
+      for (int g = 0; g < HARTS; g++) begin
+        generator.init_registers(g);
+        repeat (60)
+          generator.random_statement(g, store_mix);
+      end
+      if (round == 3)
+        break;
+
+      // The register writes of the set-up share the register slot of A0 and take about 200 cycles
+      cycles($urandom_range(220, 280));
+
+      // The lanes stop taking ops, so store-data credits stand unused at the reset
+      for (int c = 0; c < CORES; c++)
+        cores[c].issue_stall = 1'b1;
+      cycles(20);
+      store_ops_sent = 0;
+      for (waited = 0; waited < 200 && store_ops_sent == 0; waited++)
+        @(posedge clk);
+      if (store_ops_sent == 0)
+        fail("no store op was sent in the cycle before the reset");
+      $display("reset of %0d cycle(s) at cycle %0d, after a cycle with %0d store op(s) sent; %0d stores not yet at the L2",
+               reset_low, bench_cycle, store_ops_sent, stores_in_flight());
+      enter_reset(reset_low);
+      for (int c = 0; c < CORES; c++)
+        cores[c].issue_stall = 1'b0;
+      leave_reset();
+    end
     finish_run();
   endtask
+
+  // Store ops that the cores have sent and whose requests the L2 has not yet taken
+  function automatic int stores_in_flight();
+    int count = 0;
+    for (int g = 0; g < HARTS; g++)
+      count += scoreboard.stores_emitted[g] - scoreboard.stores_seen[g]
+             - count_unsent_stores(g);
+    return count;
+  endfunction
+
+  function automatic int count_unsent_stores(int g);
+    int count = 0;
+    foreach (scoreboard.access_stream[g][i])
+      if (int'(scoreboard.access_stream[g][i][44:41]) == OP_STORE || int'(scoreboard.access_stream[g][i][44:41]) == OP_STORE_POST)
+        count++;
+    return count;
+  endfunction
 
   // Three cores stream post-increment loads while the fourth sends values
   task automatic test_receive_wait();
@@ -751,7 +884,8 @@ module lompoc_tb;
     finish_run();
   endtask
 
-  // Execute-op rate of one hart at queue depth 6
+  // Execute-op rate of one hart at the queue depth, queues filled two ops a cycle
+  // behind a waiting head, and one hart with every load-data slot taken
   task automatic test_exec_rate();
     longint alone;
     longint beside;
@@ -787,11 +921,25 @@ module lompoc_tb;
     cycles(window);
     if (cores[2].ready_low[0] - held < window - 10)
       fail("hart 8's execute queue did not stay full through the window");
-    $display("execute queue depth %0d", EXEC_QUEUE_DEPTH);
+    $display("execute queue depth %0d", exec_depth);
     check_bound("plain ops a cycle, hart 0 alone", real'(cores[0].issues[0] - alone) / window, 0.99, 1'b0);
     check_bound("plain ops a cycle, hart 9 beside a full queue", real'(cores[2].issues[1] - beside) / window, 0.99, 1'b0);
     check_bound("load-use ops a cycle, hart 6 streaming loads", real'(cores[1].issues[2] - streaming) / window, 0.99, 1'b0);
     wait_drained("single streams", 3000);
+
+    // Hart 1 gets exactly one op a cycle. The rule keeps room for two ops in each
+    // cycle, so this rate needs a depth of 5 or more.
+    for (int i = 0; i < 700; i++)
+      generator.plain(1);
+    cores[0].flood_queue = 1;
+    cores[0].flood_width = 1;
+    cycles(100);
+    alone = cores[0].issues[1];
+    cycles(window);
+    check_bound("plain ops a cycle, hart 1 sent one op a cycle", real'(cores[0].issues[1] - alone) / window, 0.99, 1'b0);
+    wait_drained("one-op stream", 1000);
+    cores[0].flood_queue = -1;
+    cores[0].flood_width = 2;
 
     // All sixteen harts stream plain ops, so each core's issue rotates over its harts
     for (int g = 0; g < HARTS; g++)
@@ -826,7 +974,88 @@ module lompoc_tb;
     for (int g = 0; g < HARTS; g++)
       stream_alone(g);
     $display("every hart streamed alone at one load a cycle after the double-free bursts");
+
+    flood_queue(1, 1);
+    flood_queue(2, HARTS_PER_CORE + 3);
+    slot_exhaustion(12);
     finish_run();
+  endtask
+
+  // From a cycle in which queue q of core c is empty, the core sends it two ops in every
+  // cycle that op_ready allows, while the queue's head waits: a load-use op whose load
+  // the L2 holds back, or a RECV whose value the lanes hold back. Every op must still
+  // issue or execute once and in order.
+  task automatic flood_queue(int c, int q);
+    int g = c * HARTS_PER_CORE + q % HARTS_PER_CORE;
+    bit access = q >= HARTS_PER_CORE;
+    int depth = access ? ACCESS_QUEUE_DEPTH : exec_depth;
+    logic [63:0] data = sext($urandom);
+
+    // Register writes leave no trace at the ports, so the queue gets time to empty after them
+    generator.init_registers(g);
+    wait_drained("registers", 500);
+    cycles(20);
+    if (core_op_ready[c][q] !== 1'b1)
+      fail($sformatf("core %0d queue %0d does not take ops before the flood", c, q));
+    if (access) begin
+      cores[c].value_delay_min = 150;
+      cores[c].value_delay_max = 160;
+      scoreboard.emit_exec(g, EXEC_VALUE, {64'd0, data});
+      scoreboard.emit_access(g, OP_RECV, 4, 0, 0, 0);
+      repeat (4 * depth)
+        generator.branch(g, $urandom_range(7), 4, $urandom_range(1) == 1 ? data[31:0] : $urandom);
+    end
+    else begin
+      l2.blocked = 1'b1;
+      generator.load(g, 1, 32'd0);
+      repeat (4 * depth)
+        generator.plain(g);
+    end
+    cores[c].flood_queue = q;
+    watch_core = c;
+    watch_queue = q;
+    watch_depth = depth;
+    watch_count = 0;
+    watch_intake = 0;
+    watch_cycles = 0;
+    watch_double = 0;
+    watch_on = 1'b1;
+    cycles(100);
+    watch_on = 1'b0;
+    $display("core %0d queue %0d (depth %0d) took %0d ops while its head waited, %0d cycles with two ops",
+             c, q, depth, watch_count + watch_intake, watch_double);
+    if (watch_double < 2)
+      fail($sformatf("core %0d sent two ops a cycle to queue %0d in only %0d cycles", c, q, watch_double));
+    if (core_op_ready[c][q] !== 1'b0)
+      fail($sformatf("core %0d queue %0d still takes ops after 100 cycles of a waiting head", c, q));
+    l2.blocked = 1'b0;
+    wait_drained("flooded queue", 1000);
+    cores[c].flood_queue = -1;
+    cores[c].value_delay_min = 1;
+    cores[c].value_delay_max = 3;
+  endtask
+
+  // Hart g takes all 32 load-data slots before its first load-use op can issue: the
+  // store behind the loads must reach A2 for its data op, which stands ahead of the
+  // first load-use op. Load 32 then waits for the slot of load 0, which the slot rule
+  // places after that load-use op.
+  task automatic slot_exhaustion(int g);
+    generator.init_registers(g);
+    wait_drained("registers", 500);
+    scoreboard.slot_order_check = 1'b1;
+    for (int n = 0; n < SLOTS; n++)
+      scoreboard.emit_access(g, OP_LOAD, $urandom_range(7), 1, 0, 32'(n * 16));
+    generator.store(g, 2, 32'd0, 3);
+    for (int n = SLOTS; n < SLOTS + 40; n++) begin
+      scoreboard.emit_exec(g, EXEC_LOAD_USE);
+      scoreboard.emit_access(g, OP_LOAD, $urandom_range(7), 1, 0, 32'(n * 16));
+    end
+    repeat (SLOTS)
+      scoreboard.emit_exec(g, EXEC_LOAD_USE);
+    wait_drained("slot exhaustion", 2000);
+    scoreboard.slot_order_check = 1'b0;
+    check_bound($sformatf("hart %0d loads outstanding before their load-use ops", g),
+                real'(scoreboard.slots_in_use_max[g]), SLOTS, 1'b0);
   endtask
 
   // One hart streams loads with the rest of the block idle; it needs every op credit of its partition back
@@ -1129,6 +1358,9 @@ module lompoc_tb;
       seed = seed * 33 + int'(test_name[i]);
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    void'($value$plusargs("reset_low=%d", reset_low));
+    void'($value$plusargs("peer_wait=%d", peer_wait));
+    void'($value$plusargs("exec_queue_depth=%d", exec_depth));
 
     scoreboard = new();
     generator = new(scoreboard);

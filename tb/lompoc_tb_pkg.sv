@@ -6,7 +6,15 @@ package lompoc_tb_pkg;
   localparam int HARTS = CORES * HARTS_PER_CORE;
   localparam int SLOTS = 32;
   localparam int L2_LATENCY = 14;
-  localparam int EXEC_QUEUE_DEPTH = 6;
+  localparam int EXEC_QUEUE_DEPTH = 8;
+  localparam int ACCESS_QUEUE_DEPTH = 6;
+
+  // Shortest rst_n pulse that the cluster may give, in cycles
+  localparam int RESET_LOW_MIN = 3;
+
+  // Shortest path from a store op on the core's op port to its store-data credit in use:
+  // partition 3, receive register to A0 2, A0 to A2 2, credit out 1, credit usable 2, issue 1
+  localparam int STORE_CREDIT_CYCLES = 11;
 
   // Access opcodes
   localparam int OP_LOAD = 0;
