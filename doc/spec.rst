@@ -65,7 +65,43 @@ partition at each depth with the partition flow on the committed RTL.
      - 24,037
 
 No depth reaches 26,000, so ``EXEC_QUEUE_DEPTH`` is 8, the default of the
-RTL and of the flow.
+RTL and of the flow. A depth of 4 would be ruled out in any case. The
+``op_ready`` rule keeps room for two operations in the present cycle and two
+in the next, so at depth 4 a hart that the core feeds one operation a cycle
+issues only two operations in three cycles. The rule therefore chooses among
+5 to 8. We ran the ``exec_rate`` bench run on copies of the RTL with each
+default, telling the bench the depth with ``+exec_queue_depth``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``EXEC_QUEUE_DEPTH``
+     - Issues a cycle, one operation sent a cycle
+     - Issues a cycle, two sent whenever allowed
+     - Operations taken behind a waiting head
+   * - 4
+     - 0.668
+     - 1.000
+     - 4
+   * - 5
+     - 1.000
+     - 1.000
+     - 4
+   * - 6
+     - 1.000
+     - 1.000
+     - 6
+   * - 7
+     - 1.000
+     - 1.000
+     - 6
+   * - 8
+     - 1.000
+     - 1.000
+     - 8
+
+The run fails at depth 4 on the first figure and passes at 5 to 8.
 
 Clocks and modes
 ----------------
@@ -332,7 +368,9 @@ one program order, in which a store's address and data operations stand at
 one point, each load-use operation stands after its load and each value
 operation stands before its RECV. Rule 5 then needs
 each RECV to come before the hart's next value operation, which keeps the
-value hand-off inside the argument. The block is deadlock-free for programs
+value hand-off inside the argument. The slot rule needs the load-use
+operation of each load to come before the hart's load 32 places later, which
+keeps a load that waits for a slot inside it too. The block is deadlock-free for programs
 that keep the rules. The wait buffer and the register path that a held
 memory path does not stop carry many programs that break them, but nothing
 is guaranteed for those.
@@ -372,6 +410,15 @@ response to a readable entry and from an execute pop to a reusable slot, and
 the RTL takes 4 and 1. The loop also needs the hart's execute queue to take
 one operation a cycle, which is why ``op_ready`` counts the operations in
 the intake register and the pop of the same cycle.
+
+A hart can have all 32 slots in use, and its next load then waits at the
+head of its access queue with everything behind it. Only the load-use
+operation of the hart's oldest load frees a slot, so that operation must not
+depend on anything behind the waiting load. The slot rule of the interface
+specification places it ahead of the load in program order. The
+``exec_rate`` run has a hart whose 32 loads are all out before its first
+load-use operation can issue, because a store behind the loads brings the
+credit for a store-data operation ahead of it.
 
 Floorplan
 ---------
@@ -693,12 +740,12 @@ up. Every margin is at most 4% of the period, and sign-off has none.
    * - Stage
      - Setup margin
      - Of the period
-   * - Synthesis (ABC target 1,129 ps)
-     - 47 ps
-     - 4.0%
-   * - Placement repair
-     - 47 ps
-     - 4.0%
+   * - Synthesis (ABC target 1,176 ps)
+     - 0
+     - 0
+   * - Floorplan repair
+     - 0
+     - 0
    * - Clock tree repair
      - 35 ps
      - 3.0%
@@ -708,6 +755,14 @@ up. Every margin is at most 4% of the period, and sign-off has none.
    * - Detailed route and sign-off
      - 0
      - 0
+
+Synthesis and the floorplan's repair work to the period itself, because
+timing-driven placement and the repair after the tree recover what they
+leave, and a margin there only grows the netlist. The margins are set by
+stage in the flow's settings, and ``scripts/check_stage_margins.py`` reads
+each run's logs and holds every repair it ran to at most 4% of the period,
+with none after global routing. The figures of each run are in the run
+records.
 
 Hold repair keeps a 15 ps margin in every step at both levels, because the
 top reads the partition's hold through its Liberty view and flat timing can
@@ -722,8 +777,8 @@ Protocol models
 
 The ordering and credit rules are model-checked in Murphi with rumur.
 ``make model`` builds every run with ``gcc -O2 -mcx16`` and checks it with
-deadlock detection on two threads and a limit of five minutes. The 13 runs
-take about 8.5 minutes in all with their compiles, and no run takes more
+deadlock detection on two threads and a limit of five minutes. The 14 runs
+take about 9.5 minutes in all with their compiles, and no run takes more
 than 2.5 minutes. Each variant is an edited copy of a model and must stop
 on the error it names, and an edit that changes nothing fails the run.
 
@@ -751,7 +806,12 @@ read while an answer waits is dropped and counted), a write that clears a
 counter, a stray response and one reset at any point. One more start state
 holds the memory path. Hart 0 runs two stores and two register operations,
 and hart 1 runs the review's case with two stores and a register operation
-added. The model checks credit conservation, one store-data credit for every
+added. In the last start state hart 0 runs out of load-data slots beside
+read-modify-write on hart 1. Its access strand is ``L0, L1, S, L2`` (``L2``
+on the line of ``S``) and its execute strand ``D, E0, E1, E2``, so ``L2``
+waits for the slot that ``E0`` frees, and ``E0`` waits behind the data
+operation of ``S``. With two slots the slot rule puts ``E0`` ahead of
+``L2``, which this program keeps. The model checks credit conservation, one store-data credit for every
 entry that awaits data, a pending slot for every outstanding tag, at most
 one value a hart in flight, the order of each hart's loads and stores at the
 L2, loads after older stores to their line, load data equal to the last
@@ -811,30 +871,33 @@ post-increment or writing register operation is picked.
      - States, time
    * - ``protocol``
      - none, no error
-     - 3,079,859, 87 s
+     - 3,200,907, 89 to 93 s
    * - ``protocol_rule5_broken``
      - value register taken when the value arrives, stops on "value arrives
        at a full holding register"
-     - 404, under 1 s
+     - 335, under 1 s
    * - ``protocol_long_r2``
      - three more stores in the review's case, stops on "deadlock"
-     - 32,738, under 1 s
+     - 109,249, 3 s
    * - ``protocol_r2_stores_both``
      - the review's case with stores on both harts of the held start state,
        stops on "deadlock"
-     - 465,517, 12 s
+     - 1,334,567, 35 s
    * - ``protocol_hold_stops_register_ops``
      - a held memory path also stops register operations, stops on
        "deadlock"
-     - 679,165, 15 to 17 s
+     - 1,761,508, 48 s
+   * - ``protocol_slot_rule_broken``
+     - ``L2`` ahead of ``S`` in the slot start state, stops on "deadlock"
+     - 838,673 to 843,110, 20 to 21 s
    * - ``protocol_no_store_check``
      - A2 ignores the store buffer, stops on "load reaches the L2 ahead of an
        older store"
-     - 4,503, under 1 s
+     - 4,189, under 1 s
    * - ``protocol_drain_out_of_order``
      - any entry with data may drain, stops on "stores of a hart reach the
        L2 out of order"
-     - 40,822, 1 s
+     - 31,554, 1 s
    * - ``pipeline``
      - none, no error
      - 205,715, 107 to 131 s
@@ -895,7 +958,10 @@ its own, but in the program order where the data of ``S0`` stands at
 ``S0``, both RECVs come after the second value operation, so the program
 breaks rule 5. ``protocol_r2_stores_both`` runs the program of hart 1 in
 the held start state on both harts and deadlocks although the register path
-is free of the hold. Only programs that keep the program rule are
+is free of the hold. ``protocol_slot_rule_broken`` moves ``L2`` ahead of
+``S``. Both slots are then taken, ``L2`` waits for one at the head of the
+access strand with ``S`` behind it, and the data operation of ``S``, which
+stands ahead of ``E0``, never gets its credit. Only programs that keep the program rule are
 guaranteed. One that breaks it deadlocks once the operations between a
 waiting operation and the next RECV fill its hart's share of the receive
 queue.
