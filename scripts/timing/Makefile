@@ -1,0 +1,52 @@
+# Layer RC fit, slack correlation and flat timing
+# Run from the repository root: make -f scripts/timing/Makefile TARGET
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TIMING := $(ROOT)/scripts/timing
+LEVELS ?= partition
+MODES := func shift
+CORNERS := SS FF
+PARTITION_RESULTS := $(ROOT)/build/flow/lompoc_partition/results/asap7/lompoc_partition
+# The top is built against the partition's hold ECO where that exists, so flat timing reads the same.
+PARTITION_VARIANT ?= base
+
+.PHONY: fit check-rc-partition check-rc-top correlate-partition correlate-top flat flat-partition \
+	selftest selftest-layer-rc selftest-correlate selftest-flat
+
+# Layer RC table; LEVELS="partition top" once the top is routed
+fit:
+	python3 $(TIMING)/fit_layer_rc.py $(foreach level,$(LEVELS),--level $(level))
+
+check-rc-partition:
+	$(TIMING)/check_layer_rc.sh partition
+
+check-rc-top:
+	$(TIMING)/check_layer_rc.sh top
+
+correlate-partition:
+	$(TIMING)/correlate.sh partition
+
+correlate-top:
+	$(TIMING)/correlate.sh top
+
+# Every mode and corner is run before the verdict, so that one miss does not hide the others.
+flat:
+	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
+		FLAT_PARTITION_DIR=$(PARTITION_RESULTS)/$(PARTITION_VARIANT) \
+		$(TIMING)/flat_timing.sh $$mode $$corner top || status=1; done; done; exit $$status
+
+flat-partition:
+	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
+		FLAT_PARTITION_DIR=$(PARTITION_RESULTS)/$(PARTITION_VARIANT) \
+		$(TIMING)/flat_timing.sh $$mode $$corner partition || status=1; done; done; exit $$status
+
+selftest: selftest-layer-rc selftest-correlate selftest-flat
+
+selftest-layer-rc:
+	$(TIMING)/selftest_layer_rc.sh
+
+selftest-correlate:
+	$(TIMING)/selftest_correlate.sh
+
+selftest-flat:
+	$(TIMING)/selftest_flat.sh
