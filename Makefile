@@ -5,6 +5,8 @@
 #   make model       the protocol and pipeline models (rumur), outside CI
 #   make partition   the partition through placement; make top likewise
 #   make check       the project's own placed-design checks on the partition
+#   make signoff     both levels from RTL to GDS, signoff at each, and the project's own checks
+#                    (outside CI, hours; make -k signoff runs every check past a failure)
 
 SHELL := /bin/bash
 CI_DIR := build/ci
@@ -20,7 +22,8 @@ TOP_CI_NETLIST := $(TOP_CI)/results/asap7/lompoc_dae/base/1_2_yosys.v
 
 include flow/common/asap7_cells.mk
 
-.PHONY: ci bench function model partition top check ci-place ci-early ci-floorplan clean
+.PHONY: ci bench function model partition top check ci-place ci-early ci-floorplan clean \
+	signoff partition-gds top-gds signoff-partition signoff-top own-partition own-top
 
 ci:
 	$(MAKE) -j3 function ci-floorplan ci-early
@@ -72,6 +75,41 @@ check:
 	  $(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_ODB=$(PART_RESULTS)/3_place.odb CHECK_SDC=constraints/lompoc_partition.sdc \
 	  CHECK_LIBS="$(SLOW_LIBS)" LOMPOC_MODE=func $(OPENROAD) scripts/check_placed.tcl
+
+# Both levels to GDS and sign-off
+# The partition's views (LEF and a Liberty view per corner) feed the top, whose levels check needs the
+# partition's whole run on the same GDS.
+PART_FLOW := build/flow/lompoc_partition
+PART_LOGS := $(PART_FLOW)/logs/asap7/lompoc_partition/base
+TOP_RESULTS := build/flowtop/results/asap7/lompoc_dae/base
+TOP_LOGS := build/flowtop/logs/asap7/lompoc_dae/base
+SIGNOFF_JOBS ?= 8
+
+signoff: signoff-partition own-partition signoff-top own-top
+
+partition-gds:
+	$(MAKE) -C flow DESIGN=lompoc_partition views route-image
+
+signoff-partition: partition-gds
+	signoff run signoff/lompoc_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff/lompoc_partition
+
+top-gds: partition-gds
+	$(MAKE) -C flow/top finish route-image
+
+signoff-top: top-gds signoff-partition
+	signoff run signoff/lompoc_dae.toml -j $(SIGNOFF_JOBS) --out build/signoff/lompoc_dae
+
+own-partition: partition-gds
+	$(MAKE) -C scripts/sim four-state four-state-selftest scan-partition scan-selftest
+	scripts/targets/check_targets.sh partition
+	python3 scripts/check_stage_margins.py $(PART_LOGS) $(PART_FLOW)/results/asap7/lompoc_partition/base
+	$(MAKE) -f scripts/timing/Makefile check-rc-partition correlate-partition flat-partition selftest
+
+own-top: top-gds
+	$(MAKE) -C scripts/sim scan-top
+	scripts/targets/check_targets.sh top
+	python3 scripts/check_stage_margins.py $(TOP_LOGS) $(TOP_RESULTS)
+	$(MAKE) -f scripts/timing/Makefile check-rc-top correlate-top flat
 
 clean:
 	rm -rf $(CI_DIR)

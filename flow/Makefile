@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 	FLOW_DIR=$(FLOW_DIR) REPO_DIR=$(REPO_DIR) WORK_HOME=$(WORK_HOME) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: techsetup techsetup-check synth floorplan place reports image check-vt clean cts grt route finish views route-image
+.PHONY: eco techsetup techsetup-check synth floorplan place reports image check-vt clean cts grt route finish views route-image
 
 techsetup:
 	tclsh $(REPO_DIR)/scripts/techsetup/asap7_cells.tcl $(FLOW_DIR)/common/asap7_cells.mk
@@ -52,6 +52,24 @@ route: cts
 # Fill, final report, 6_final.odb and the merged GDS
 finish: route
 	$(ORFS) finish
+
+# Hold ECO on the routed block
+# The flow repairs hold against estimated wires, and the extracted block came out a few ps short of
+# what flat timing needs. The ECO repairs hold against the block's own extraction and reroutes only
+# the touched nets, in a variant of its own that then runs the flow's fill, report and GDS steps.
+# It is not part of the hand-off: its detailed route stopped with DRT-1231 on an untouched pin.
+ECO_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN)/eco
+ECO_HOLD_MARGIN ?= 12
+eco: finish
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
+	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/5_eco_in.spef
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco_hold \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(ORFS) FLOW_VARIANT=eco do-finish
+	$(ORFS) FLOW_VARIANT=eco do-gds
 
 # Picture of the routed block
 route-image: finish

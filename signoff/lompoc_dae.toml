@@ -1,4 +1,4 @@
-include = "signoff/lompoc_dae.limits.toml"
+include = ["signoff/lompoc_dae.limits.toml", "signoff/lompoc_dae.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -51,3 +51,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after placement; the RTL ties the top logic's scan_out low"
+
+# Power over the workload's steady window, which the bench run reports
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

@@ -68,3 +68,8 @@ model = ["sim/fakeregfile_32x46.v"]
 what = "constant_output"
 names = ["core_issue_op[47]"]
 reason = "the issue port carries execute ops only, whose strand bit is 0 by the op format"
+
+# Power over the workload's steady window, which the bench run reports
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

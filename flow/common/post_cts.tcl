@@ -41,6 +41,36 @@ foreach entry $::macro_clock_pins {
     }
 }
 
+# Leaves at the tree's usual depth
+# A tree can hold shallow branches, a few registers near the root, beside the deep ones. A macro
+# hung near a shallow leaf is clocked well before the registers it talks to, so only leaves whose
+# input sees the clock within 25 ps of the median leaf count.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+proc leaf_arrival {net} {
+    set buffer [[$net getFirstOutput] getInst]
+    foreach terminal [$buffer getITerms] {
+        if {[$terminal isInputSignal]} {
+            return [get_property [get_pins [$buffer getName]/[[$terminal getMTerm] getName]] arrival_max_rise]
+        }
+    }
+    error "post_cts: leaf buffer [$buffer getName] has no input"
+}
+
+dict for {root_net nets} $leaves {
+    set arrivals [lsort -real [lmap net $nets {leaf_arrival $net}]]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set usual {}
+    foreach net $nets {
+        if {abs([leaf_arrival $net] - $median) <= 25.0} { lappend usual $net }
+    }
+    puts [format "post_cts: %d of %d leaves within 25 ps of the median leaf input arrival, %.1f ps" \
+        [llength $usual] [llength $nets] $median]
+    dict set leaves $root_net $usual
+}
+
 proc buffer_input {buffer} {
     foreach terminal [$buffer getITerms] {
         if {[$terminal isInputSignal]} { return [$terminal getNet] }
@@ -95,20 +125,106 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# Clock nets with slow edges
+# The builder leaves a clock gate's output unbuffered when it clocks only a few registers, and an
+# ICGx1 then drives them with edges far slower than the 60 ps that sign-off allows at the typical
+# corner. Each driver whose registers see a slow edge is upsized, gates up to ICGx5, and a driver
+# that is still too slow gets a clock buffer in the middle of each 15 um square of its loads.
+set slew_target $::env(CLOCK_SLEW_TARGET)
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set buffer_sizes {}
+foreach name $tree_buffers {
+    lappend buffer_sizes [list $name [[[ord::get_db] findMaster $name] getWidth]]
+}
+set buffer_sizes [lmap entry [lsort -integer -index 1 $buffer_sizes] {lindex $entry 0}]
+set upsized 0
+set inserted 0
+set cluster_pitch [expr {15 * [$block getDbUnitsPerMicron]}]
+for {set round 0} {$round < 6} {incr round} {
+    set slow_drivers [dict create]
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $slew_target} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "post_cts: no net at [get_full_name $pin]"
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} { error "post_cts: no driver at [get_full_name $pin]" }
+        dict set slow_drivers [[$driver getInst] getName] [$driver getInst]
+    }
+    if {![dict size $slow_drivers]} break
+    puts "post_cts: round $round, slow clock edges behind [join [dict keys $slow_drivers] {, }]"
+    dict for {name inst} $slow_drivers {
+        set master_name [[$inst getMaster] getName]
+        set suffix [string range $master_name [string first _ $master_name] end]
+        set base [string range $master_name 0 [expr {[string first _ $master_name] - 1}]]
+        set gate_index [lsearch -exact $gate_sizes $base]
+        set buffer_index [lsearch -exact $buffer_sizes $master_name]
+        if {$gate_index >= 0 && $gate_index < [llength $gate_sizes] - 1} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $gate_sizes [expr {$gate_index + 1}]]$suffix]
+            incr upsized
+        } elseif {$buffer_index >= 0 && $buffer_index < [llength $buffer_sizes] - 1} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes [expr {$buffer_index + 1}]]]
+            incr upsized
+        } else {
+            foreach terminal [$inst getITerms] {
+                if {[$terminal isOutputSignal]} { set output $terminal }
+            }
+            set net [$output getNet]
+            set groups [dict create]
+            foreach sink [lsearch -all -inline -not -exact [$net getITerms] $output] {
+                lassign [$sink getAvgXY] found x y
+                dict lappend groups [list [expr {$x / $cluster_pitch}] [expr {$y / $cluster_pitch}]] [list $sink $x $y]
+            }
+            dict for {cell members} $groups {
+                set sum_x 0.0
+                set sum_y 0.0
+                foreach member $members {
+                    set sum_x [expr {$sum_x + [lindex $member 1]}]
+                    set sum_y [expr {$sum_y + [lindex $member 2]}]
+                }
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $buffer_sizes end]] clkbuf_edge_$inserted]
+                set buffered [odb::dbNet_create $block clknet_edge_$inserted]
+                $buffered setSigType CLOCK
+                foreach member $members {
+                    [lindex $member 0] disconnect
+                    [lindex $member 0] connect $buffered
+                }
+                foreach terminal [$buffer getITerms] {
+                    if {[$terminal isInputSignal]} { $terminal connect $net }
+                    if {[$terminal isOutputSignal]} { $terminal connect $buffered }
+                }
+                $buffer setLocation [expr {round($sum_x / [llength $members])}] [expr {round($sum_y / [llength $members])}]
+                $buffer setPlacementStatus PLACED
+                incr inserted
+            }
+        }
+    }
+    estimate_parasitics -placement
+}
+puts "post_cts: clock edges, $upsized drivers upsized and $inserted buffers added for a slow-corner target of $slew_target ps"
+
 # Clock tree figures before repair
 set report [open $::env(REPORTS_DIR)/4_clock_tree.rpt w]
 puts $report "Clock tree of $::env(DESIGN_NAME), placement parasitics, clock wires modelled on M5"
 puts $report ""
 set registers [all_registers -clock_pins]
 set clock_slew 0.0
-foreach pin $registers { set clock_slew [expr {max($clock_slew, [get_property $pin slew_max])}] }
+set slowest_pin ""
+foreach pin $registers {
+    set slew [get_property $pin slew_max]
+    if {$slew > $clock_slew} {
+        set clock_slew $slew
+        set slowest_pin [get_full_name $pin]
+    }
+}
 set tree_cells 0
 foreach inst [$block getInsts] {
     if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} { incr tree_cells }
 }
 puts $report [format "%-34s %d" "tree buffers and dummy loads" $tree_cells]
 puts $report [format "%-34s %d" "register and macro clock pins" [llength $registers]]
-puts $report [format "%-34s %.1f ps" "worst clock pin slew, slow" $clock_slew]
+puts $report [format "%-34s %.1f ps at %s" "worst clock pin slew, slow" $clock_slew $slowest_pin]
 foreach corner $::env(CORNERS) {
     foreach clock [all_clocks] {
         puts $report [format "%-34s %.1f ps" "mean insertion delay, $corner" \
@@ -128,6 +244,7 @@ foreach corner $::env(CORNERS) {
 # margin is added, so repair may insert far more buffers than its default budget of 20% of the
 # instances. A cap of half the instances still stops a runaway.
 set cells_before [sta::network_leaf_instance_count]
+set ::env(SETUP_SLACK_MARGIN) $::env(SETUP_MARGIN_CTS)
 repair_timing_helper -max_buffer_percent 50
 detailed_placement
 check_placement -verbose

@@ -29,10 +29,23 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Setup margins by stage, in ps, each at most 4% of the 1,176 ps period: the floorplan's repair
+# takes SETUP_SLACK_MARGIN, the repair after the clock tree SETUP_MARGIN_CTS and the one after
+# global routing SETUP_MARGIN_GRT. Detailed routing and the hold ECO plan for none, nor does sign-off.
 export SETUP_SLACK_MARGIN ?= 0
+export SETUP_MARGIN_CTS ?= 35
+export SETUP_MARGIN_GRT ?= 23
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/pre_global_route.tcl
 # Flat timing at the top reads hold inside a block a few ps worse than the block alone, so
 # hold is repaired 15 ps past zero here.
 export HOLD_SLACK_MARGIN ?= 15
+
+# Wire RC of M2 to M7 fitted to the block's extraction (scripts/timing/fit_layer_rc.py)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/layer_rc.tcl
+
+# Clock edges at the registers, slow corner, in ps. Sign-off allows 60 ps at the typical corner,
+# where edges are faster than at the slow one, so this leaves room.
+export CLOCK_SLEW_TARGET ?= 65
 
 # Floorplan and placement
 export MIN_ROUTING_LAYER = M2

@@ -14,7 +14,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/top/config.mk WORK_HOME
 
 RESULTS = $(WORK_HOME)/results/asap7/lompoc_dae/base
 
-.PHONY: synth floorplan place strip_report check image clean
+.PHONY: synth floorplan place cts grt route finish route-image strip_report check image clean
 synth:
 	$(ORFS) synth
 
@@ -23,6 +23,23 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+# Global route alone, to judge a change before detailed routing
+grt:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
+
+# Picture of the routed top, partitions included
+route-image: finish
+	$(PYTHON_EXE) $(FLOW_DIR)/common/routed_image.py $(RESULTS)/6_final.gds $(WORK_HOME)/lompoc_dae_routed.png
 
 strip_report:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/top/strip_report.tcl RUN_LOG_NAME_STEM=strip_report

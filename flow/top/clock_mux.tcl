@@ -61,3 +61,29 @@ foreach inst $mux_cells {
     utl::info FLW 904 [format "floorplan: clock mux cell %s at %.3f %.3f um" [$inst getName] \
         [ord::dbu_to_microns [lindex [$inst getLocation] 0]] [ord::dbu_to_microns [lindex [$inst getLocation] 1]]]
 }
+
+# Port buffers of the mux inputs
+# The flow buffers every other input port, but leaves clock ports and the mux select alone. Each of
+# clk, scan_clk and scan_mode gets a buffer beside the mux, so no port drives a mux input directly.
+set port_buffer_master [[ord::get_db] findMaster [lindex $::env(PORT_BUFFER) 0]]
+set buffer_x [lindex [[lindex $mux_cells 0] getLocation] 0]
+set buffer_row_y [expr {$row_bottom + [[$mux_row getBBox] dy]}]
+foreach port_name {clk scan_clk scan_mode} {
+    set bterm [$block findBTerm $port_name]
+    if {$bterm eq "NULL"} { utl::error FLW 905 "floorplan: no port $port_name" }
+    set port_net [$bterm getNet]
+    set buffered_net [odb::dbNet_create $block ${port_name}_buffered]
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $buffered_net
+    }
+    set buffer [odb::dbInst_create $block $port_buffer_master ${port_name}_port_buffer]
+    foreach terminal [$buffer getITerms] {
+        if {[$terminal isInputSignal]} { $terminal connect $port_net }
+        if {[$terminal isOutputSignal]} { $terminal connect $buffered_net }
+    }
+    $buffer setLocation $buffer_x $buffer_row_y
+    $buffer setPlacementStatus PLACED
+    set buffer_x [expr {$buffer_x + [$port_buffer_master getWidth]}]
+    utl::info FLW 906 "floorplan: $port_name buffered by [$buffer getName]"
+}

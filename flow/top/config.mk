@@ -4,11 +4,15 @@ export DESIGN_NAME = lompoc_dae
 export DESIGN_NICKNAME = lompoc_dae
 include $(FLOW_DIR)/common/settings.mk
 
-# Partition views, as the partition's flow writes them
+# Partition views, as the partition's flow writes them: the abstract, and
+# Liberty for each corner, each written in a session of its own
 PARTITION_VIEWS ?= $(REPO_DIR)/build/flow/lompoc_partition/results/asap7/lompoc_partition/base
+PARTITION_LIBS ?= $(REPO_DIR)/build/flow/lompoc_partition/views
 PARTITION_LEF ?= $(PARTITION_VIEWS)/lompoc_partition.lef
-PARTITION_LIB ?= $(firstword $(wildcard $(PARTITION_VIEWS)/lompoc_partition_slow.lib \
-  $(PARTITION_VIEWS)/lompoc_partition_typ.lib))
+PARTITION_LIB ?= $(firstword $(wildcard $(PARTITION_LIBS)/lompoc_partition_slow.lib \
+  $(PARTITION_VIEWS)/lompoc_partition_slow.lib))
+PARTITION_GDS ?= $(PARTITION_VIEWS)/6_final.gds
+PARTITION_FAST_LIB ?= $(firstword $(wildcard $(PARTITION_LIBS)/lompoc_partition_fast.lib) $(PARTITION_LIB))
 
 # Synthesis
 # The partition's RTL is not read: synthesis takes lompoc_partition from its Liberty view,
@@ -21,8 +25,10 @@ export SDC_FILE
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
   $(PARTITION_LEF)
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
-  $(PARTITION_LIB)
+MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(PARTITION_LIB)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PARTITION_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PARTITION_FAST_LIB)
 
 # Floorplan
 # The die follows from the partition's size: four partitions and three channels wide,
@@ -41,12 +47,36 @@ export CORE_AREA = $(shell tclsh $(FLOW_DIR)/top/die_area.tcl $(PARTITION_LEF) c
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/top/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/top/pins.tcl
 export POST_TAPCELL_TCL = $(FLOW_DIR)/top/clock_mux.tcl
+export PORT_BUFFER = $(MIN_BUF_CELL_AND_PORTS)
 export PDN_TCL = $(FLOW_DIR)/top/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
-export PLACE_DENSITY ?= 0.60
+# At a density of 0.60 the strip's logic packed into its middle 210 um, and global routing could
+# not clear the horizontal overflow there, where the local wiring meets the partitions' buses
+# heading for the center. At 0.42 the same cells spread over most of the strip.
+export PLACE_DENSITY ?= 0.42
+
+# Scan chains of the top's own flops, stitched by location after global placement
+export SCAN_CHAIN_BITS = 16 17 18 19
+export SCAN_PORT_BUFFER = $(MIN_BUF_CELL_AND_PORTS)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/post_global_place.tcl
+
+# Clock tree
+# The register tree is built by the tool. The partitions' clock pins and the memories' clock pins
+# are held back from it, and post_cts.tcl gives the partitions a balanced trunk from the clock mux
+# and hangs the memories on the register tree.
+export FLOW_SDC_FILE = $(SDC_FILE)
+export CTS_BUF_LIST := $(filter BUFx4_% BUFx8_% BUFx12_%,$(CTS_BUF_LIST))
+export PRE_CTS_TCL = $(FLOW_DIR)/common/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/top/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PARTITION_CLOCK_TREE_RPT ?= $(REPO_DIR)/build/flow/lompoc_partition/reports/asap7/lompoc_partition/base/4_clock_tree.rpt
+
+# Layout
+# The partition's own GDS is merged in; the memories stream as empty cells.
+export ADDITIONAL_GDS = $(PARTITION_GDS)
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/top/layer_rc.tcl
