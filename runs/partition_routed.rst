@@ -43,3 +43,25 @@ repeated since. ``record`` found no row in runs/signoff.csv; it stands in signof
 Open: the hold margin at sign-off is only +2.3 ps on a scan link, against 4 to 6 ps that flat timing is
 known to lose inside a block; power is taken over the whole bench run rather than its steady window; the
 7,408 hold buffers raise utilization from 53.9% to 63.1%.
+
+B4 signed off
+-------------
+
+With the ``[[allow]]`` for ``core_issue_op[47]`` in place and power taken over the workload's steady window
+(365.7 to 1,776.9 ns), a first ``signoff run --record`` passed every check but ``record``, which failed only
+because signoff/pending still held a row for it. With the row gone and runs/signoff.csv committed,
+``signoff run signoff/lompoc_partition.toml`` on the same GDS (build/signoff/lompoc_partition) gave::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lompoc_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+================================  ===========================
+Setup WNS, func, SS               +111.8 ps
+Hold WNS, func, FF                +2.3 ps
+Power, steady window              17.2 mW
+IR drop                           0.78% (limit 1.0%)
+================================  ===========================
+
+The testbench in that run is the one with the review cases R19 to R21 (commit c137047); the layout is B4's.
+The hold margin is still thin, and the hold ECO that was to widen it is recorded in
+`partition_eco.rst <partition_eco.rst>`_.

@@ -242,10 +242,14 @@ foreach corner $::env(CORNERS) {
 # Timing repair at both corners
 # Nearly every scan link (QN straight to the next SI) misses hold by a few ps once the hold
 # margin is added, so repair may insert far more buffers than its default budget of 20% of the
-# instances. A cap of half the instances still stops a runaway.
+# instances. HOLD_BUFFER_PERCENT caps it, because an endpoint that repair cannot mend otherwise
+# draws buffers until the cap.
 set cells_before [sta::network_leaf_instance_count]
 set ::env(SETUP_SLACK_MARGIN) $::env(SETUP_MARGIN_CTS)
-repair_timing_helper -max_buffer_percent 50
+if {[catch {repair_timing_helper -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+    if {![string match *RSZ-0060* $message]} { error $message }
+    puts "post_cts: timing repair stopped at its buffer cap of $::env(HOLD_BUFFER_PERCENT)% of the instances"
+}
 detailed_placement
 check_placement -verbose
 source $::env(FLOW_DIR)/common/connect_supplies.tcl

@@ -39,6 +39,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/pre_global_route.tcl
 # Flat timing at the top reads hold inside a block a few ps worse than the block alone, so
 # hold is repaired 15 ps past zero here.
 export HOLD_SLACK_MARGIN ?= 15
+export HOLD_BUFFER_PERCENT ?= 50
 
 # Wire RC of M2 to M7 fitted to the block's extraction (scripts/timing/fit_layer_rc.py)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/layer_rc.tcl

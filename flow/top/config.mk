@@ -72,6 +72,14 @@ export CTS_BUF_LIST := $(filter BUFx4_% BUFx8_% BUFx12_%,$(CTS_BUF_LIST))
 export PRE_CTS_TCL = $(FLOW_DIR)/common/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/top/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold repair
+# The top's hold misses are scan links, which a few thousand buffers mend, and the L2 port's input
+# registers, which sit on late gated branches and which repair cannot mend. It then adds buffers
+# that change nothing until its cap, so the cap is 8% of the instances, and the repair after
+# global routing, which would do the same up to 20%, is left out.
+export HOLD_BUFFER_PERCENT = 8
+export SKIP_INCREMENTAL_REPAIR = 1
 export PARTITION_CLOCK_TREE_RPT ?= $(REPO_DIR)/build/flow/lompoc_partition/reports/asap7/lompoc_partition/base/4_clock_tree.rpt
 
 # Layout
