@@ -25,3 +25,9 @@ foreach master [lsort -unique $macro_masters] {
     }
 }
 puts "pre_cts: [llength $::macro_clock_pins] macro clock pins held back from the tree"
+
+# Clock gates by region, where the design asks for it
+if {[info exists ::env(CLOCK_GATE_REGION)] && $::env(CLOCK_GATE_REGION) ne ""} {
+    source $::env(FLOW_DIR)/common/clone_clock_gates.tcl
+    source $::env(FLOW_DIR)/common/connect_supplies.tcl
+}

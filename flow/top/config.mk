@@ -80,7 +80,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # global routing, which would do the same up to 20%, is left out.
 export HOLD_BUFFER_PERCENT = 8
 export SKIP_INCREMENTAL_REPAIR = 1
+# Clock gates are copied into each 20 um square that holds their registers (clone_clock_gates.tcl).
+export CLOCK_GATE_REGION ?= 20
 export PARTITION_CLOCK_TREE_RPT ?= $(REPO_DIR)/build/flow/lompoc_partition/reports/asap7/lompoc_partition/base/4_clock_tree.rpt
+
+# Global routing
+export FASTROUTE_TCL = $(FLOW_DIR)/top/fastroute.tcl
 
 # Layout
 # The partition's own GDS is merged in; the memories stream as empty cells.
