@@ -103,6 +103,8 @@ own-partition: partition-gds
 	$(MAKE) -C scripts/sim four-state four-state-selftest scan-partition scan-selftest
 	scripts/targets/check_targets.sh partition
 	python3 scripts/check_stage_margins.py $(PART_LOGS) $(PART_FLOW)/results/asap7/lompoc_partition/base
+	scripts/check_stage_margins_selftest.sh
+	scripts/targets/selftest.sh
 	$(MAKE) -f scripts/timing/Makefile check-rc-partition correlate-partition flat-partition selftest
 
 own-top: top-gds

@@ -8,7 +8,7 @@ lanes. The top level holds the shared access unit: it runs the sixteen access st
 registers, checks every load against the older stores of its hart, and owns the 128-bit L2 port. The block
 sustains one load request and one return a cycle.
 
-![Placed top level, partitions as abstracts along the north](runs/lompoc_dae_placed.png)
+![Routed partition](runs/lompoc_partition_routed.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), integration notes in [doc/integration.rst](doc/integration.rst) and
@@ -17,46 +17,59 @@ the design review in [doc/design_review.rst](doc/design_review.rst). Runs and th
 
 ## Targets and results
 
-The design is **not signed off**: the partition has had one whole `signoff run` (SIGNOFF FAIL on two items), the top none. Figures
-name the run (see [runs/](runs/README.rst)) and the commit they came from.
+The partition is **signed off**: `signoff run signoff/lompoc_partition.toml` gives SIGNOFF PASS on the
+routed partition (run B4). The top is **not signed off**: it has a clock tree and is being routed (run T6);
+no whole `signoff run` of the top exists yet. Figures name the run (see [runs/](runs/README.rst)) and the
+commit they came from.
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
-| clk 1.176 ns at SS with 5% OCV, 35 ps uncertainty; trial netlist: placed WNS within 5% (-59 ps), partition | +222.0 ps, TNS 0 (pre-CTS, ideal clocks) | P3, c289377 |
-| the same, top (partitions by a timed view of their placement) | -48.35 ps, TNS -2,104 ps (pre-CTS) | T4, a37c739 |
-| Partition utilization 54% | 53.9% placed | P3, c289377 |
-| Outline about 2.5 to 1, channels at most 12 um | 378.4 x 153.9 um (2.46 to 1), channels 6.05 um | T4, a37c739 |
-| Reserved third of M7 | 8 bands, 33.4% of the width | T4, a37c739 |
-| Partition size (estimate 26,000 cells, depth 4 to 8 nearest it) | depth 8: 24,037 synthesized, 23,689 placed | P2, P3 |
-| Top logic size (estimate 17,000 cells) | 34,065 synthesized | T4, a37c739 |
-| SLVT at most 35% of cells | 2.8% in the partition | P3, c289377 |
-| Load requests a cycle, at least 0.99 | 1.000 | bench workload, cb71df3 |
-| Returns a cycle, at least 0.99 | 1.000 | bench workload, cb71df3 |
-| Bench, coverage, mutants (signoff) | pass at both levels; mutants top 28/30 and 19/20, partition 29/30 and 20/20 | cb71df3 |
-| Partition routed, whole `signoff run` | setup +111.8 ps (SS), hold +2.3 ps (FF), DRC 0, IR 0.78% (limit 1.0%); SIGNOFF FAIL on structure (now allowed, not rerun) and record | B4, flow of df158a6 |
-| Top: clock tree, routing, IR, DRC, LVS; RC fit, slack correlation | not run yet | |
+| clk 1.176 ns at SS with 5% OCV, 35 ps setup and 10 ps hold uncertainty, partition | setup +111.8 ps (SS), hold +2.3 ps (FF), extracted, SIGNOFF PASS | B4 signed off at 9d723e7 |
+| the same, top | setup +35.2 ps (SS), hold -59.4 ps (FF), placement parasitics after the tree; not routed | T6, be1bc31 |
+| Static IR drop, 1.0% partition and 2.0% top | partition 0.78%; top not run | B4 |
+| Partition utilization 54% | 53.9% placed, 63.1% routed (7,408 hold buffers) | B4 |
+| Outline about 2.5 to 1, channels at most 12 um | 378.432 x 153.9 um (2.46 to 1), 58,241 um2, channels 6.05 um | T5/T6 floorplan |
+| Reserved third of M7 | 8 bands, 33.3% of the width, blocked to the top's wires | T6 placed |
+| SLVT at most 35% of cells | partition 2.4%, top 6.2% placed | B4, T6 |
+| Partition size (estimate 26,000 cells, depth 4 to 8 nearest it) | depth 8: 24,035 synthesized, 32,166 routed | B4 |
+| Top logic size (estimate 17,000 cells) | 34,065 synthesized | T4, T6 |
+| Load requests and returns a cycle, at least 0.99 | 1.000 and 1.000 | bench workload, c137047 |
+| Bench, coverage, mutants (signoff) | pass at both levels, coverage 100% of lines and branches | c137047 |
+| Layer RC within 10% of extraction on 90% of nets over 20 um | partition 65.1% with the fitted table (**miss**); top not run | B4 |
+| 500 worst endpoints within 25 ps of sign-off slack | partition max 22.9 ps; top not run | B4 |
+| Setup margins at most 4% a stage, none at sign-off | partition 0 at every stage; top 35 ps after the tree | B4, T6 |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the protocol and pipeline models; the full RTL of
-both levels at full size; the self-checking testbench (12 runs, all pass); the technology set-up;
-constraints for the `func` and `shift` modes at both levels; both levels' flows through placement with
-their own floorplans, pins, power grids and scan-flop swap; CI.
+Closed: the specification, interface and review table (R1 to R21); the protocol and pipeline models; the
+full RTL of both levels; the self-checking testbench (12 runs, all pass); the technology set-up;
+constraints for the `func` and `shift` modes at both levels; the partition from RTL to a signed-off GDS
+with its views for the top; the project's own checks (four-state and scan-shift simulations, flat timing,
+layer RC fit, slack correlation, stage margins, target checks), each with a self-test; CI.
 
-Open, with their reasons in [signoff/pending](signoff/pending): clock trees, routing, GDS and a whole
-`signoff run` at either level; the project's own four-state and scan-shift simulations, flat timing, the
-layer RC fit and the slack correlation. Known weaknesses:
+Open, with their reasons in [signoff/pending](signoff/pending):
 
-- The top's figures rest on a partition view with placement parasitics and no clock tree, and the fakeregfile
-  macros have a typical view only, so every timing figure here is an estimate.
-- The top logic is twice its size estimate (34,065 cells against 17,000), within the size check's 1.5 times the
-  locked 34,000. The receive queues, store buffer and wait buffer are flops.
+- The top has no routed database, GDS or whole `signoff run`. Its flat timing, scan shift, RC fit and
+  correlation wait for it.
+- The top's hold: the L2 port's input registers sit on leaves that the tree reaches about 60 ps after the
+  mean clock arrival, against which the port's budget counts, and hold repair could not mend them (T6,
+  -59.4 ps at FF with placement parasitics).
+- The layer RC target is missed (65.1% against 90%), since the spread between global and detailed route
+  lengths is beyond what a layer table can absorb.
+- The partition's hold margin at sign-off is +2.3 ps, against the 4 to 6 ps that flat timing can lose. A
+  hold ECO on the routed block stopped in detailed routing (runs/partition_eco.rst).
+- The top logic is twice its size estimate (34,065 cells against 17,000), within the size check's 1.5 times
+  the locked 34,000. The receive queues, store buffer and wait buffer are flops.
 - Mutants that survive: the top's receive-queue slot select (no port difference, not proved by the tool), the
   store-data read enable during a drain (only the drain order between harts moves, which the interface leaves
   free), a per-hart credit count that the bench does not reach, and the partition's branch hart field while
   valid is low (undefined by the interface).
-- The guarantee of deadlock freedom holds for programs that follow the program rule in the specification; the
-  models show programs outside it that deadlock.
+- The guarantee of deadlock freedom holds for programs that follow the program and slot rules in the
+  specification; the models show programs outside them that deadlock.
+- Timing figures that involve the fakeregfile macros rest on their typical-only view and are estimates.
+
+RTL freeze is not declared yet: the top's clock and hold work may still call for RTL changes (the L2
+interface's gated registers).
 
 ## Tools
 
@@ -76,3 +89,20 @@ damaged database), and `signoff run --early` at both levels.
 
 Other targets: `make bench`, `make model` (outside CI, about 5 minutes), `make partition`, `make top`,
 `make check`.
+
+`make signoff` (outside CI, several hours) builds the partition from RTL to GDS and writes its views, runs
+`signoff` on it, builds the top against those views to GDS, runs `signoff` on the top, and runs the
+project's own checks at both levels: `make -k signoff` carries on past a failing check. The own checks
+can be run alone:
+
+| Check | Command | Self-test |
+|---|---|---|
+| Four-state simulation of the top RTL (Icarus) | `make -C scripts/sim four-state` | `four-state-selftest` |
+| Scan shift at 100 MHz through every chain | `make -C scripts/sim scan-partition scan-top` | `scan-selftest` |
+| Flat timing in sta, func and shift, SS and FF | `make -f scripts/timing/Makefile flat-partition flat` | `selftest-flat` |
+| Layer RC against OpenRCX, and the table's generator | `make -f scripts/timing/Makefile check-rc-partition check-rc-top fit` | `selftest-layer-rc` |
+| Global-route against sign-off slack, 500 endpoints | `make -f scripts/timing/Makefile correlate-partition correlate-top` | `selftest-correlate` |
+| Setup margins by stage | `scripts/check_stage_margins.py LOG_DIR RESULTS_DIR` | `scripts/check_stage_margins_selftest.sh` |
+| SLVT, utilization, layers, M7 bands, channels, pins, clock | `scripts/targets/check_targets.sh partition\|top` | `scripts/targets/selftest.sh` |
+
+`signoff` itself is the project's sign-off and is not wrapped or re-checked by any of these.
