@@ -80,7 +80,48 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - 0
      - 32,166 / 4,260
      - flow of df158a6
+   * - B4 ECO
+     - partition, hold ECO
+     - detailed route, stopped (DRT-1231)
+     - 
+     - 
+     - +12.2 (flow SPEF, 3 buffers)
+     - 
+     - 523, 476
+     - 
+     - flow of 3518019
+   * - B4
+     - partition, depth 8
+     - whole sign-off run: SIGNOFF PASS
+     - +111.8 (extracted)
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 32,166 / 4,260
+     - 9d723e7
+   * - T5
+     - top, B4's views
+     - clock tree; global route not converged
+     - +35.2
+     - 0
+     - -46.7 (FF, TNS -10,217)
+     - not cleared after 30 iterations
+     - 
+     - 
+     - flow of 3518019
+   * - T6
+     - top, clock gates by region
+     - clock tree
+     - see record
+     - 
+     - see record
+     - 
+     - 
+     - 
+     - be1bc31
 
-Records: `B1 to B4: partition to GDS <partition_routed.rst>`_, `T1 to T3: first top-level placements <top_first_place.rst>`_,
+Records: `T5 and T6: the top's clock tree and routing <top_routed.rst>`_, `B4 hold ECO <partition_eco.rst>`_,
+`own checks on B4 <own_checks.rst>`_, `B1 to B4: partition to GDS and its sign-off <partition_routed.rst>`_, `T1 to T3: first top-level placements <top_first_place.rst>`_,
 `T4: top placed against a timed view <top_place_timed.rst>`_, `P1 and P2: first partition placement and the queue depth <partition_first_place.rst>`_,
 `P3: partition at depth 8 <partition_depth8.rst>`_.

@@ -1,0 +1,64 @@
+T5 and T6: the top's clock tree and routing
+==========================================
+
+Both runs place the top against the signed-off partition B4 (its abstract and a Liberty view per corner,
+each written in a session of its own from constraints without ``set_driving_cell``), at a placement
+density of 0.42 instead of T4's 0.60, with the top's own four scan chains stitched after global placement
+(2,162 or 2,163 flops each) and buffers on the ``clk``, ``scan_clk`` and ``scan_mode`` ports.
+
+Clock tree
+----------
+
+The partitions' and memories' clock pins are held back from the tree builder. After it has built the
+register tree, ``flow/top/post_cts.tcl`` adds an H trunk from the clock mux: a buffer at the mux, a
+repeater halfway along each arm, a buffer midway between each pair of partitions and one at each
+partition's clock pin. Delay buffers then go in ahead of the register tree until its mean arrival meets the
+partition's boundary registers, the memories are hung on leaves of the tree's usual depth, and every
+driver behind a clock edge slower than 65 ps at SS is upsized or gets buffers near its loads.
+
+::
+
+    clock at u_partition0              212.6 ps
+    clock at u_partition3              211.9 ps
+    partition mean insertion delay     281.9 ps
+    partition register mean arrival    494.1 ps
+    after delay buffer 7               495.7 ps
+    difference, top minus partition    1.6 ps
+
+The trunk reaches the four partition pins within 0.7 ps of each other. The partition's figure of 281.9 ps
+is the estimate from its own clock-tree stage; its routed database gives 260.0 ps, so the top's registers
+stand about 20 ps after the partition's boundary registers at SS.
+
+T5 clocked the L2 interface's registers up to 155 ps after the free branch. Their clock gates' nets
+spanned the strip, and the buffers that the slow-edge step put near their loads added a level. Hold
+repair then stalled on the L2 port's input registers: it kept adding buffers that changed nothing, and it
+was capped at 8% of the instances (RSZ-0060 is caught, and the repair after global routing is left out at
+the top)::
+
+    final |       0 |    3360 |            0 |    +0.6% | -48.723 | -10216.772 | u_l2_interface.response_data[111]$_DFF_P_/D
+
+The input path itself is short; its budget counts from the registers' mean clock arrival (305 ps at FF),
+and the capturing register is clocked some 60 ps later. T6 copies each of the 80 clock gates into every
+20 um square that holds its registers (681 copies), so that the tree reaches the gates at leaf level:
+
+==================================  ==================  ==================
+After the tree, placement RC        T5                  T6
+==================================  ==================  ==================
+Register clock arrival, FF          235 to 345 ps       231 to 306 ps
+Worst clock pin slew, SS            61.3 ps             60.8 ps
+Cells added by repair               3,378               4,892
+Setup WNS, SS                       +35.2 ps            +35.1 ps
+Hold WNS / TNS, FF                  -46.7 / -10,217 ps  -41.6 / -9,269 ps
+==================================  ==================  ==================
+
+The L2 port's input registers are still late in T6: the leaf that clocks them (``clkbuf_leaf_156``) drove
+a slow edge, and the buffers added below it cost a level. Splitting such a leaf into copies that share its
+input, rather than adding buffers below it, keeps the level count and is the next step.
+
+Global routing
+--------------
+
+T5's global route did not converge. After 30 extra iterations the router turned off the clock nets'
+non-default rules and started again, and the run was stopped there. Its overflow is horizontal, in the
+strip where the partitions' buses cross the logic towards the middle. T6 keeps 85% of M4 and M5 and 90% of
+M6 and M7 for global routing, where the platform keeps 75% of every layer.
