@@ -76,8 +76,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Hold repair
 # The top's hold misses are scan links, which a few thousand buffers mend, and the L2 port's input
 # registers, which sit on late gated branches and which repair cannot mend. It then adds buffers
-# that change nothing until its cap, so the cap is 8% of the instances, and the repair after
-# global routing, which would do the same up to 20%, is left out.
+# that change nothing until its cap, so the cap is 8% of the instances. The flow's repair after
+# global routing, which would do the same up to 20%, gives way to post_global_route.tcl, which
+# repairs slew, capacitance and setup only.
 export HOLD_BUFFER_PERCENT = 8
 export SKIP_INCREMENTAL_REPAIR = 1
 # Clock gates are copied into each 20 um square that holds their registers (clone_clock_gates.tcl).
@@ -86,6 +87,7 @@ export PARTITION_CLOCK_TREE_RPT ?= $(REPO_DIR)/build/flow/lompoc_partition/repor
 
 # Global routing
 export FASTROUTE_TCL = $(FLOW_DIR)/top/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/top/post_global_route.tcl
 
 # Layout
 # The partition's own GDS is merged in; the memories stream as empty cells.

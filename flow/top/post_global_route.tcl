@@ -1,0 +1,26 @@
+# After global routing of the top: slew and capacitance, then setup alone, against the routed wires
+# The repair that the flow runs here would also take up hold, where the L2 port's input registers
+# draw buffers that change nothing until a 20% cap, so the top runs its own: repair_design, which
+# the scan-enable tree needs after the clock gates were copied, then setup repair at the stage's
+# margin.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_design_helper
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -max_buffer_percent 5 -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+source $::env(FLOW_DIR)/common/connect_supplies.tcl
+
+estimate_parasitics -global_routing
+puts [format "post_global_route: setup WNS %.1f ps, TNS %.1f ps (slow); hold WNS %.1f ps, TNS %.1f ps (fast)" \
+    [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
+    [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]
+write_guides $::env(RESULTS_DIR)/route.guide
