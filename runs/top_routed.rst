@@ -59,6 +59,40 @@ Global routing
 --------------
 
 T5's global route did not converge. After 30 extra iterations the router turned off the clock nets'
-non-default rules and started again, and the run was stopped there. Its overflow is horizontal, in the
-strip where the partitions' buses cross the logic towards the middle. T6 keeps 85% of M4 and M5 and 90% of
-M6 and M7 for global routing, where the platform keeps 75% of every layer.
+non-default rules and started again, and the run was stopped there. A short global route of T6 with
+``-allow_congestion`` showed why: 16 overflowing edges in all, on M4, M5 and M6 beside the pins of
+address-register copy B. The layer adjustments that the flow's floorplan stores (a quarter off every layer)
+were the cause, so the top now takes 10% off M4 and 5% off M5 to M7, applied again before global routing
+(the floorplan's values stay in the database otherwise)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              661434        215420           32.57%             0 /  0 /  0
+    M4              743799        220972           29.71%             0 /  0 /  0
+    M5              734627         68217            9.29%             0 /  0 /  0
+    M6              534172        175224           32.80%             0 /  0 /  0
+    M7              384988          2364            0.61%             0 /  0 /  0
+    Total          3885750        887572           22.84%             0 /  0 /  0
+
+With the flow's repair after global routing left out, setup read -127 ps, all of it on ``scan_en`` to the
+copied clock gates' SE pins (the flow's constraints leave ``scan_en`` free, and the far pins saw 1.4 ns
+edges). ``flow/top/post_global_route.tcl`` now runs repair_design and a setup-only repair at the stage's
+23 ps margin: 153 buffers on 52 nets for slew and capacitance, then::
+
+    post_global_route: setup WNS 22.9 ps, TNS 0.0 ps (slow); hold WNS -57.9 ps, TNS -17581.4 ps (fast)
+
+Checks on the global-routed T6
+------------------------------
+
+``signoff run --early`` on 5_1_grt.odb (build/signoff/top_early_t6) fails one item: the four ports
+``core*_issue_op[47]`` are unconstrained, because each partition drives the bit as a constant and its
+Liberty view has no arc for it. The target checks pass on the placed database (SLVT 6.2% of logic cells,
+bands 33.3%, channels 6.05 um, every pin rule) and on the clock tree (top registers against each
+partition's boundary registers: -1.2 ps at SS and +2.8 ps at FF). The scan trace of the global-routed
+netlist finds the 20 chains, 28,721 scan flops, each on one chain.
+
+Detailed routing
+----------------
+
+T6's first detailed-route pass ran for over 45 minutes on 14 threads and held about 20,000 violations at
+80% of the die, against 8,529 for the whole first pass of the partition. It was stopped when the session
+ran out of time, so the top has no routed database, GDS or whole sign-off run yet.

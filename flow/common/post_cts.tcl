@@ -129,7 +129,9 @@ estimate_parasitics -placement
 # The builder leaves a clock gate's output unbuffered when it clocks only a few registers, and an
 # ICGx1 then drives them with edges far slower than the 60 ps that sign-off allows at the typical
 # corner. Each driver whose registers see a slow edge is upsized, gates up to ICGx5, and a driver
-# that is still too slow gets a clock buffer in the middle of each 15 um square of its loads.
+# that is still too slow is split: a copy sharing its inputs drives each further 15 um square of its
+# loads. Buffers added below it would cost the branch a level, which left the L2 port's registers
+# 60 ps after the mean arrival in T5 and T6.
 set slew_target $::env(CLOCK_SLEW_TARGET)
 set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 set buffer_sizes {}
@@ -176,33 +178,47 @@ for {set round 0} {$round < 6} {incr round} {
                 lassign [$sink getAvgXY] found x y
                 dict lappend groups [list [expr {$x / $cluster_pitch}] [expr {$y / $cluster_pitch}]] [list $sink $x $y]
             }
+            if {[dict size $groups] < 2} {
+                puts "post_cts: [$inst getName] drives a slow clock edge to one group of loads at its largest size"
+                continue
+            }
+
+            # Copies of the driver share its inputs, so the split adds no level to the tree
+            set first 1
             dict for {cell members} $groups {
+                if {$first} {
+                    set first 0
+                    continue
+                }
+                set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split_$inserted"]
+                set copy_net [odb::dbNet_create $block "[$net getName]_split_$inserted"]
+                $copy_net setSigType CLOCK
+                foreach terminal [$inst getITerms] {
+                    set pin_name [[$terminal getMTerm] getName]
+                    if {$terminal eq $output} {
+                        [$copy findITerm $pin_name] connect $copy_net
+                    } elseif {[$terminal getNet] ne "NULL" && ![[$terminal getNet] isSpecial]} {
+                        [$copy findITerm $pin_name] connect [$terminal getNet]
+                    }
+                }
                 set sum_x 0.0
                 set sum_y 0.0
                 foreach member $members {
-                    set sum_x [expr {$sum_x + [lindex $member 1]}]
-                    set sum_y [expr {$sum_y + [lindex $member 2]}]
+                    lassign $member sink x y
+                    $sink disconnect
+                    $sink connect $copy_net
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
                 }
-                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $buffer_sizes end]] clkbuf_edge_$inserted]
-                set buffered [odb::dbNet_create $block clknet_edge_$inserted]
-                $buffered setSigType CLOCK
-                foreach member $members {
-                    [lindex $member 0] disconnect
-                    [lindex $member 0] connect $buffered
-                }
-                foreach terminal [$buffer getITerms] {
-                    if {[$terminal isInputSignal]} { $terminal connect $net }
-                    if {[$terminal isOutputSignal]} { $terminal connect $buffered }
-                }
-                $buffer setLocation [expr {round($sum_x / [llength $members])}] [expr {round($sum_y / [llength $members])}]
-                $buffer setPlacementStatus PLACED
+                $copy setLocation [expr {round($sum_x / [llength $members])}] [expr {round($sum_y / [llength $members])}]
+                $copy setPlacementStatus PLACED
                 incr inserted
             }
         }
     }
     estimate_parasitics -placement
 }
-puts "post_cts: clock edges, $upsized drivers upsized and $inserted buffers added for a slow-corner target of $slew_target ps"
+puts "post_cts: clock edges, $upsized drivers upsized and $inserted driver copies added for a slow-corner target of $slew_target ps"
 
 # Clock tree figures before repair
 set report [open $::env(REPORTS_DIR)/4_clock_tree.rpt w]

@@ -18,18 +18,19 @@ the design review in [doc/design_review.rst](doc/design_review.rst). Runs and th
 ## Targets and results
 
 The partition is **signed off**: `signoff run signoff/lompoc_partition.toml` gives SIGNOFF PASS on the
-routed partition (run B4). The top is **not signed off**: it has a clock tree and is being routed (run T6);
-no whole `signoff run` of the top exists yet. Figures name the run (see [runs/](runs/README.rst)) and the
+routed partition (run B4). The top is **not signed off**: it has a clock tree and a global route without
+overflow (run T6), but no detailed route, GDS or whole `signoff run` yet. Figures name the run (see [runs/](runs/README.rst)) and the
 commit they came from.
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
 | clk 1.176 ns at SS with 5% OCV, 35 ps setup and 10 ps hold uncertainty, partition | setup +111.8 ps (SS), hold +2.3 ps (FF), extracted, SIGNOFF PASS | B4 signed off at 9d723e7 |
-| the same, top | setup +35.2 ps (SS), hold -59.4 ps (FF), placement parasitics after the tree; not routed | T6, be1bc31 |
+| the same, top | setup +22.9 ps (SS), hold -57.9 ps, TNS -17.6 ns (FF), global-route parasitics; not detail-routed | T6, 68b0507 |
 | Static IR drop, 1.0% partition and 2.0% top | partition 0.78%; top not run | B4 |
 | Partition utilization 54% | 53.9% placed, 63.1% routed (7,408 hold buffers) | B4 |
 | Outline about 2.5 to 1, channels at most 12 um | 378.432 x 153.9 um (2.46 to 1), 58,241 um2, channels 6.05 um | T5/T6 floorplan |
-| Reserved third of M7 | 8 bands, 33.3% of the width, blocked to the top's wires | T6 placed |
+| Reserved third of M7 | 8 bands, 33.3% of the width, blocked to the top's wires; top's M7 use 0.6% at global route | T6 |
+| Clock: top registers against the partitions' boundary registers | -1.2 ps (SS), +2.8 ps (FF), clock-tree estimate | T6 |
 | SLVT at most 35% of cells | partition 2.4%, top 6.2% placed | B4, T6 |
 | Partition size (estimate 26,000 cells, depth 4 to 8 nearest it) | depth 8: 24,035 synthesized, 32,166 routed | B4 |
 | Top logic size (estimate 17,000 cells) | 34,065 synthesized | T4, T6 |
@@ -49,11 +50,13 @@ layer RC fit, slack correlation, stage margins, target checks), each with a self
 
 Open, with their reasons in [signoff/pending](signoff/pending):
 
-- The top has no routed database, GDS or whole `signoff run`. Its flat timing, scan shift, RC fit and
-  correlation wait for it.
-- The top's hold: the L2 port's input registers sit on leaves that the tree reaches about 60 ps after the
-  mean clock arrival, against which the port's budget counts, and hold repair could not mend them (T6,
-  -59.4 ps at FF with placement parasitics).
+- The top has no detailed route, GDS or whole `signoff run`: its first detailed-route pass had not ended
+  after 45 minutes. Its flat timing, scan shift, RC fit and correlation wait for it. `signoff run --early`
+  on its global route fails on four unconstrained ports, `core*_issue_op[47]`, which the partition drives
+  as a constant.
+- The top's hold: registers on late leaves, the L2 port's input registers among them, which the tree
+  reaches about 60 ps after the mean clock arrival that the port's budget counts from; hold repair could not
+  mend them (T6, -57.9 ps at FF after global routing).
 - The layer RC target is missed (65.1% against 90%), since the spread between global and detailed route
   lengths is beyond what a layer table can absorb.
 - The partition's hold margin at sign-off is +2.3 ps, against the 4 to 6 ps that flat timing can lose. A
@@ -68,8 +71,14 @@ Open, with their reasons in [signoff/pending](signoff/pending):
   specification; the models show programs outside them that deadlock.
 - Timing figures that involve the fakeregfile macros rest on their typical-only view and are estimates.
 
-RTL freeze is not declared yet: the top's clock and hold work may still call for RTL changes (the L2
-interface's gated registers).
+## RTL freeze
+
+The RTL is frozen as of commit ed13f88, the last commit that changed `rtl/`. The review cases R19 to R21,
+the bench and the models found nothing that called for a change after it. From here on, an RTL change needs
+a reason from a report, a review finding or a failing test, and the commit that makes it names that reason.
+With the freeze the outline is fixed at 378.432 x 153.9 um (58,240.7 um2, 2.46 to 1), four partitions of
+88.56 x 91.26 um at 53.9% placed utilization along the north edge, as the top's floorplan step reports it
+(run T6).
 
 ## Tools
 
