@@ -88,11 +88,26 @@ Checks on the global-routed T6
 Liberty view has no arc for it. The target checks pass on the placed database (SLVT 6.2% of logic cells,
 bands 33.3%, channels 6.05 um, every pin rule) and on the clock tree (top registers against each
 partition's boundary registers: -1.2 ps at SS and +2.8 ps at FF). The scan trace of the global-routed
-netlist finds the 20 chains, 28,721 scan flops, each on one chain.
+netlist finds the 20 chains, 28,721 scan flops, each on one chain, and the shift run at 100 MHz returns the
+pattern on every chain (``make -C scripts/sim scan-top TOP_NETLIST=.../5_1_grt.v``, 2,419 cycles, 24 min)::
+
+    chain 15: length 1255, inverted, 1165 bits compared, 0 mismatches
+    chain 16: length 2162, true, 258 bits compared, 0 mismatches
+    chain 19: length 2163, inverted, 257 bits compared, 0 mismatches
+    SCAN PASS: top
 
 Detailed routing
 ----------------
 
-T6's first detailed-route pass ran for over 45 minutes on 14 threads and held about 20,000 violations at
-80% of the die, against 8,529 for the whole first pass of the partition. It was stopped when the session
-ran out of time, so the top has no routed database, GDS or whole sign-off run yet.
+T6's first detailed-route pass ran for over 50 minutes on 14 threads and held about 18,000 violations at
+90% of the die, against 8,529 for the whole first pass of the partition. It was stopped unfinished, so the
+top has no routed database, GDS or whole sign-off run yet.
+
+T7: splitting slow drivers
+--------------------------
+
+T7 repeats T6's tree with the slow-edge step splitting a driver into copies that share its inputs instead of
+adding buffers below it (two copies, at ``clkbuf_leaf_156`` and its neighbours). The FF register spread is
+80 ps, and hold repair stalls at -51.4 ps on ``u_l2_interface.response_data[121]`` against T6's -57.9 to
+-59.4 ps, so the split alone does not bring the L2 port's input registers to the mean arrival. Their leaves
+need to be driven from the tree's usual depth, or their budget counted from their own arrival.
