@@ -112,14 +112,24 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - flow of 3518019
    * - T6
      - top, clock gates by region
-     - clock tree
-     - see record
+     - global route; detailed route stopped unfinished
+     - +22.9 (global route)
+     - 0
+     - -57.9 (FF, TNS -17,581)
+     - 0
+     - about 18,000 at 90% of the first pass
      - 
-     - see record
+     - flow of 68b0507
+   * - T7
+     - top, slow drivers split
+     - clock tree (experiment)
+     - +16.3 (clock tree)
+     - 
+     - -51.4 (FF, stalled)
      - 
      - 
      - 
-     - be1bc31
+     - 5f214b5
 
 Records: `T5 and T6: the top's clock tree and routing <top_routed.rst>`_, `B4 hold ECO <partition_eco.rst>`_,
 `own checks on B4 <own_checks.rst>`_, `B1 to B4: partition to GDS and its sign-off <partition_routed.rst>`_, `T1 to T3: first top-level placements <top_first_place.rst>`_,
