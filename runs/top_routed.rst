@@ -6,6 +6,11 @@ each written in a session of its own from constraints without ``set_driving_cell
 density of 0.42 instead of T4's 0.60, with the top's own four scan chains stitched after global placement
 (2,162 or 2,163 flops each) and buffers on the ``clk``, ``scan_clk`` and ``scan_mode`` ports.
 
+.. image:: lompoc_dae_placed.png
+
+The placed T6 (partitions as abstracts along the north, memories in orange, M7 bands hatched): at a density
+of 0.42 the strip's logic spreads over most of its width instead of its middle 210 um.
+
 Clock tree
 ----------
 
