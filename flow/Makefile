@@ -85,6 +85,8 @@ views: finish
 		$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 			CORNERS=$$corner VIEWS_DIR=$(VIEWS) || exit 1; \
 	done
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/common/clock_insertion.tcl RUN_LOG_NAME_STEM=clock_insertion \
+		CORNERS=slow VIEWS_DIR=$(VIEWS)
 	mkdir -p $(ABSTRACT)
 	cp $(RESULTS)/$(DESIGN).lef $(ABSTRACT)/$(DESIGN).lef
 	cp $(VIEWS)/$(DESIGN)_slow.lib $(ABSTRACT)/$(DESIGN).lib

@@ -46,6 +46,11 @@ lef = "build/flow/lompoc_partition/results/asap7/lompoc_partition/base/lompoc_pa
 gds = "build/flow/lompoc_partition/results/asap7/lompoc_partition/base/6_final.gds"
 lib = { slow = "build/flow/lompoc_partition/views/lompoc_partition_slow.lib", fast = "build/flow/lompoc_partition/views/lompoc_partition_fast.lib", typical = "build/flow/lompoc_partition/views/lompoc_partition_typical.lib" }
 
+[[allow]]
+what = "constant_output"
+names = ["core0_issue_op[47]", "core1_issue_op[47]", "core2_issue_op[47]", "core3_issue_op[47]"]
+reason = "the issue port carries execute ops only, whose strand bit is 0 by the op format; the top drives it"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

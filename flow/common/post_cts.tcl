@@ -220,6 +220,23 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "post_cts: clock edges, $upsized drivers upsized and $inserted driver copies added for a slow-corner target of $slew_target ps"
 
+# Mean clock arrival at a clock's register and macro clock pins, in ps. A session holds both corners,
+# so the slow figure is the latest arrival (the slow corner's, derated late) and the fast one the
+# earliest (the fast corner's, derated early), the same property the top reads for its own registers.
+proc mean_clock_arrival {clock_name corner} {
+    set property [expr {$corner eq "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+        set arrival [get_property $pin $property]
+        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    if {!$count} { error "post_cts: no clock pin of $clock_name has an arrival" }
+    return [expr {$total / $count}]
+}
+
 # Clock tree figures before repair
 set report [open $::env(REPORTS_DIR)/4_clock_tree.rpt w]
 puts $report "Clock tree of $::env(DESIGN_NAME), placement parasitics, clock wires modelled on M5"

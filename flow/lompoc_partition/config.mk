@@ -56,3 +56,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Views
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Hold margin
+# B4 repaired hold 15 ps past zero against estimated wires and signed off at only +2.3 ps at FF once
+# extracted: the worst scan links read about 13 ps shorter than their estimates. The partition plans
+# 20 ps, so the extracted block keeps a few ps for what flat timing loses inside it.
+export HOLD_SLACK_MARGIN = 20

@@ -83,7 +83,10 @@ export HOLD_BUFFER_PERCENT = 8
 export SKIP_INCREMENTAL_REPAIR = 1
 # Clock gates are copied into each 20 um square that holds their registers (clone_clock_gates.tcl).
 export CLOCK_GATE_REGION ?= 20
-export PARTITION_CLOCK_TREE_RPT ?= $(REPO_DIR)/build/flow/lompoc_partition/reports/asap7/lompoc_partition/base/4_clock_tree.rpt
+# The partition's mean insertion delay: from its routed database where the views step has written it
+# (clock_insertion.tcl), else its clock-tree stage's estimate, which B4's routed tree came in 22 ps under.
+export PARTITION_CLOCK_TREE_RPT ?= $(firstword $(wildcard $(PARTITION_LIBS)/clock_insertion.rpt) \
+  $(REPO_DIR)/build/flow/lompoc_partition/reports/asap7/lompoc_partition/base/4_clock_tree.rpt)
 
 # Global routing
 export FASTROUTE_TCL = $(FLOW_DIR)/top/fastroute.tcl

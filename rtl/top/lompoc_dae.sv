@@ -199,13 +199,22 @@ module lompoc_dae (
     rst_n_q <= rst_n_port_q;
   end
 
+  // The issue port carries execute ops only, whose strand bit is 0 by the op format. Each
+  // partition's Liberty view has no arc for its constant bit, which left the top's four ports
+  // unconstrained in the early sign-off run on T6, so the top drives the bit itself.
+  logic [3:0] issue_op_strand;
+  assign core0_issue_op[47] = 1'b0;
+  assign core1_issue_op[47] = 1'b0;
+  assign core2_issue_op[47] = 1'b0;
+  assign core3_issue_op[47] = 1'b0;
+
   // Partition 0
   lompoc_partition u_partition0 (
     .core_op_valid          (core0_op_valid),
     .core_op_data           (core0_op_data),
     .core_op_ready          (core0_op_ready),
     .core_issue_valid       (core0_issue_valid),
-    .core_issue_op          (core0_issue_op),
+    .core_issue_op          ({issue_op_strand[0], core0_issue_op[46:0]}),
     .core_issue_operand     (core0_issue_operand),
     .core_issue_ready       (core0_issue_ready),
     .core_branch_valid      (core0_branch_valid),
@@ -255,7 +264,7 @@ module lompoc_dae (
     .core_op_data           (core1_op_data),
     .core_op_ready          (core1_op_ready),
     .core_issue_valid       (core1_issue_valid),
-    .core_issue_op          (core1_issue_op),
+    .core_issue_op          ({issue_op_strand[1], core1_issue_op[46:0]}),
     .core_issue_operand     (core1_issue_operand),
     .core_issue_ready       (core1_issue_ready),
     .core_branch_valid      (core1_branch_valid),
@@ -305,7 +314,7 @@ module lompoc_dae (
     .core_op_data           (core2_op_data),
     .core_op_ready          (core2_op_ready),
     .core_issue_valid       (core2_issue_valid),
-    .core_issue_op          (core2_issue_op),
+    .core_issue_op          ({issue_op_strand[2], core2_issue_op[46:0]}),
     .core_issue_operand     (core2_issue_operand),
     .core_issue_ready       (core2_issue_ready),
     .core_branch_valid      (core2_branch_valid),
@@ -355,7 +364,7 @@ module lompoc_dae (
     .core_op_data           (core3_op_data),
     .core_op_ready          (core3_op_ready),
     .core_issue_valid       (core3_issue_valid),
-    .core_issue_op          (core3_issue_op),
+    .core_issue_op          ({issue_op_strand[3], core3_issue_op[46:0]}),
     .core_issue_operand     (core3_issue_operand),
     .core_issue_ready       (core3_issue_ready),
     .core_branch_valid      (core3_branch_valid),
