@@ -80,6 +80,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # global routing, which would do the same up to 20%, gives way to post_global_route.tcl, which
 # repairs slew, capacitance and setup only.
 export HOLD_BUFFER_PERCENT = 8
+# Where repair stalls, hold_chains.tcl puts buffers straight in front of the short endpoints' data
+# pins after the tree and after global routing, up to HOLD_CHAIN_ROUNDS rounds, and passes over any
+# endpoint whose setup slack is under SETUP_GUARD ps.
+export HOLD_CHAIN_ROUNDS ?= 8
+export HOLD_CHAIN_STEP ?= 12
+export SETUP_GUARD ?= 100
 export SKIP_INCREMENTAL_REPAIR = 1
 # Clock gates are copied into each 20 um square that holds their registers (clone_clock_gates.tcl).
 export CLOCK_GATE_REGION ?= 20

@@ -188,3 +188,12 @@ close $report
 # Memories on the register tree, the constraints again and timing repair
 set ::macro_clock_pins $memory_pins
 source $::env(FLOW_DIR)/common/post_cts.tcl
+
+# Delay chains where hold repair stalls (hold_chains.tcl)
+source $::env(FLOW_DIR)/top/hold_chains.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+hold_chains "after the clock tree" -placement $::env(REPORTS_DIR)/4_clock_tree.rpt
+detailed_placement
+check_placement -verbose
+source $::env(FLOW_DIR)/common/connect_supplies.tcl

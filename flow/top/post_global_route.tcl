@@ -17,6 +17,14 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -m
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# Delay chains where hold is still short against the routed wires (hold_chains.tcl)
+source $::env(FLOW_DIR)/top/hold_chains.tcl
+estimate_parasitics -global_routing
+global_route -start_incremental
+hold_chains "after global routing" -global_routing $::env(REPORTS_DIR)/5_1_hold_chains.rpt
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_chains.rpt
 source $::env(FLOW_DIR)/common/connect_supplies.tcl
 
 estimate_parasitics -global_routing

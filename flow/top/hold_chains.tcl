@@ -1,0 +1,86 @@
+# Delay chains at endpoints that hold repair leaves short
+#
+# repair_timing -hold stalls at the top on the L2 port's input registers (T5 to T7): it adds buffers
+# that change nothing until its cap, and the registers stay 50 to 60 ps short at FF. Each round here
+# takes every endpoint still short of the hold margin at either corner and puts buffers of
+# HOLD_BUF_CELL directly in front of its data pin, on a net of its own, one to three a round by how
+# far it is short. An endpoint is passed over once its setup slack is under SETUP_GUARD, so that no
+# chain trades a hold miss for a setup one, and output ports are left to repair. The caller
+# re-estimates parasitics, legalizes and reconnects supplies.
+#
+#   hold_chains STAGE PARASITICS REPORT_FILE
+#     PARASITICS is the argument to estimate_parasitics (-placement or -global_routing).
+
+proc hold_chain_insert {pin cell count tag} {
+    set block [ord::get_db_block]
+    for {set i 0} {$i < $count} {incr i} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} { error "hold_chains: no database pin for [get_full_name $pin]" }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { error "hold_chains: [get_full_name $pin] has no net" }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set name "hold_chain_${tag}_[incr ::hold_chain_count]"
+        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins [list $pin] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name $name -net_name ${name}_net
+    }
+}
+
+proc hold_chains {stage parasitics report_file} {
+    if {![info exists ::hold_chain_count]} { set ::hold_chain_count 0 }
+    set cell $::env(HOLD_BUF_CELL)
+    set margin $::env(HOLD_SLACK_MARGIN)
+    set guard $::env(SETUP_GUARD)
+    set step $::env(HOLD_CHAIN_STEP)
+    set rounds $::env(HOLD_CHAIN_ROUNDS)
+    set report [open $report_file a]
+    puts $report ""
+    puts $report "Hold chains, $stage: $cell, margin $margin ps, setup guard $guard ps, $step ps a buffer assumed"
+    set added 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $margin -sort_by_slack]
+        set short 0
+        set guarded 0
+        set ports 0
+        set inserted 0
+        set seen [dict create]
+        foreach path $paths {
+            set pin [get_property $path endpoint]
+            set name [get_full_name $pin]
+            if {[dict exists $seen $name]} continue
+            dict set seen $name 1
+            incr short
+            if {[get_property $pin is_port]} {
+                incr ports
+                continue
+            }
+            set hold [get_property $path slack]
+            set setup [get_property $pin slack_max]
+            if {$setup ne "INF" && $setup < $guard} {
+                incr guarded
+                continue
+            }
+            set count [expr {int(ceil(($margin - $hold) / $step))}]
+            if {$count < 1} { set count 1 }
+            if {$count > 3} { set count 3 }
+            hold_chain_insert $pin $cell $count $round
+            incr inserted $count
+        }
+        incr added $inserted
+        estimate_parasitics $parasitics
+        puts $report [format "round %d: %d endpoints under the margin (%d ports, %d held by setup), %d buffers; hold WNS %.1f ps fast, setup WNS %.1f ps slow" \
+            $round $short $ports $guarded $inserted \
+            [worst_slack -corner fast -min] [worst_slack -corner slow -max]]
+        flush $report
+        if {!$inserted} break
+    }
+    puts $report "hold chain buffers added: $added"
+    close $report
+    puts "hold_chains: $stage, $added buffers"
+    return $added
+}
