@@ -24,7 +24,7 @@ proc hold_chain_insert {pin cell count tag} {
         }
         set dbu [$block getDbUnitsPerMicron]
         set name "hold_chain_${tag}_[incr ::hold_chain_count]"
-        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins [list $pin] \
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name $name -net_name ${name}_net
     }
@@ -48,19 +48,30 @@ proc hold_chains {stage parasitics report_file} {
         set guarded 0
         set ports 0
         set inserted 0
+        # Path ends do not survive a netlist edit, so every figure is read before the first insert.
         set seen [dict create]
+        set work {}
+        # A pin query may update timing and free the path ends, so those are read out first.
+        set ends {}
         foreach path $paths {
-            set pin [get_property $path endpoint]
-            set name [get_full_name $pin]
+            lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+        }
+        unset paths
+        foreach end $ends {
+            lassign $end name hold
             if {[dict exists $seen $name]} continue
             dict set seen $name 1
+            set port [llength [get_ports -quiet $name]]
+            set setup [expr {$port ? "INF" : [get_property [get_pins $name] slack_max]}]
+            lappend work [list $name $port $hold $setup]
+        }
+        foreach entry $work {
+            lassign $entry name is_port hold setup
             incr short
-            if {[get_property $pin is_port]} {
+            if {$is_port} {
                 incr ports
                 continue
             }
-            set hold [get_property $path slack]
-            set setup [get_property $pin slack_max]
             if {$setup ne "INF" && $setup < $guard} {
                 incr guarded
                 continue
@@ -68,7 +79,7 @@ proc hold_chains {stage parasitics report_file} {
             set count [expr {int(ceil(($margin - $hold) / $step))}]
             if {$count < 1} { set count 1 }
             if {$count > 3} { set count 3 }
-            hold_chain_insert $pin $cell $count $round
+            hold_chain_insert [get_pins $name] $cell $count $round
             incr inserted $count
         }
         incr added $inserted
