@@ -154,6 +154,16 @@ foreach bterm [$block getBTerms] {
     if {[string match core* [$bterm getName]]} {
         incr core_pins
         set partner [partition_iterm [$bterm getNet]]
+        # A port that the top drives itself (the issue ports' strand bit) sits on the open pin of the
+        # same name.
+        if {$partner eq "" && [regexp {^core([0-9]+)_(.*)$} [$bterm getName] -> index rest]} {
+            set twin [$block findInst u_partition$index]
+            if {$twin ne "NULL"} {
+                set twin_iterm [$twin findITerm core_$rest]
+                if {$twin_iterm ne "NULL" && [$twin_iterm getNet] ne "NULL" && \
+                    [llength [[$twin_iterm getNet] getITerms]] == 1} { set partner $twin_iterm }
+            }
+        }
         set aligned 0
         if {$partner ne "" && [$box yMax] == [$die yMax]} {
             set partner_box [$partner getBBox]

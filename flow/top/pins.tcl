@@ -18,6 +18,13 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
         set bterms [$net getBTerms]
+        # A partition output that the top leaves open (the issue ports' strand bit, which the top
+        # drives itself) gives its place to the core port of the same name.
+        if {![llength $bterms] && [llength [$net getITerms]] == 1 && [$iterm isOutputSignal]} {
+            regexp {u_partition([0-9]+)} [$inst getName] -> index
+            set bterm [$block findBTerm core${index}_[string range [[$iterm getMTerm] getName] 5 end]]
+            if {$bterm ne "NULL"} { set bterms [list $bterm] }
+        }
         if {[llength $bterms] != 1} {
             utl::error FLW 911 "pins: [$inst getName]/[[$iterm getMTerm] getName] reaches [llength $bterms] ports"
         }
