@@ -88,7 +88,7 @@ SIGNOFF_JOBS ?= 8
 signoff: signoff-partition own-partition signoff-top own-top
 
 partition-gds:
-	$(MAKE) -C flow DESIGN=lompoc_partition views route-image
+	$(MAKE) -C flow -j4 DESIGN=lompoc_partition views route-image
 
 signoff-partition: partition-gds
 	signoff run signoff/lompoc_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff/lompoc_partition

@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 	FLOW_DIR=$(FLOW_DIR) REPO_DIR=$(REPO_DIR) WORK_HOME=$(WORK_HOME) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: eco techsetup techsetup-check synth floorplan place reports image check-vt clean cts grt route finish views route-image
+.PHONY: clock-insertion eco techsetup techsetup-check synth floorplan place reports image check-vt clean cts grt route finish views route-image
 
 techsetup:
 	tclsh $(REPO_DIR)/scripts/techsetup/asap7_cells.tcl $(FLOW_DIR)/common/asap7_cells.mk
@@ -77,19 +77,24 @@ route-image: finish
 		$(REPO_DIR)/build/flow/$(DESIGN)_routed.png
 
 # Timing views at each corner, each in a session of its own, and the abstract LEF. With several
-# corners loaded, every view would get the slow corner's clock-to-output.
+# corners loaded, every view would get the slow corner's clock-to-output. The sessions run side by
+# side (make -j3 views); the slow one writes the abstract.
 VIEWS = $(WORK_HOME)/views
 ABSTRACT = $(REPO_DIR)/build/flow/abstract
-views: finish
-	for corner in slow fast typical; do \
-		$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			CORNERS=$$corner VIEWS_DIR=$(VIEWS) || exit 1; \
-	done
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/common/clock_insertion.tcl RUN_LOG_NAME_STEM=clock_insertion \
-		CORNERS=slow VIEWS_DIR=$(VIEWS)
+VIEW_CORNERS = slow fast typical
+views: $(addprefix view-,$(VIEW_CORNERS)) clock-insertion
 	mkdir -p $(ABSTRACT)
 	cp $(RESULTS)/$(DESIGN).lef $(ABSTRACT)/$(DESIGN).lef
 	cp $(VIEWS)/$(DESIGN)_slow.lib $(ABSTRACT)/$(DESIGN).lib
+
+view-%: finish
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/common/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
+		CORNERS=$* VIEWS_DIR=$(VIEWS)
+
+# The routed block's mean clock insertion delay, which the top's register tree is matched to
+clock-insertion: finish
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/common/clock_insertion.tcl RUN_LOG_NAME_STEM=clock_insertion \
+		CORNERS=slow VIEWS_DIR=$(VIEWS)
 
 reports: place
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/common/report_placed.tcl

@@ -29,4 +29,6 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(VIEWS_DIR)
 write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner -cell_name $::env(DESIGN_NAME) \
     $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+if {$view_corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+}
