@@ -98,6 +98,11 @@ export PARTITION_CLOCK_TREE_RPT ?= $(firstword $(wildcard $(PARTITION_LIBS)/cloc
 export FASTROUTE_TCL = $(FLOW_DIR)/top/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/top/post_global_route.tcl
 
+# Detailed routing
+# T6's first detailed-route pass alone ran for over 50 minutes on 14 threads. The router stops after
+# 20 passes, so that the stage always ends with a database on which sign-off counts what is left.
+export DETAILED_ROUTE_END_ITERATION ?= 20
+
 # Layout
 # The partition's own GDS is merged in; the memories stream as empty cells.
 export ADDITIONAL_GDS = $(PARTITION_GDS)
