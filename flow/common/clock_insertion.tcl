@@ -7,7 +7,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 if {$::env(CORNERS) ne "slow"} { error "clock_insertion: slow corner only, CORNERS is '$::env(CORNERS)'" }
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+# VIEW_STAGE = 4_cts gives the clock-tree stage's figure from placement parasitics (see write_views.tcl)
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) ne "" ? $::env(VIEW_STAGE) : "6_final"}]
+read_db $::env(RESULTS_DIR)/$view_stage.odb
 
 set source [open $::env(FLOW_SDC_FILE)]
 set lines [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell\s}]
@@ -18,11 +20,16 @@ puts $copy [join $lines \n]
 close $copy
 set ::clock_tree_built 1
 read_sdc $insertion_sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
+if {$view_stage eq "6_final"} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+    source $::env(LAYER_PARASITICS_FILE)
+    estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set rpt [open $::env(VIEWS_DIR)/clock_insertion.rpt w]
-puts $rpt "Routed clock insertion of $::env(DESIGN_NAME), extracted wires, no driving cell on the clock port"
+puts $rpt "Clock insertion of $::env(DESIGN_NAME) at $view_stage, [expr {$view_stage eq "6_final" ? "extracted wires" : "placement parasitics"}], no driving cell on the clock port"
 puts $rpt ""
 foreach clock [all_clocks] {
     set total 0.0

@@ -4,7 +4,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set view_corner $::env(CORNERS)
 if {[llength $view_corner] != 1} { error "write_views: one corner a session, CORNERS is '$view_corner'" }
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+# VIEW_STAGE names an earlier database (4_cts) for a view from placement parasitics, which lets the
+# top build its tree before the block is routed; the hand-off views come from 6_final.
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) ne "" ? $::env(VIEW_STAGE) : "6_final"}]
+read_db $::env(RESULTS_DIR)/$view_stage.odb
 
 # Constraints without input drivers or derates
 # write_timing_model counts a port's driving cell into every arc (about 25 ps), and the top
@@ -21,7 +24,12 @@ close $copy
 
 set ::clock_tree_built 1
 read_sdc $view_sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
+if {$view_stage eq "6_final"} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+    source $::env(LAYER_PARASITICS_FILE)
+    estimate_parasitics -placement
+}
 
 # The clock port's own source latency stays out of the model.
 set_clock_latency -source 0 [all_clocks]
@@ -29,6 +37,6 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(VIEWS_DIR)
 write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner -cell_name $::env(DESIGN_NAME) \
     $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
-if {$view_corner eq "slow"} {
+if {$view_corner eq "slow" && $view_stage eq "6_final"} {
     write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }
