@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 	FLOW_DIR=$(FLOW_DIR) REPO_DIR=$(REPO_DIR) WORK_HOME=$(WORK_HOME) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: clock-insertion eco techsetup techsetup-check synth floorplan place reports image check-vt clean cts grt route finish views route-image
+.PHONY: view-files eco techsetup techsetup-check synth floorplan place reports image check-vt clean cts grt route finish views route-image
 
 techsetup:
 	tclsh $(REPO_DIR)/scripts/techsetup/asap7_cells.tcl $(FLOW_DIR)/common/asap7_cells.mk
@@ -82,17 +82,22 @@ route-image: finish
 VIEWS = $(WORK_HOME)/views
 ABSTRACT = $(REPO_DIR)/build/flow/abstract
 VIEW_CORNERS = slow fast typical
-views: $(addprefix view-,$(VIEW_CORNERS)) clock-insertion
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+views: finish
+	$(MAKE) view-files
+
+view-files: $(VIEW_LIBS) $(VIEWS)/clock_insertion.rpt
 	mkdir -p $(ABSTRACT)
 	cp $(RESULTS)/$(DESIGN).lef $(ABSTRACT)/$(DESIGN).lef
 	cp $(VIEWS)/$(DESIGN)_slow.lib $(ABSTRACT)/$(DESIGN).lib
 
-view-%: finish
+# Each view is written again only when the routed database is newer.
+$(VIEWS)/$(DESIGN)_%.lib: $(RESULTS)/6_final.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/common/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
 		CORNERS=$* VIEWS_DIR=$(VIEWS)
 
 # The routed block's mean clock insertion delay, which the top's register tree is matched to
-clock-insertion: finish
+$(VIEWS)/clock_insertion.rpt: $(RESULTS)/6_final.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/common/clock_insertion.tcl RUN_LOG_NAME_STEM=clock_insertion \
 		CORNERS=slow VIEWS_DIR=$(VIEWS)
 
