@@ -1,0 +1,43 @@
+B5: the partition rebuilt from RTL and signed off again
+=====================================================
+
+B5 rebuilds the partition from RTL with the flow as it stood after T6 and T7 (layer RC table fitted to
+extraction, macros on leaves of the tree's usual depth, slow clock edges mended, setup margins of 35 ps
+after the tree and 23 ps after global routing) and one change of its own: hold is repaired 20 ps past zero
+instead of 15 (``HOLD_SLACK_MARGIN`` in flow/lompoc_partition/config.mk), because B4 signed off at only
++2.3 ps at FF once extracted. Flow and configuration of 82500f9. Eight
+threads; detailed routing ran beside the top's synthesis, placement and clock tree.
+
+.. image:: lompoc_partition_routed.png
+
+===================================  ===========================================
+Clock tree (placement parasitics)    mean insertion 259.7 ps slow (with the port's driving cell), 127.8 ps fast
+Timing repair after the tree         9,896 cells added; setup +121.9 ps SS, hold +20.0 ps FF
+Global route                         overflow 0, 31.3% usage
+Detailed route                       violations 9,044, 1,076, 748, 14, 3, 3, 0 (1 h 29 min)
+Routed clock insertion               236.2 ps mean at SS, 201.7 to 263.5 ps (views/clock_insertion.rpt)
+===================================  ===========================================
+
+``signoff run signoff/lompoc_partition.toml --record`` on B5 (build/signoff/lompoc_partition) gave::
+
+    SIGNOFF PASS lompoc_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
+    faults, record
+
+A recording run takes ``record`` as not applicable and writes runs/signoff.csv. The plain run before it,
+on the same GDS, failed ``record`` alone, on the three figures that moved from B4 (cell area 4,449.5
+against 4,260.3 um2, setup +65.0 against +111.8 ps, wire length 174,453 against 168,113 um) and passed the
+other 27 checks.
+
+================================  ===========================
+Setup WNS, func                   +65.0 ps SS, +149.0 ps TT, +196.7 ps FF
+Hold WNS, func and shift          +17.3 ps FF, +36.3 ps SS
+Clock latency, skew, slew         253.2 ps, 58.4 ps, 31.8 ps
+Port skew                         16.9 ps
+DRC, router violations            0, 0
+IR drop                           0.78% (5.5 mV, limit 1.0%)
+Power, steady window              17.09 mW, 13.43 mW of it macros
+Cells, area, utilization          34,815 placed, 4,449.5 um2, 65.5%
+================================  ===========================
+
+Against B4 the hold margin grew from +2.3 to +17.3 ps, at the cost of 2,500 more hold buffers (the area
+went from 4,260 to 4,450 um2) and 47 ps of setup slack, which stays positive at every corner.
