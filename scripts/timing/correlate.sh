@@ -9,11 +9,11 @@ case $level in
     partition)
         base=$root/build/flow/lompoc_partition/results/asap7/lompoc_partition/base
         sdc=$root/constraints/lompoc_partition.sdc
-        signoff_run=partition_full ;;
+        signoff_run=lompoc_partition ;;
     top)
         base=$root/build/flowtop/results/asap7/lompoc_dae/base
         sdc=$root/constraints/lompoc_dae.sdc
-        signoff_run=top_full ;;
+        signoff_run=lompoc_dae ;;
     *) echo "correlate: unknown level $level" >&2; exit 1 ;;
 esac
 signoff_table=${2:-$root/build/signoff/$signoff_run/timing/func/SS/sta.tsv}

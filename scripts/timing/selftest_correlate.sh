@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 work=/tmp/timing/selftest_correlate
 rm -rf "$work" && mkdir -p "$work"
 estimate=$root/build/timing/correlate/partition/global_route.tsv
-reference=$root/build/signoff/partition_full/timing/func/SS/sta.tsv
+reference=$root/build/signoff/lompoc_partition/timing/func/SS/sta.tsv
 for file in "$estimate" "$reference"; do
     [ -f "$file" ] || { echo "selftest_correlate: missing $file (run make correlate-partition)"; exit 1; }
 done
