@@ -84,7 +84,11 @@ export HOLD_BUFFER_PERCENT = 8
 # pins after the tree and after global routing, up to HOLD_CHAIN_ROUNDS rounds, and passes over any
 # endpoint whose setup slack is under SETUP_GUARD ps.
 export HOLD_CHAIN_ROUNDS ?= 8
-export HOLD_CHAIN_STEP ?= 12
+# The kit's hold buffers serve hold repair and the chains (post_cts.tcl says why); HB4xp67 is assumed
+# to give 25 ps a cell at FF.
+export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export HOLD_CHAIN_CELL ?= HB4xp67_ASAP7_75t_L
+export HOLD_CHAIN_STEP ?= 25
 export SETUP_GUARD ?= 100
 export SKIP_INCREMENTAL_REPAIR = 1
 # Clock gates are copied into each 20 um square that holds their registers (clone_clock_gates.tcl).

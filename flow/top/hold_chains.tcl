@@ -3,7 +3,7 @@
 # repair_timing -hold stalls at the top on the L2 port's input registers (T5 to T7): it adds buffers
 # that change nothing until its cap, and the registers stay 50 to 60 ps short at FF. Each round here
 # takes every endpoint still short of the hold margin at either corner and puts buffers of
-# HOLD_BUF_CELL directly in front of its data pin, on a net of its own, one to three a round by how
+# HOLD_CHAIN_CELL (else HOLD_BUF_CELL) directly in front of its data pin, on a net of its own, one to three a round by how
 # far it is short. An endpoint is passed over once its setup slack is under SETUP_GUARD, so that no
 # chain trades a hold miss for a setup one, and output ports are left to repair. The caller
 # re-estimates parasitics, legalizes and reconnects supplies.
@@ -32,7 +32,7 @@ proc hold_chain_insert {pin cell count tag} {
 
 proc hold_chains {stage parasitics report_file} {
     if {![info exists ::hold_chain_count]} { set ::hold_chain_count 0 }
-    set cell $::env(HOLD_BUF_CELL)
+    set cell [expr {[info exists ::env(HOLD_CHAIN_CELL)] && $::env(HOLD_CHAIN_CELL) ne "" ? $::env(HOLD_CHAIN_CELL) : $::env(HOLD_BUF_CELL)}]
     set margin $::env(HOLD_SLACK_MARGIN)
     set guard $::env(SETUP_GUARD)
     set step $::env(HOLD_CHAIN_STEP)

@@ -185,6 +185,20 @@ while {$target - $register_mean > $step / 2.0} {
 puts $report [format "%-34s %.1f ps" "difference, top minus partition" [expr {$register_mean - $target}]]
 close $report
 
+# Delay cells for hold
+# T8's hold buffers, BUFx2 of about 12 ps each, piled up at the L2 port: 1,584 of them in the 30 x 12 um
+# south of the port's pins, which reached 88% of the area and 3,700 pins in 100 um2 and left 30,552
+# violations after the first detailed-route pass. The kit's hold buffers (HB1xp67 to HB4xp67), which the
+# platform's *xp* pattern bars, give several times the delay a cell. They are freed for hold repair and the
+# delay chains only, and barred again before any other repair.
+proc hold_delay_cells {use} {
+    if {![info exists ::env(HOLD_DELAY_CELLS)] || $::env(HOLD_DELAY_CELLS) eq ""} return
+    set cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+    if {![llength $cells]} { error "post_cts: no lib cell matches HOLD_DELAY_CELLS '$::env(HOLD_DELAY_CELLS)'" }
+    if {$use} { unset_dont_use $cells } else { set_dont_use $cells }
+}
+hold_delay_cells 1
+
 # Memories on the register tree, the constraints again and timing repair
 set ::macro_clock_pins $memory_pins
 source $::env(FLOW_DIR)/common/post_cts.tcl
@@ -197,3 +211,4 @@ hold_chains "after the clock tree" -placement $::env(REPORTS_DIR)/4_clock_tree.r
 detailed_placement
 check_placement -verbose
 source $::env(FLOW_DIR)/common/connect_supplies.tcl
+hold_delay_cells 0

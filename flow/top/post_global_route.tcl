@@ -22,7 +22,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 source $::env(FLOW_DIR)/top/hold_chains.tcl
 estimate_parasitics -global_routing
 global_route -start_incremental
+if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} { unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)] }
 hold_chains "after global routing" -global_routing $::env(REPORTS_DIR)/5_1_hold_chains.rpt
+if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} { set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)] }
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_chains.rpt
 source $::env(FLOW_DIR)/common/connect_supplies.tcl
