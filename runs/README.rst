@@ -131,7 +131,29 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - 
      - 5f214b5
 
-Records: `T5 and T6: the top's clock tree and routing <top_routed.rst>`_, `B4 hold ECO <partition_eco.rst>`_,
-`own checks on B4 <own_checks.rst>`_, `B1 to B4: partition to GDS and its sign-off <partition_routed.rst>`_, `T1 to T3: first top-level placements <top_first_place.rst>`_,
+   * - B5
+     - partition, depth 8, 20 ps hold margin
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +65.0 (extracted)
+     - 0
+     - +17.3 (FF)
+     - 0
+     - 0
+     - 34,815 / 4,450
+     - 82500f9, recorded at 35958ce
+   * - T8
+     - top, B5's clock-tree views, delay chains for hold
+     - global route; detailed route not finished in the session
+     - +23.1 (global route)
+     - 0
+     - -5.8 (FF, TNS -9.5)
+     - 0
+     - 30,552 after the first pass
+     - 52,958 placed
+     - b4a74eb
+
+Records: `B5: the partition rebuilt and signed off <partition_b5.rst>`_, `T8: the top with delay chains for hold <top_t8.rst>`_,
+`own checks on B5 <own_checks.rst>`_, `T5 and T6: the top's clock tree and routing <top_routed.rst>`_, `B4 hold ECO <partition_eco.rst>`_,
+`own checks on B4 <own_checks_b4.rst>`_, `B1 to B4: partition to GDS and its sign-off <partition_routed.rst>`_, `T1 to T3: first top-level placements <top_first_place.rst>`_,
 `T4: top placed against a timed view <top_place_timed.rst>`_, `P1 and P2: first partition placement and the queue depth <partition_first_place.rst>`_,
 `P3: partition at depth 8 <partition_depth8.rst>`_.
