@@ -49,3 +49,18 @@ Checks on the global-routed T8
 placement, exceptions, constrained (19 of 19) and sdc pass; T6's unconstrained ports are gone. The target
 check on the tree (``check_targets.sh top cts``) passes: top registers against each partition's boundary
 registers -12.5 ps at SS and -3.6 ps at FF (clock-tree estimates of both).
+
+Detailed routing: a hold-buffer hotspot at the L2 port
+------------------------------------------------------
+
+T8's detailed route ran on 12 threads beside B5's sign-off and own checks. Its first pass took 1 h 16 min
+and left 30,552 violations (0 in the first fifth of the die, 8,372 at 30%, 20,353 at 80%); the second pass
+was still at 10% after 15 minutes and the run was stopped, so T8 has no routed database either.
+
+A count of cell area and pins in 10 x 10 um squares of the global-routed database shows why. The strip
+holds 7,636 um2 of standard cells, mostly at 40 to 65% of the area, but the two squares south of the L2
+port's pins (x 200 to 220 um, y 0 to 10 um) are at 88% and 84% with 3,717 and 3,703 pins each. In the
+30 x 12 um around them stand 1,229 delay-chain buffers and 355 buffers of hold repair, against 230 scan
+flops and 127 port buffers: the hold fix of the L2 port's input registers, about 60 ps a bit in BUFx2 of
+about 12 ps each, is what crowds the corner. T9 gives hold repair and the chains the kit's hold buffers
+(HB1xp67 to HB4xp67, which the platform's ``*xp*`` pattern bars) so that a few cells do what a dozen did.
