@@ -14,7 +14,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/top/config.mk WORK_HOME
 
 RESULTS = $(WORK_HOME)/results/asap7/lompoc_dae/base
 
-.PHONY: synth floorplan place cts grt route finish route-image strip_report check image clean
+.PHONY: synth floorplan place cts grt route finish route-image strip_report check image density clean
 synth:
 	$(ORFS) synth
 
@@ -50,6 +50,12 @@ check:
 image:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/top/image.tcl RUN_LOG_NAME_STEM=image IMAGE_RECTS=$(WORK_HOME)/lompoc_dae_placed.txt
 	$(PYTHON_EXE) $(FLOW_DIR)/top/image.py $(WORK_HOME)/lompoc_dae_placed.txt $(WORK_HOME)/lompoc_dae_placed.png
+
+# Cell area and pins by 10 um square of the global-routed database (where detailed routing will crowd)
+density:
+	DENSITY_ODB=$(RESULTS)/5_1_grt.odb DENSITY_OUT=$(WORK_HOME)/density_5_1_grt.txt \
+		openroad -no_init -no_splash -threads 1 -exit $(FLOW_DIR)/top/density.tcl
+	cat $(WORK_HOME)/density_5_1_grt.txt
 
 clean:
 	rm -rf $(WORK_HOME)
