@@ -50,6 +50,15 @@ placement, exceptions, constrained (19 of 19) and sdc pass; T6's unconstrained p
 check on the tree (``check_targets.sh top cts``) passes: top registers against each partition's boundary
 registers -12.5 ps at SS and -3.6 ps at FF (clock-tree estimates of both).
 
+The scan shift at 100 MHz on T8's global-routed netlist with B5's routed partition netlist
+(``make -C scripts/sim scan-top TOP_NETLIST=.../5_1_grt.v``, the netlist written without its tap cells)
+finds the 20 chains and 28,721 scan flops, each on one chain, and every chain returns its pattern
+(2,419 cycles of 10 ns), so the delay chains in front of scan inputs keep the chains whole::
+
+    chain 16: length 2162, true, 258 bits compared, 0 mismatches
+    chain 19: length 2163, inverted, 257 bits compared, 0 mismatches
+    SCAN PASS: top
+
 Detailed routing: a hold-buffer hotspot at the L2 port
 ------------------------------------------------------
 
