@@ -89,6 +89,9 @@ export HOLD_CHAIN_ROUNDS ?= 8
 export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export HOLD_CHAIN_CELL ?= HB4xp67_ASAP7_75t_L
 export HOLD_CHAIN_STEP ?= 25
+# In T9's tree step, chains of HB4xp67 in front of endpoints with at least 100 ps of setup slack took the
+# worst setup slack from 35.2 to 20.5 ps, so the guard now also counts 90 ps at SS for each cell.
+export HOLD_CHAIN_SETUP_STEP ?= 90
 export SETUP_GUARD ?= 100
 export SKIP_INCREMENTAL_REPAIR = 1
 # Clock gates are copied into each 20 um square that holds their registers (clone_clock_gates.tcl).

@@ -4,8 +4,9 @@
 # that change nothing until its cap, and the registers stay 50 to 60 ps short at FF. Each round here
 # takes every endpoint still short of the hold margin at either corner and puts buffers of
 # HOLD_CHAIN_CELL (else HOLD_BUF_CELL) directly in front of its data pin, on a net of its own, one to three a round by how
-# far it is short. An endpoint is passed over once its setup slack is under SETUP_GUARD, so that no
-# chain trades a hold miss for a setup one, and output ports are left to repair. The caller
+# far it is short. An endpoint is passed over when its setup slack is under SETUP_GUARD plus
+# HOLD_CHAIN_SETUP_STEP (the cell's delay at SS) for each buffer it would take, so that no chain trades
+# a hold miss for a setup one, and output ports are left to repair. The caller
 # re-estimates parasitics, legalizes and reconnects supplies.
 #
 #   hold_chains STAGE PARASITICS REPORT_FILE
@@ -37,9 +38,10 @@ proc hold_chains {stage parasitics report_file} {
     set guard $::env(SETUP_GUARD)
     set step $::env(HOLD_CHAIN_STEP)
     set rounds $::env(HOLD_CHAIN_ROUNDS)
+    set setup_step [expr {[info exists ::env(HOLD_CHAIN_SETUP_STEP)] ? $::env(HOLD_CHAIN_SETUP_STEP) : 0.0}]
     set report [open $report_file a]
     puts $report ""
-    puts $report "Hold chains, $stage: $cell, margin $margin ps, setup guard $guard ps, $step ps a buffer assumed"
+    puts $report "Hold chains, $stage: $cell, margin $margin ps, setup guard $guard ps and $setup_step ps a buffer, $step ps a buffer assumed at FF"
     set added 0
     for {set round 1} {$round <= $rounds} {incr round} {
         set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
@@ -72,13 +74,13 @@ proc hold_chains {stage parasitics report_file} {
                 incr ports
                 continue
             }
-            if {$setup ne "INF" && $setup < $guard} {
-                incr guarded
-                continue
-            }
             set count [expr {int(ceil(($margin - $hold) / $step))}]
             if {$count < 1} { set count 1 }
             if {$count > 3} { set count 3 }
+            if {$setup ne "INF" && $setup < $guard + $count * $setup_step} {
+                incr guarded
+                continue
+            }
             hold_chain_insert [get_pins $name] $cell $count $round
             incr inserted $count
         }
