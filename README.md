@@ -18,50 +18,52 @@ the design review in [doc/design_review.rst](doc/design_review.rst). Runs and th
 ## Targets and results
 
 The partition is **signed off**: `signoff run signoff/lompoc_partition.toml` gives SIGNOFF PASS on the
-routed partition (run B4). The top is **not signed off**: it has a clock tree and a global route without
-overflow (run T6), but no detailed route, GDS or whole `signoff run` yet. Figures name the run (see [runs/](runs/README.rst)) and the
-commit they came from.
+routed partition (run B5, rebuilt from RTL with 20 ps of planned hold margin). The top is **not signed
+off**: it has a clock tree and a global route without overflow (runs T8 and T9), but no detailed route,
+GDS or whole `signoff run` yet; T8's detailed route was stopped after its first pass (30,552 violations).
+Figures name the run (see [runs/](runs/README.rst)) and the commit they came from.
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
-| clk 1.176 ns at SS with 5% OCV, 35 ps setup and 10 ps hold uncertainty, partition | setup +111.8 ps (SS), hold +2.3 ps (FF), extracted, SIGNOFF PASS | B4 signed off at 9d723e7 |
-| the same, top | setup +22.9 ps (SS), hold -57.9 ps, TNS -17.6 ns (FF), global-route parasitics; not detail-routed | T6, 68b0507 |
-| Static IR drop, 1.0% partition and 2.0% top | partition 0.78%; top not run | B4 |
-| Partition utilization 54% | 53.9% placed, 63.1% routed (7,408 hold buffers) | B4 |
-| Outline about 2.5 to 1, channels at most 12 um | 378.432 x 153.9 um (2.46 to 1), 58,241 um2, channels 6.05 um | T5/T6 floorplan |
-| Reserved third of M7 | 8 bands, 33.3% of the width, blocked to the top's wires; top's M7 use 0.6% at global route | T6 |
-| Clock: top registers against the partitions' boundary registers | -1.2 ps (SS), +2.8 ps (FF), clock-tree estimate | T6 |
-| SLVT at most 35% of cells | partition 2.4%, top 6.2% placed | B4, T6 |
-| Partition size (estimate 26,000 cells, depth 4 to 8 nearest it) | depth 8: 24,035 synthesized, 32,166 routed | B4 |
-| Top logic size (estimate 17,000 cells) | 34,065 synthesized | T4, T6 |
-| Load requests and returns a cycle, at least 0.99 | 1.000 and 1.000 | bench workload, c137047 |
-| Bench, coverage, mutants (signoff) | pass at both levels, coverage 100% of lines and branches | c137047 |
-| Layer RC within 10% of extraction on 90% of nets over 20 um | partition 65.1% with the fitted table (**miss**); top not run | B4 |
-| 500 worst endpoints within 25 ps of sign-off slack | partition max 22.9 ps; top not run | B4 |
-| Setup margins at most 4% a stage, none at sign-off | partition 0 at every stage; top 35 ps after the tree | B4, T6 |
+| clk 1.176 ns at SS with 5% OCV, 35 ps setup and 10 ps hold uncertainty, partition | setup +65.0 ps (SS), hold +17.3 ps (FF), extracted, SIGNOFF PASS | B5, 82500f9 (recorded 35958ce) |
+| the same, top | setup +23.1 ps (SS), hold -5.8 ps, TNS -9.5 ps (FF), global-route parasitics; not detail-routed | T8, b4a74eb |
+| Static IR drop, 1.0% partition and 2.0% top | partition 0.78%; top not run | B5 |
+| Partition utilization 54% | 53.9% placed, 65.5% routed | B5 |
+| Outline about 2.5 to 1, channels at most 12 um | 378.432 x 153.9 um (2.46 to 1), 58,241 um2, channels 6.05 um | T8 floorplan |
+| Reserved third of M7 | 8 bands, 1,972 of 5,913 M7 tracks (33.4%), blocked to the top's wires | T8 floorplan |
+| Clock: top registers against the partitions' boundary registers | -12.5 ps (SS), -3.6 ps (FF), clock-tree estimates | T8 |
+| SLVT at most 35% of cells | partition 2.2%; top 6.2% placed (T6) | B5, T6 |
+| Partition size (estimate 26,000 cells, depth 4 to 8 nearest it) | depth 8: 24,035 synthesized, 34,815 routed | B5 |
+| Top logic size (estimate 17,000 cells) | 34,468 synthesized (partitions and memories included as cells) | T8 |
+| Load requests and returns a cycle, at least 0.99 | 1.000 and 1.000 | bench workload, c137047; B5 |
+| Bench, coverage, mutants (signoff) | pass at both levels, coverage 100% of lines and branches | 82500f9 (top), B5 (partition) |
+| Layer RC within 10% of extraction on 90% of nets over 20 um | partition 64.3% with the fitted table (**miss**); top not run | B5 |
+| 500 worst endpoints within 25 ps of sign-off slack | partition max 23.2 ps; top not run | B5 |
+| Setup margins at most 4% a stage, none at sign-off | partition 0, 35, 23, 0 ps; top 0, 35, 23 ps through global route | B5, T8 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (R1 to R21); the protocol and pipeline models; the
 full RTL of both levels; the self-checking testbench (12 runs, all pass); the technology set-up;
 constraints for the `func` and `shift` modes at both levels; the partition from RTL to a signed-off GDS
-with its views for the top; the project's own checks (four-state and scan-shift simulations, flat timing,
-layer RC fit, slack correlation, stage margins, target checks), each with a self-test; CI.
+with its views for the top (B5); the project's own checks on the partition (four-state and scan-shift
+simulations, flat timing, slack correlation, stage margins, target checks), each with a self-test; the
+top's constraints (T6's unconstrained strand bits are driven by the top, and `signoff run --early` on
+T8's global route passes `constrained`); the top's scan chains (shift passes on T8's global-routed netlist);
+CI.
 
 Open, with their reasons in [signoff/pending](signoff/pending):
 
-- The top has no detailed route, GDS or whole `signoff run`: its first detailed-route pass had not ended
-  after 45 minutes. Its flat timing, scan shift, RC fit and correlation wait for it. `signoff run --early`
-  on its global route fails on four unconstrained ports, `core*_issue_op[47]`, which the partition drives
-  as a constant.
-- The top's hold: registers on late leaves, the L2 port's input registers among them, which the tree
-  reaches about 60 ps after the mean clock arrival that the port's budget counts from; hold repair could not
-  mend them (T6, -57.9 ps at FF after global routing).
-- The layer RC target is missed (65.1% against 90%), since the spread between global and detailed route
+- The top has no detailed route, GDS or whole `signoff run`. T8's first detailed-route pass took 1 h 16 min
+  and left 30,552 violations; the hold buffers of the L2 port's input registers crowded the squares south
+  of its pins to 88% of the area. T9 gives hold the kit's hold buffers, which takes that corner to 68%
+  after the tree, but the strip's middle rows stand at 65 to 70%, and T9 has not been detail-routed.
+  The top's flat timing, RC fit, correlation and routed scan shift wait for it.
+- The top's hold after global routing is -5.8 ps at FF (T8), from -57.9 ps in T6, with delay chains in
+  front of the short endpoints (flow/top/hold_chains.tcl).
+- The layer RC target is missed (64.3% against 90%), since the spread between global and detailed route
   lengths is beyond what a layer table can absorb.
-- The partition's hold margin at sign-off is +2.3 ps, against the 4 to 6 ps that flat timing can lose. A
-  hold ECO on the routed block stopped in detailed routing (runs/partition_eco.rst).
-- The top logic is twice its size estimate (34,065 cells against 17,000), within the size check's 1.5 times
+- The top logic is twice its size estimate (34,468 cells against 17,000), within the size check's 1.5 times
   the locked 34,000. The receive queues, store buffer and wait buffer are flops.
 - Mutants that survive: the top's receive-queue slot select (no port difference, not proved by the tool), the
   store-data read enable during a drain (only the drain order between harts moves, which the interface leaves
@@ -73,12 +75,15 @@ Open, with their reasons in [signoff/pending](signoff/pending):
 
 ## RTL freeze
 
-The RTL is frozen as of commit ed13f88, the last commit that changed `rtl/`. The review cases R19 to R21,
-the bench and the models found nothing that called for a change after it. From here on, an RTL change needs
-a reason from a report, a review finding or a failing test, and the commit that makes it names that reason.
+The RTL is frozen as of commit ed13f88. The review cases R19 to R21, the bench and the models found
+nothing that called for a change after it. From there on, an RTL change needs a reason from a report, a
+review finding or a failing test, and the commit that makes it names that reason. One has been made since:
+82500f9 drives the issue ports' strand bit (`core*_issue_op[47]`) at the top, because `signoff run --early`
+on T6 found those four ports unconstrained (the partition drives the bit as a constant and its Liberty view
+has no arc for it); bench, coverage (100% of lines and branches) and mutants pass on it at the top.
 With the freeze the outline is fixed at 378.432 x 153.9 um (58,240.7 um2, 2.46 to 1), four partitions of
 88.56 x 91.26 um at 53.9% placed utilization along the north edge, as the top's floorplan step reports it
-(run T6).
+(runs T6 and T8).
 
 ## Tools
 
