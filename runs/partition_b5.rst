@@ -23,7 +23,13 @@ Routed clock insertion               236.2 ps mean at SS, 201.7 to 263.5 ps (vie
     SIGNOFF PASS lompoc_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
     faults, record
 
-A recording run takes ``record`` as not applicable and writes runs/signoff.csv. The plain run before it,
+A recording run takes ``record`` as not applicable and writes runs/signoff.csv. With that file committed,
+a plain ``signoff run signoff/lompoc_partition.toml`` on the same GDS (build/signoff/partition_plain) gave::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lompoc_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+ The plain run before it,
 on the same GDS, failed ``record`` alone, on the three figures that moved from B4 (cell area 4,449.5
 against 4,260.3 um2, setup +65.0 against +111.8 ps, wire length 174,453 against 168,113 um) and passed the
 other 27 checks.
