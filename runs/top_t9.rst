@@ -38,3 +38,35 @@ With the hold buffers, repair alone comes within 7.4 ps, and the L2 port's corne
 densest square: the strip's middle rows, at 65 to 70%, now are (``make -C flow/top density``). Setup fell
 to +20.5 ps because the guard let chains of HB4xp67, which are slow at SS, in front of endpoints with
 100 ps of setup slack; the guard now counts 90 ps for each cell.
+
+Global route
+------------
+
+Global routing cleared its overflow after 13 extra iterations (T8: 21), at 22.0% usage. After repair_design
+and the setup-only repair at 23 ps (setup +22.8 ps), the chains at global route, still with the 100 ps
+guard alone, took hold to +1.9 ps and setup to -63.6 ps (TNS -107.1 ps)::
+
+    round 1: 560 endpoints under the margin (0 ports, 36 held by setup), 538 buffers; hold WNS 1.9 ps fast, setup WNS -63.7 ps slow
+    post_global_route: setup WNS -63.6 ps, TNS -107.1 ps (slow); hold WNS 1.9 ps, TNS 0.0 ps (fast)
+
+so the guard's per-cell term is needed at this stage too. The densest 10 um square of the global-routed
+database is at 72.8% with 2,421 pins (T8: 88.6% with 3,717); 51,290 standard cells, 7,530 um2.
+
+Detailed route, first pass only
+-------------------------------
+
+T9's detailed route was started on 10 threads to compare its first pass with T8's, and stopped at the end
+of the session:
+
+==================  ============================  ============================
+First pass          T8                            T9
+==================  ============================  ============================
+20%                 0 violations, 5 min 45 s      0 violations, 5 min 4 s
+30%                 8,372, 8 min 55 s             8,000, 7 min 48 s
+40%                 8,372, 13 min 49 s            8,000, 12 min 59 s
+==================  ============================  ============================
+
+The violations hardly moved, so the crowded corner at the L2 port was not what makes the top's detailed
+route slow: the violations come from the strip as a whole, where repair, hold buffers and the copied clock
+gates bring the middle rows to 65 to 70% of the area. The next run needs to find where in the strip they
+lie (the router's report at its fifth pass, or a pass capped at one iteration) before changing the strip.
