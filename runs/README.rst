@@ -152,7 +152,18 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - 52,958 placed
      - b4a74eb
 
-Records: `B5: the partition rebuilt and signed off <partition_b5.rst>`_, `T8: the top with delay chains for hold <top_t8.rst>`_,
+   * - T9
+     - top, T8's placement, the kit's hold buffers, B5's routed views
+     - global route; first detailed-route pass compared, stopped
+     - -63.6 (global route, after the chains)
+     - -107.1
+     - +1.9 (FF)
+     - 0
+     - 8,000 at 40% of the first pass
+     - 51,290 placed
+     - 7624362
+
+Records: `B5: the partition rebuilt and signed off <partition_b5.rst>`_, `T8: the top with delay chains for hold <top_t8.rst>`_, `T9: the kit's hold buffers <top_t9.rst>`_,
 `own checks on B5 <own_checks.rst>`_, `T5 and T6: the top's clock tree and routing <top_routed.rst>`_, `B4 hold ECO <partition_eco.rst>`_,
 `own checks on B4 <own_checks_b4.rst>`_, `B1 to B4: partition to GDS and its sign-off <partition_routed.rst>`_, `T1 to T3: first top-level placements <top_first_place.rst>`_,
 `T4: top placed against a timed view <top_place_timed.rst>`_, `P1 and P2: first partition placement and the queue depth <partition_first_place.rst>`_,
