@@ -143,7 +143,7 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - 82500f9, recorded at 35958ce
    * - T8
      - top, B5's clock-tree views, delay chains for hold
-     - global route; detailed route not finished in the session
+     - global route; detailed route stopped in its second pass
      - +23.1 (global route)
      - 0
      - -5.8 (FF, TNS -9.5)

@@ -55,8 +55,8 @@ database is at 72.8% with 2,421 pins (T8: 88.6% with 3,717); 51,290 standard cel
 Detailed route, first pass only
 -------------------------------
 
-T9's detailed route was started on 10 threads to compare its first pass with T8's, and stopped at the end
-of the session:
+T9's detailed route was started on 10 threads to compare its first pass with T8's, and stopped after 40%
+of it:
 
 ==================  ============================  ============================
 First pass          T8                            T9
