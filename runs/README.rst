@@ -159,9 +159,20 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - -107.1
      - +1.9 (FF)
      - 0
-     - 8,000 at 40% of the first pass
+     - 15,362 at 60% of the first pass
      - 51,290 placed
      - 7624362
+
+   * - T9b
+     - top, T9's tree, chain guard counting each cell at SS
+     - global route
+     - +21.1 (global route)
+     - 0
+     - -11.7 (FF, TNS -126.3)
+     - 0
+     - not run
+     - 
+     - this record's commit
 
 Records: `B5: the partition rebuilt and signed off <partition_b5.rst>`_, `T8: the top with delay chains for hold <top_t8.rst>`_, `T9: the kit's hold buffers <top_t9.rst>`_,
 `own checks on B5 <own_checks.rst>`_, `T5 and T6: the top's clock tree and routing <top_routed.rst>`_, `B4 hold ECO <partition_eco.rst>`_,

@@ -55,7 +55,7 @@ database is at 72.8% with 2,421 pins (T8: 88.6% with 3,717); 51,290 standard cel
 Detailed route, first pass only
 -------------------------------
 
-T9's detailed route was started on 10 threads to compare its first pass with T8's, and stopped after 40%
+T9's detailed route was started on 10 threads to compare its first pass with T8's, and stopped after 60%
 of it:
 
 ==================  ============================  ============================
@@ -64,9 +64,24 @@ First pass          T8                            T9
 20%                 0 violations, 5 min 45 s      0 violations, 5 min 4 s
 30%                 8,372, 8 min 55 s             8,000, 7 min 48 s
 40%                 8,372, 13 min 49 s            8,000, 12 min 59 s
+60%                 15,730, 27 min 16 s           15,362
 ==================  ============================  ============================
 
 The violations hardly moved, so the crowded corner at the L2 port was not what makes the top's detailed
 route slow: the violations come from the strip as a whole, where repair, hold buffers and the copied clock
 gates bring the middle rows to 65 to 70% of the area. The next run needs to find where in the strip they
 lie (the router's report at its fifth pass, or a pass capped at one iteration) before changing the strip.
+
+T9b: global route again with the full guard
+-------------------------------------------
+
+T9b repeats T9's global-route step from T9's tree (a copy of its results up to 4_cts) with the guard that
+counts 90 ps at SS for each HB4xp67 of a chain (flow of this record's commit)::
+
+    round 1: 560 endpoints under the margin (0 ports, 85 held by setup), 480 buffers; hold WNS -11.7 ps fast, setup WNS 22.2 ps slow
+    round 4: 85 endpoints under the margin (0 ports, 85 held by setup), 0 buffers
+    post_global_route: setup WNS 21.1 ps, TNS 0.0 ps (slow); hold WNS -11.7 ps, TNS -126.3 ps (fast)
+
+Setup is back above zero, and 85 endpoints keep a hold miss of up to 11.7 ps because a chain of HB4xp67
+would cost them more setup slack than they have. They need a smaller delay cell (HB1xp67 or HB2xp67)
+chosen by the miss, which the chains do not do yet.

@@ -57,13 +57,14 @@ Open, with their reasons in [signoff/pending](signoff/pending):
 - The top has no detailed route, GDS or whole `signoff run`. T8's first detailed-route pass took 1 h 16 min
   and left 30,552 violations. The hold buffers of the L2 port's input registers crowded the squares south
   of its pins to 88% of the area; T9 gives hold the kit's hold buffers and takes that corner to 73%, but its
-  first pass showed as many violations as T8's at 30 and 40%, so the cause lies in the strip as a whole
+  first pass showed as many violations as T8's at 30 to 60%, so the cause lies in the strip as a whole
   (middle rows at 65 to 70% after repair, hold buffers and the copied clock gates), not yet located.
   The top's flat timing, RC fit, correlation and routed scan shift wait for its routed database.
 - The top's timing after global routing: T8 setup +23.1 ps and hold -5.8 ps (from -57.9 ps in T6) with
   delay chains in front of the short endpoints (flow/top/hold_chains.tcl); T9, with the kit's hold buffers,
-  hold +1.9 ps but setup -63.6 ps, because the chains' setup guard did not yet count the hold buffers'
-  delay at SS (it does now, untried).
+  hold +1.9 ps but setup -63.6 ps, because the chains' setup guard did not count the hold buffers' delay
+  at SS; T9b, with that guard, setup +21.1 ps and hold -11.7 ps (TNS -126.3 ps) on 85 endpoints that a
+  chain of HB4xp67 would cost too much setup slack.
 - The layer RC target is missed (64.3% against 90%), since the spread between global and detailed route
   lengths is beyond what a layer table can absorb.
 - The top logic is twice its size estimate (34,468 cells against 17,000), within the size check's 1.5 times
