@@ -172,7 +172,7 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - 0
      - not run
      - 
-     - this record's commit
+     - flow of 6a050b2
 
 Records: `B5: the partition rebuilt and signed off <partition_b5.rst>`_, `T8: the top with delay chains for hold <top_t8.rst>`_, `T9: the kit's hold buffers <top_t9.rst>`_,
 `own checks on B5 <own_checks.rst>`_, `T5 and T6: the top's clock tree and routing <top_routed.rst>`_, `B4 hold ECO <partition_eco.rst>`_,

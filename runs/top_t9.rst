@@ -76,7 +76,7 @@ T9b: global route again with the full guard
 -------------------------------------------
 
 T9b repeats T9's global-route step from T9's tree (a copy of its results up to 4_cts) with the guard that
-counts 90 ps at SS for each HB4xp67 of a chain (flow of this record's commit)::
+counts 90 ps at SS for each HB4xp67 of a chain (flow of 6a050b2)::
 
     round 1: 560 endpoints under the margin (0 ports, 85 held by setup), 480 buffers; hold WNS -11.7 ps fast, setup WNS 22.2 ps slow
     round 4: 85 endpoints under the margin (0 ports, 85 held by setup), 0 buffers
