@@ -109,6 +109,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/top/post_global_route.tcl
 # T6's first detailed-route pass alone ran for over 50 minutes on 14 threads. The router stops after
 # 20 passes, so that the stage always ends with a database on which sign-off counts what is left.
 export DETAILED_ROUTE_END_ITERATION ?= 20
+# The router's violations are written after every pass from the second on, so that a stopped run
+# still shows where they lie.
+export DETAILED_ROUTE_ARGS = -or_seed $(OR_SEED) -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
+  -drc_report_iter_step 1
 
 # Layout
 # The partition's own GDS is merged in; the memories stream as empty cells.

@@ -14,11 +14,15 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and strip straps
+# The M5 and M6 straps repeat every 5.4 um, as in the partition, which routes clean at 65% utilization
+# with an IR drop of 0.78%. Every M5 strap meets every rail of its supply with a via stack through M3
+# and M4; at the earlier 2.16 um pitch there were 2.5 times as many stacks over the strip's cells, and
+# T8 and T9 left about 30,000 violations after the first detailed-route pass, most of them on M2 to M4.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.504
 
 # M7 straps
 # Three pairs in each band period, all inside the two thirds of M7 that the top owns,

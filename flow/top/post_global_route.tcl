@@ -24,6 +24,14 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} { unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)] }
 hold_chains "after global routing" -global_routing $::env(REPORTS_DIR)/5_1_hold_chains.rpt
+# The endpoints that a chain of HOLD_CHAIN_CELL would break for setup (T9b: 85, 11.7 ps short at worst)
+# go to hold repair, which chooses the cell by setup slack; its cap is 1% new cells, since the
+# endpoints it cannot mend draw buffers that change nothing (RSZ-0060 then ends it, as reported).
+estimate_parasitics -global_routing
+if {[worst_slack -corner fast -min] < $::env(HOLD_SLACK_MARGIN) &&
+    [catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1 -verbose} message]} {
+    puts "post_global_route: hold repair stopped: $message"
+}
 if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} { set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)] }
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_chains.rpt

@@ -1,0 +1,77 @@
+T10: the top's straps at the partition's pitch
+==============================================
+
+T9b's first detailed-route pass
+-------------------------------
+
+T9b's global-routed database (setup +21.1 ps, hold -11.7 ps) was routed on 12 threads, beside other work
+on three, and stopped once its first pass had ended (1 h 37 min)::
+
+    [INFO DRT-0199]   Number of violations = 29559.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    624      0    445      0     93      0     14      0
+    EOL                  0   1028      0    313      0    456      0     64      0     20      0      3
+    Metal Spacing      148    776      0   2694      0   1677      0    316      0    123      0      6
+    Recheck             14   2897      0   1907      0    684      0    143      0     52      0      1
+    Short                0   2324    118   1169     37   1487     36    273     21    200      9      8
+    eolKeepOut           0   5379      0   1157      0   2396      0    336      0    102      0      9
+
+That is T8's count (30,552) again, on the same layers: M2 to M4 hold 27,000 of them. The router writes
+no report of where they lie after its first pass, only after later ones.
+
+Diagnosis
+---------
+
+The top's grid had M5 straps every 2.16 um and M6 straps every 4.32 um, against 5.4 um for both in the
+partition, which routes clean at 65% utilization with an IR drop of 0.78% (B5). Every M5 strap meets
+every M2 rail of its supply through a via stack with landing pads on M3 and M4, so over the strip's cells
+there were 1.71 stacks per um2 against the partition's 0.69. The stacks take M3 and M4 track segments
+and M2 access points beside the cells' pins. That fits the kinds and layers of the violations
+(eolKeepOut, spacing and shorts on M2 to M4) and T9's finding that thinning the densest corner did not
+change the count, since the stacks cover the whole strip; where the violations lie was not read, as no
+report was written. Global routing does not see the stacks as blockage, which is why it
+reported no overflow.
+
+T10 therefore draws the top's M5 and M6 straps every 5.4 um (flow/top/pdn.tcl); the M7 to M9 grid, the
+macro grids and the rails are unchanged. Its IR drop is sign-off's to measure once the top is routed.
+
+Hold after the chains
+---------------------
+
+T9b ended global routing 11.7 ps short of hold on 85 endpoints, which a chain of HB4xp67 would have
+broken for setup. T10 hands what the chains leave to repair_timing -hold (post_global_route.tcl), which
+chooses the cell by setup slack, with a cap of 1% new cells.
+
+A hold ECO after detailed routing was also tried, on B5's routed partition: extracted with OpenRCX and
+read at both corners, it gave hold +17.3 ps and setup +63.0 ps (sign-off: +17.3 and +65.0). With a trial
+margin of 20 ps, repair added 142 cells and 283 nets lost their wires; the router then reported 397,007
+violations at 30% of its first pass, and 397,023 when every untouched net kept its wires but lost its
+guides, so that only 937 wires went to track assignment. The cause was not found; the ECO was stopped
+and is not part of the flow.
+
+Global route
+------------
+
+Flow of the commit that adds this record; floorplan to global route on four threads, beside T9b's route::
+
+    [INFO RSZ-0032] Inserted 3488 hold buffers.                     (after the tree)
+    hold_chains: after the clock tree, 3684 buffers
+    round 1: 445 endpoints under the margin (0 ports, 88 held by setup), 359 buffers; hold WNS -8.7 ps fast, setup WNS 18.6 ps slow
+    [INFO RSZ-0046] Found 88 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 70 hold buffers.
+    post_global_route: setup WNS 18.6 ps, TNS 0.0 ps (slow); hold WNS 14.4 ps, TNS 0.0 ps (fast)
+
+=====================================  ====================  ====================
+Global route                           T9b                   T10
+=====================================  ====================  ====================
+Setup WNS, SS                          +21.1 ps              +18.6 ps
+Hold WNS / TNS, FF                     -11.7 / -126.3 ps     +14.4 / 0 ps
+Overflow                               0 (13 extra rounds)   0 (12 extra rounds)
+Resources M3 / M5 / M6 (tracks)        837,930 / 744,363     893,982 / 817,216
+                                       / 542,539             / 562,787
+Wire length                            592,852 um            591,531 um
+Standard cells / area                  -                     51,332 / 7,533 um2
+Densest 10 um square                   -                     75.2%, 2,057 pins
+=====================================  ====================  ====================
+
+Its detailed route was started on 14 threads at once.
