@@ -170,11 +170,23 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - 0
      - -11.7 (FF, TNS -126.3)
      - 0
-     - not run
+     - 29,559 after the first detailed-route pass, stopped
      - 
      - flow of 6a050b2
 
+   * - T10
+     - top, M5 and M6 straps at 5.4 um, hold repair after the chains
+     - global route; detailed route
+     - +18.6 (global route)
+     - 0
+     - +14.4 (FF)
+     - 0
+     - 23,111 after the first detailed-route pass
+     - 51,332 placed
+     - 5c0326f
+
 Records: `B5: the partition rebuilt and signed off <partition_b5.rst>`_, `T8: the top with delay chains for hold <top_t8.rst>`_, `T9: the kit's hold buffers <top_t9.rst>`_,
+`T10: the top's straps at the partition's pitch <top_t10.rst>`_,
 `own checks on B5 <own_checks.rst>`_, `T5 and T6: the top's clock tree and routing <top_routed.rst>`_, `B4 hold ECO <partition_eco.rst>`_,
 `own checks on B4 <own_checks_b4.rst>`_, `B1 to B4: partition to GDS and its sign-off <partition_routed.rst>`_, `T1 to T3: first top-level placements <top_first_place.rst>`_,
 `T4: top placed against a timed view <top_place_timed.rst>`_, `P1 and P2: first partition placement and the queue depth <partition_first_place.rst>`_,

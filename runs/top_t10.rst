@@ -74,4 +74,39 @@ Standard cells / area                  -                     51,332 / 7,533 um2
 Densest 10 um square                   -                     75.2%, 2,057 pins
 =====================================  ====================  ====================
 
-Its detailed route was started on 14 threads at once.
+Detailed route
+--------------
+
+On 14 threads, the first pass took 1 h 0 min (T9b: 1 h 37 min on 12 threads beside other work)::
+
+    [INFO DRT-0199]   Number of violations = 23111.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    325      0    321      0    132      0      9      0
+    EOL                  0      0    977      0    253      0    221      0     40      0     16      0      1
+    Metal Spacing      167      0    745      0   1633      0   1059      0    199      0     56      0      4
+    Recheck             17      0   2611      0   1612      0    453      0    141      0     75      0      6
+    Short                0      1   2171    118    708     17    811     31    180     25    288      9      1
+    eolKeepOut           0      0   5355      0    889      0   1176      0    192      0     63      0      3
+
+=================  ===========  ===========  ==========================
+First pass         T9b          T10          B5 (partition, 8 threads)
+=================  ===========  ===========  ==========================
+Violations         29,559       23,111       9,044
+on M2              12,404       11,859       5,215
+on M3              7,240        5,095        2,504
+on M4              6,700        3,720        869
+Wire length        503,925 um   499,403 um   175,678 um
+=================  ===========  ===========  ==========================
+
+The wider strap pitch took a third of the violations off M3 and half off M4, as expected from fewer via
+stacks, but left M2 where it was: M2 holds half of them, at 1.5 times the partition's count for each
+cell, so something else crowds the cells' own access on M2.
+
+The second pass then ran at a fifth of the first one's speed (20% in 23 min 29 s), which would have
+taken about two hours a pass. It was stopped, and the route was run again with
+the router's last pass set on make's command line, so that the top gets a routed database with the first
+pass's violations, and from it a GDS, a whole sign-off run and the project's own checks on a routed top,
+each miss with its figure. The router counts its passes from 0: with ``DETAILED_ROUTE_END_ITERATION=1``
+it went on into a second pass, which was stopped three minutes in, and the run was repeated with
+``DETAILED_ROUTE_END_ITERATION=0``. Its first pass repeated the earlier one's counts at every step
+(12,078 at 60%, 23,111 at the end) on the same 14 threads. The committed setting stays at 20.

@@ -107,7 +107,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/top/post_global_route.tcl
 
 # Detailed routing
 # T6's first detailed-route pass alone ran for over 50 minutes on 14 threads. The router stops after
-# 20 passes, so that the stage always ends with a database on which sign-off counts what is left.
+# its pass number 20 (it counts from 0), so that the stage always ends with a database on which
+# sign-off counts what is left.
 export DETAILED_ROUTE_END_ITERATION ?= 20
 # The router's violations are written after every pass from the second on, so that a stopped run
 # still shows where they lie.

@@ -19,14 +19,16 @@ the design review in [doc/design_review.rst](doc/design_review.rst). Runs and th
 
 The partition is **signed off**: `signoff run signoff/lompoc_partition.toml` gives SIGNOFF PASS on the
 routed partition (run B5, rebuilt from RTL with 20 ps of planned hold margin; 28 checks passed, record included). The top is **not signed
-off**: it has a clock tree and a global route without overflow (runs T8 and T9), but no detailed route,
-GDS or whole `signoff run` yet; T8's detailed route was stopped after its first pass (30,552 violations).
+off**: it has a clock tree and a global route without overflow that meets setup and hold (T10), but its
+detailed route does not converge in a session: the first pass leaves 23,111 violations (T10, after the
+top's straps were spread to the partition's pitch; T8 30,552) and the second pass runs at a fifth of the
+first one's speed. T10 is routed with the first pass alone to get a GDS and a whole `signoff run`.
 Figures name the run (see [runs/](runs/README.rst)) and the commit they came from.
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
 | clk 1.176 ns at SS with 5% OCV, 35 ps setup and 10 ps hold uncertainty, partition | setup +65.0 ps (SS), hold +17.3 ps (FF), extracted, SIGNOFF PASS | B5, 82500f9 (recorded 35958ce) |
-| the same, top | setup +23.1 ps (SS), hold -5.8 ps, TNS -9.5 ps (FF), global-route parasitics; not detail-routed | T8, b4a74eb |
+| the same, top | setup +18.6 ps (SS), hold +14.4 ps (FF), global-route parasitics; detailed route not converged | T10, 5c0326f |
 | Static IR drop, 1.0% partition and 2.0% top | partition 0.78%; top not run | B5 |
 | Partition utilization 54% | 53.9% placed, 65.5% routed | B5 |
 | Outline about 2.5 to 1, channels at most 12 um | 378.432 x 153.9 um (2.46 to 1), 58,241 um2, channels 6.05 um | T8 floorplan |
@@ -54,17 +56,16 @@ CI.
 
 Open, with their reasons in [signoff/pending](signoff/pending):
 
-- The top has no detailed route, GDS or whole `signoff run`. T8's first detailed-route pass took 1 h 16 min
-  and left 30,552 violations. The hold buffers of the L2 port's input registers crowded the squares south
-  of its pins to 88% of the area; T9 gives hold the kit's hold buffers and takes that corner to 73%, but its
-  first pass showed as many violations as T8's at 30 to 60%, so the cause lies in the strip as a whole
-  (middle rows at 65 to 70% after repair, hold buffers and the copied clock gates), not yet located.
-  The top's flat timing, RC fit, correlation and routed scan shift wait for its routed database.
-- The top's timing after global routing: T8 setup +23.1 ps and hold -5.8 ps (from -57.9 ps in T6) with
-  delay chains in front of the short endpoints (flow/top/hold_chains.tcl); T9, with the kit's hold buffers,
-  hold +1.9 ps but setup -63.6 ps, because the chains' setup guard did not count the hold buffers' delay
-  at SS; T9b, with that guard, setup +21.1 ps and hold -11.7 ps (TNS -126.3 ps) on 85 endpoints that a
-  chain of HB4xp67 would cost too much setup slack.
+- The top's detailed route does not converge within a session. T8's first pass left 30,552 violations;
+  T9 showed that the crowded corner at the L2 port was not the cause. T10 spreads the top's M5 and M6
+  straps from 2.16 and 4.32 um to the partition's 5.4 um, which takes a third of the violations off M3
+  and half off M4 (23,111 after the first pass, 1 h on 14 threads), but leaves M2 at 11,859, 1.5 times
+  the partition's count for each cell; the second pass would take about two hours. The cause on M2 is
+  not found. The top's flat timing, RC fit, correlation and routed scan shift wait for its routed database.
+- The top's timing after global routing (T10): setup +18.6 ps, hold +14.4 ps, with delay chains in front of
+  the short endpoints (flow/top/hold_chains.tcl) and hold repair for those where a chain would cost too
+  much setup. A hold ECO after detailed routing was tried on the partition and dropped: its router
+  reported 397,007 violations in its first pass for 142 new cells (runs/top_t10.rst).
 - The layer RC target is missed (64.3% against 90%), since the spread between global and detailed route
   lengths is beyond what a layer table can absorb.
 - The top logic is twice its size estimate (34,468 cells against 17,000), within the size check's 1.5 times
