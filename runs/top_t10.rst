@@ -32,7 +32,9 @@ change the count, since the stacks cover the whole strip; where the violations l
 report was written. Global routing does not see the stacks as blockage, which is why it
 reported no overflow.
 
-T10 therefore draws the top's M5 and M6 straps every 5.4 um (flow/top/pdn.tcl); the M7 to M9 grid, the
+The specification's grid table (Power grid and IR drop) gives the top the partition's rails and
+straps, so the denser pitch was the flow's departure from it. T10 draws the top's M5 and M6 straps every
+5.4 um (flow/top/pdn.tcl); the M7 to M9 grid, the
 macro grids and the rails are unchanged. Its IR drop is sign-off's to measure once the top is routed.
 
 Hold after the chains
@@ -110,3 +112,26 @@ each miss with its figure. The router counts its passes from 0: with ``DETAILED_
 it went on into a second pass, which was stopped three minutes in, and the run was repeated with
 ``DETAILED_ROUTE_END_ITERATION=0``. Its first pass repeated the earlier one's counts at every step
 (12,078 at 60%, 23,111 at the end) on the same 14 threads. The committed setting stays at 20.
+
+Where the first pass's violations lie
+-------------------------------------
+
+From the router's report of the one-pass route (5_route_drc.rpt, 23,111 violations), by 10 um row of the
+strip (y from the die's south edge)::
+
+    y  0-10 um   1,422        y 30-40 um   6,721
+    y 10-20 um   2,337        y 40-50 um   6,428
+    y 20-30 um   3,504        y 50-60 um   2,674      above: 25, over the partitions
+
+    kinds: end-of-line keep-out 7,678, recheck 4,915, short 4,159, metal spacing 3,863,
+           end-of-line spacing 1,508, cut spacing 787, cut short 201
+
+The rows at y 30 to 50 um, above the register-file copies (whose tops are at y 34.2 um) and below the
+partitions (y 58.3 um), hold 57% of them, and the 20 x 10 um squares at x 160 to 300 um in those rows
+the most (1,240 and 1,192 at x 240 to 260 um). That is where the partitions' buses converge on the
+strip and run east-west over the densest logic (61 to 75% of the area, ``make -C flow/top density``).
+Across the M5 strap pitch the violations are spread evenly (3,791 in the eighth of the pitch nearest a
+strap, 2,187 in the fewest), so the straps are no longer the cause. Global routing sees no overflow
+there because its capacity on M4 to M7 is reduced by only 10% and 5% (flow/top/fastroute.tcl); the
+next run should judge that band at global route with the platform's 25% reduction, and thin its logic
+(a partial placement blockage over the band) if it overflows.

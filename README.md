@@ -60,8 +60,9 @@ Open, with their reasons in [signoff/pending](signoff/pending):
   T9 showed that the crowded corner at the L2 port was not the cause. T10 spreads the top's M5 and M6
   straps from 2.16 and 4.32 um to the partition's 5.4 um, which takes a third of the violations off M3
   and half off M4 (23,111 after the first pass, 1 h on 14 threads), but leaves M2 at 11,859, 1.5 times
-  the partition's count for each cell; the second pass would take about two hours. The cause on M2 is
-  not found. The top's flat timing, RC fit, correlation and routed scan shift wait for its routed database.
+  the partition's count for each cell; the second pass would take about two hours. 57% of the
+  violations lie in the rows at y 30 to 50 um, where the partitions' buses run over the strip's densest
+  logic, and global routing, with its capacity on M4 to M7 reduced by only 10% and 5%, saw no overflow. The top's flat timing, RC fit, correlation and routed scan shift wait for its routed database.
 - The top's timing after global routing (T10): setup +18.6 ps, hold +14.4 ps, with delay chains in front of
   the short endpoints (flow/top/hold_chains.tcl) and hold repair for those where a chain would cost too
   much setup. A hold ECO after detailed routing was tried on the partition and dropped: its router
