@@ -22,7 +22,8 @@ routed partition (run B5, rebuilt from RTL with 20 ps of planned hold margin; 28
 off**: it has a clock tree and a global route without overflow that meets setup and hold (T10), but its
 detailed route does not converge in a session: the first pass leaves 23,111 violations (T10, after the
 top's straps were spread to the partition's pitch; T8 30,552) and the second pass runs at a fifth of the
-first one's speed. T10 is routed with the first pass alone to get a GDS and a whole `signoff run`.
+first one's speed. T10 was routed with the first pass alone, so that the top gets a GDS and a whole `signoff run`, each
+miss with its figure; its final report, GDS and sign-off run had not ended when this was written.
 Figures name the run (see [runs/](runs/README.rst)) and the commit they came from.
 
 | Target (the specification's) | Measured | Run, commit |
