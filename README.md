@@ -20,7 +20,7 @@ the design review in [doc/design_review.rst](doc/design_review.rst). Runs and th
 The partition is **signed off**: `signoff run signoff/lompoc_partition.toml` gives SIGNOFF PASS on the
 routed partition (run B5, rebuilt from RTL with 20 ps of planned hold margin; 28 checks passed, record included). The top is **not signed
 off**: it has a clock tree and a global route without overflow that meets setup and hold (T10), but its
-detailed route does not converge in a session: the first pass leaves 23,111 violations (T10, after the
+detailed route has not converged: the first pass leaves 23,111 violations (T10, after the
 top's straps were spread to the partition's pitch; T8 30,552) and the second pass runs at a fifth of the
 first one's speed. T10 was routed with the first pass alone, so that the top gets a GDS and a whole `signoff run`, each
 miss with its figure; its final report, GDS and sign-off run had not ended when this was written.
@@ -57,7 +57,7 @@ CI.
 
 Open, with their reasons in [signoff/pending](signoff/pending):
 
-- The top's detailed route does not converge within a session. T8's first pass left 30,552 violations;
+- The top's detailed route has not converged. T8's first pass left 30,552 violations;
   T9 showed that the crowded corner at the L2 port was not the cause. T10 spreads the top's M5 and M6
   straps from 2.16 and 4.32 um to the partition's 5.4 um, which takes a third of the violations off M3
   and half off M4 (23,111 after the first pass, 1 h on 14 threads), but leaves M2 at 11,859, 1.5 times
