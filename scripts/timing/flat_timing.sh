@@ -54,6 +54,11 @@ hold=$(sed -n 's/^worst hold slack \(-\?[0-9.]*\) ps.*/\1/p' "$FLAT_REPORT" 2>/d
 [ -n "$setup" ] && [ -n "$hold" ] || failed+=("no worst slack line in $FLAT_REPORT")
 [ "$(grep -c "slack (" "$FLAT_REPORT" 2>/dev/null || true)" -ge 2 ] || failed+=("no path with a slack line in $FLAT_REPORT")
 grep -q "The 20 worst hold paths across" "$FLAT_REPORT" 2>/dev/null || failed+=("no boundary section in $FLAT_REPORT")
+# Sign-off wants no negative slack, and neither does the flat run.
+for check in "setup:$setup" "hold:$hold"; do
+    value=${check#*:}
+    [ -n "$value" ] && awk -v v="$value" 'BEGIN { exit !(v < 0) }' && failed+=("${check%%:*} slack $value ps is negative")
+done
 
 echo "flat $level $mode $corner: setup WNS ${setup:-?} ps, hold WNS ${hold:-?} ps, $unannotated loaded nets unannotated"
 if [ ${#failed[@]} -gt 0 ]; then

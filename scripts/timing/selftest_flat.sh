@@ -48,5 +48,12 @@ printf 'set_load 5 [all_outputs]\n' >"$work/no_clock.sdc"
 expect fail no_slack env FLAT_SDC=$work/no_clock.sdc FLAT_OUT=$work/no_slack FLAT_PARTITION_DIR=$base \
     "$root/scripts/timing/flat_timing.sh" func SS partition
 
+# The clock at a fifth of its period, so that setup slack is negative
+sed 's/create_clock -name clk -period 1176 /create_clock -name clk -period 235 /' \
+    "$root/constraints/lompoc_partition.sdc" >"$work/fast_clock.sdc"
+grep -q "period 235 " "$work/fast_clock.sdc" || { echo "selftest_flat: the clock line was not found"; exit 1; }
+expect fail negative_slack env FLAT_SDC=$work/fast_clock.sdc FLAT_OUT=$work/negative_slack FLAT_PARTITION_DIR=$base \
+    "$root/scripts/timing/flat_timing.sh" func SS partition
+
 [ $failures -eq 0 ] && echo "selftest_flat: PASS" || echo "selftest_flat: FAIL ($failures wrong)"
 exit $((failures > 0))
