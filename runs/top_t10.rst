@@ -135,3 +135,53 @@ strap, 2,187 in the fewest), so the straps are no longer the cause. Global routi
 there because its capacity on M4 to M7 is reduced by only 10% and 5% (flow/top/fastroute.tcl); the
 next run should judge that band at global route with the platform's 25% reduction, and thin its logic
 (a partial placement blockage over the band) if it overflows.
+
+One-pass route: GDS, sign-off and the project's checks
+------------------------------------------------------
+
+The one-pass route went through the flow's fill, final report and GDS merge (``make -C flow/top finish
+route-image``; picture in lompoc_dae_routed.png: M6 in red carries the partitions' buses across the
+middle of the strip). Its final report: setup WNS -120.3 ps, TNS -4,463.2 ps, design area 40,729 um2
+(71%, partitions included).
+
+``signoff run signoff/lompoc_dae.toml -j 10`` on it, as far as it had got when this was written (its
+timing audit at func SS was still running after 56 minutes)::
+
+    PASS  structure    7 of 7        PASS  equiv       6 of 6        PASS  crossings   2 of 2
+    PASS  parasitics   3 of 3        FAIL  electrical  1 of 13       FAIL  slack      35 of 36
+    PASS  corners     11 of 11       PASS  coverage    3 of 3        PASS  bench      16 of 16
+    PASS  rtl          6 of 6        PASS  gatesim    24 of 24       PASS  macros     15 of 15
+    PASS  power        4 of 4        FAIL  lvs         6 of 7        FAIL  ir          0 of 2
+    FAIL  routing      4 of 41       PASS  mutants     2 of 2        FAIL  drc         3 of 22
+
+    fail setup/func/SS: -0.1203 ns (at least 0), u_receive3.head_valid[3]$_SDFFE_PN0P_/QN to
+         u_pipe.m1_slot_q[0]$_DFF_P_/D; 143 of 20164 endpoints miss, by 4.463 ns in all
+    fail slew/func/SS: 222 pins over; worst _37169_/Y 0.4564 ns (at most 0.32)
+    fail capacitance/func/SS: 9 pins over; worst _37169_/Y 102 fF (at most 92.16)
+    fail shorts: 1141 shorts: scan_out[12] to scan_out[15], ... VDD to VSS to _00036_ to _00037_, ...
+    fail drop/VDD: 3.2774 % (at most 2), 22.9 mV at u_store_buffer.u_data_middle.u_macro (133.936, 9.12)
+    fail drop/VSS: 4.3103 % (at most 2), 30.2 mV at u_store_buffer.u_data_middle.u_macro (133.936, 8.352)
+    fail rule/M4.AUX.3: 425 of 'M4 may not bend'; rule/M4.S.1: 396 of 'Min. vertical spacing between M4'
+
+Hold passes at every corner in both modes. The setup miss is a long path from a receive queue to the
+pipeline that starts on a leaf about 100 ps later than the one that captures it; at global route it had
++18.6 ps, and the one-pass route's detours and shorts add wire delay and load (the slew and capacitance
+misses sit on the same nets). The shorts, routing and DRC misses are the router's 23,111 unrepaired
+violations. The IR drop is the first the top has had measured: the worst nodes are the pins of the store
+buffer's register files (1 mW each, drawn through their M4 pins and the strip-macro grid), and the worst
+standard cell, at (147.5, 1.4) um beside them, sits at 2.2%; the supply pins of 562 of 141,435 cells lie below 98% of
+the supply. Whether the denser straps of T8 and T9 would have met 2% is not known, since neither was
+routed; the macro grid and the straps beside the register files are the next run's to check.
+
+The project's own checks on the one-pass top:
+
+- scan shift on its final netlist: SCAN PASS, 20 chains, 2,419 cycles at 100 MHz, no mismatches;
+- target check (``scripts/targets/check_targets.sh top``): TARGETS PASS; top registers against the
+  partitions' boundary registers -27.1 to -16.1 ps at SS and -18.4 to -8.3 ps at FF;
+- setup margins by stage: pass (0, 35, 0 and 0 ps);
+- layer RC fit: FAIL, 37.3% of 6,270 nets over 20 um within 10% of extraction with the fitted table
+  (platform table 43.6%), against 90%; the one-pass route's detours are in the extraction;
+- flat timing of both levels: func SS FAIL (setup -120.3 ps, hold +27.9 ps), func FF, shift SS and
+  shift FF pass (hold +7.2 ps at FF). Until this run the flat check reported slack without judging it;
+  it now fails on a negative setup or hold slack, and its self-test has a case for that;
+- slack correlation: waits for sign-off's slack table.

@@ -23,14 +23,17 @@ off**: it has a clock tree and a global route without overflow that meets setup 
 detailed route has not converged: the first pass leaves 23,111 violations (T10, after the
 top's straps were spread to the partition's pitch; T8 30,552) and the second pass runs at a fifth of the
 first one's speed. T10 was routed with the first pass alone, so that the top gets a GDS and a whole `signoff run`, each
-miss with its figure; its final report, GDS and sign-off run had not ended when this was written.
+miss with its figure; on it, `signoff run` (not yet finished when this was written: its timing audit was
+still running) fails slack (setup -120.3 ps at SS; hold met), electrical, lvs, routing and drc as the
+unrepaired violations make it, and ir (3.28% and 4.31% against 2.0%); scan shift and the target check pass
+on it (runs/top_t10.rst).
 Figures name the run (see [runs/](runs/README.rst)) and the commit they came from.
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
 | clk 1.176 ns at SS with 5% OCV, 35 ps setup and 10 ps hold uncertainty, partition | setup +65.0 ps (SS), hold +17.3 ps (FF), extracted, SIGNOFF PASS | B5, 82500f9 (recorded 35958ce) |
-| the same, top | setup +18.6 ps (SS), hold +14.4 ps (FF), global-route parasitics; detailed route not converged | T10, 5c0326f |
-| Static IR drop, 1.0% partition and 2.0% top | partition 0.78%; top not run | B5 |
+| the same, top | setup +18.6 ps (SS), hold +14.4 ps (FF) at global route; on the one-pass route in sign-off, setup -120.3 ps (**miss**), hold met | T10, 5c0326f |
+| Static IR drop, 1.0% partition and 2.0% top | partition 0.78%; top 3.28% VDD, 4.31% VSS at the store buffer's register files (**miss**, one-pass route) | B5, T10 |
 | Partition utilization 54% | 53.9% placed, 65.5% routed | B5 |
 | Outline about 2.5 to 1, channels at most 12 um | 378.432 x 153.9 um (2.46 to 1), 58,241 um2, channels 6.05 um | T8 floorplan |
 | Reserved third of M7 | 8 bands, 1,972 of 5,913 M7 tracks (33.4%), blocked to the top's wires | T8 floorplan |
@@ -40,9 +43,9 @@ Figures name the run (see [runs/](runs/README.rst)) and the commit they came fro
 | Top logic size (estimate 17,000 cells) | 34,468 synthesized (partitions and memories included as cells) | T8 |
 | Load requests and returns a cycle, at least 0.99 | 1.000 and 1.000 | bench workload, c137047; B5 |
 | Bench, coverage, mutants (signoff) | pass at both levels, coverage 100% of lines and branches | 82500f9 (top), B5 (partition) |
-| Layer RC within 10% of extraction on 90% of nets over 20 um | partition 64.3% with the fitted table (**miss**); top not run | B5 |
+| Layer RC within 10% of extraction on 90% of nets over 20 um | partition 64.3%, top 37.3% (one-pass route) with the fitted table (**miss**) | B5, T10 |
 | 500 worst endpoints within 25 ps of sign-off slack | partition max 23.2 ps; top not run | B5 |
-| Setup margins at most 4% a stage, none at sign-off | partition 0, 35, 23, 0 ps; top 0, 35, 23 ps through global route | B5, T8 |
+| Setup margins at most 4% a stage, none at sign-off | partition 0, 35, 23, 0 ps; top 0, 35, 0, 0 ps | B5, T10 |
 
 ## What is closed and what is open
 
@@ -63,12 +66,16 @@ Open, with their reasons in [signoff/pending](signoff/pending):
   and half off M4 (23,111 after the first pass, 1 h on 14 threads), but leaves M2 at 11,859, 1.5 times
   the partition's count for each cell; the second pass would take about two hours. 57% of the
   violations lie in the rows at y 30 to 50 um, where the partitions' buses run over the strip's densest
-  logic, and global routing, with its capacity on M4 to M7 reduced by only 10% and 5%, saw no overflow. The top's flat timing, RC fit, correlation and routed scan shift wait for its routed database.
+  logic, and global routing, with its capacity on M4 to M7 reduced by only 10% and 5%, saw no overflow.
+- The top's IR drop on the one-pass route misses the 2.0% share: 3.28% on VDD and 4.31% on VSS, worst at
+  the store buffer's register files (1 mW each through their M4 pins); the worst standard cell is at 2.2%.
+- Flat timing of both levels on the one-pass route fails at func SS (setup -120.3 ps) and passes at FF
+  and in shift; the top's slack correlation waits for a converged route.
 - The top's timing after global routing (T10): setup +18.6 ps, hold +14.4 ps, with delay chains in front of
   the short endpoints (flow/top/hold_chains.tcl) and hold repair for those where a chain would cost too
   much setup. A hold ECO after detailed routing was tried on the partition and dropped: its router
   reported 397,007 violations in its first pass for 142 new cells (runs/top_t10.rst).
-- The layer RC target is missed (64.3% against 90%), since the spread between global and detailed route
+- The layer RC target is missed (partition 64.3%, top 37.3% on the one-pass route, against 90%), since the spread between global and detailed route
   lengths is beyond what a layer table can absorb.
 - The top logic is twice its size estimate (34,468 cells against 17,000), within the size check's 1.5 times
   the locked 34,000. The receive queues, store buffer and wait buffer are flops.
