@@ -132,9 +132,24 @@ the most (1,240 and 1,192 at x 240 to 260 um). That is where the partitions' bus
 strip and run east-west over the densest logic (61 to 75% of the area, ``make -C flow/top density``).
 Across the M5 strap pitch the violations are spread evenly (3,791 in the eighth of the pitch nearest a
 strap, 2,187 in the fewest), so the straps are no longer the cause. Global routing sees no overflow
-there because its capacity on M4 to M7 is reduced by only 10% and 5% (flow/top/fastroute.tcl); the
-next run should judge that band at global route with the platform's 25% reduction, and thin its logic
-(a partial placement blockage over the band) if it overflows.
+there because its capacity on M4 to M7 is reduced by only 10% and 5% (flow/top/fastroute.tcl).
+
+That was judged at once: global routing of T10's tree-stage database (4_cts.odb, before the repair after
+global routing) with the platform's 25% reduction on every layer from M2 to M7, ten extra rounds, on two
+threads (flow/top/grt_capacity_probe.tcl)::
+
+    M2   usage 32.79%   overflow 101        M5   usage 13.03%   overflow  21
+    M3   usage 25.57%   overflow   3        M6   usage 31.31%   overflow  36
+    M4   usage 32.89%   overflow 218        M7   usage  0.95%   overflow   0
+    [WARNING GRT-0115] Global routing finished with congestion.
+
+Of the 333 overflowing regions in its report, 285 lie at y 0 to 20 um, beside the register files' pins
+at the south edge, and only 44 at y 30 to 50 um. Global routing therefore does not see the band where
+the router's violations are as short of tracks even at the platform's reduction: the band's trouble is
+local, in reaching the pins of dense cells (M2 end-of-line keep-out is the largest kind) under the
+crossing buses, which a reduction of track capacity does not model. Thinning the band's logic (a partial
+placement blockage over y 30 to 50 um, or cell padding there) is the next change to try, judged by the
+router's first pass.
 
 One-pass route: GDS, sign-off and the project's checks
 ------------------------------------------------------
