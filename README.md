@@ -67,6 +67,9 @@ Open, with their reasons in [signoff/pending](signoff/pending):
   the partition's count for each cell; the second pass would take about two hours. 57% of the
   violations lie in the rows at y 30 to 50 um, where the partitions' buses run over the strip's densest
   logic, and global routing, with its capacity on M4 to M7 reduced by only 10% and 5%, saw no overflow.
+  At the platform's 25% it overflows beside the register files' pins instead, not in that band, so the
+  band's trouble is reaching the pins of dense cells under the crossing buses; thinning its logic is the
+  next change to try.
 - The top's IR drop on the one-pass route misses the 2.0% share: 3.28% on VDD and 4.31% on VSS, worst at
   the store buffer's register files (1 mW each through their M4 pins); the worst standard cell is at 2.2%.
 - Flat timing of both levels on the one-pass route fails at func SS (setup -120.3 ps) and passes at FF
