@@ -159,8 +159,12 @@ route-image``; picture in lompoc_dae_routed.png: M6 in red carries the partition
 middle of the strip). Its final report: setup WNS -120.3 ps, TNS -4,463.2 ps, design area 40,729 um2
 (71%, partitions included).
 
-``signoff run signoff/lompoc_dae.toml -j 10`` on it, as far as it had got when this was written (its
-timing audit at func SS was still running after 56 minutes)::
+``signoff run signoff/lompoc_dae.toml -j 10`` on it (1 h 12 min)::
+
+    SIGNOFF FAIL lompoc_dae (not signed off): 23 passed; failed: routing, ir, drc, lvs, slack, electrical,
+    record; not applicable: frozen, antenna, rebuilt, faults
+
+The checks as they ended, and the misses::
 
     PASS  structure    7 of 7        PASS  equiv       6 of 6        PASS  crossings   2 of 2
     PASS  parasitics   3 of 3        FAIL  electrical  1 of 13       FAIL  slack      35 of 36
@@ -168,6 +172,9 @@ timing audit at func SS was still running after 56 minutes)::
     PASS  rtl          6 of 6        PASS  gatesim    24 of 24       PASS  macros     15 of 15
     PASS  power        4 of 4        FAIL  lvs         6 of 7        FAIL  ir          0 of 2
     FAIL  routing      4 of 41       PASS  mutants     2 of 2        FAIL  drc         3 of 22
+
+    PASS  exceptions   3 of 3        PASS  clocks     10 of 10       PASS  constrained 19 of 19
+    PASS  sdc         21 of 21       PASS  levels      1 of 1        PASS  goals       2 of 2
 
     fail setup/func/SS: -0.1203 ns (at least 0), u_receive3.head_valid[3]$_SDFFE_PN0P_/QN to
          u_pipe.m1_slot_q[0]$_DFF_P_/D; 143 of 20164 endpoints miss, by 4.463 ns in all
@@ -182,7 +189,8 @@ Hold passes at every corner in both modes. The setup miss is a long path from a 
 pipeline that starts on a leaf about 100 ps later than the one that captures it; at global route it had
 +18.6 ps, and the one-pass route's detours and shorts add wire delay and load (the slew and capacitance
 misses sit on the same nets). The shorts, routing and DRC misses are the router's 23,111 unrepaired
-violations. The IR drop is the first the top has had measured: the worst nodes are the pins of the store
+violations. record fails because runs/signoff.csv holds no row for the top, which is recorded only once
+it passes. The IR drop is the first the top has had measured: the worst nodes are the pins of the store
 buffer's register files (1 mW each, drawn through their M4 pins and the strip-macro grid), and the worst
 standard cell, at (147.5, 1.4) um beside them, sits at 2.2%; the supply pins of 562 of 141,435 cells lie below 98% of
 the supply. Whether the denser straps of T8 and T9 would have met 2% is not known, since neither was
@@ -199,4 +207,6 @@ The project's own checks on the one-pass top:
 - flat timing of both levels: func SS FAIL (setup -120.3 ps, hold +27.9 ps), func FF, shift SS and
   shift FF pass (hold +7.2 ps at FF). Until this run the flat check reported slack without judging it;
   it now fails on a negative setup or hold slack, and its self-test has a case for that;
-- slack correlation: waits for sign-off's slack table.
+- slack correlation against sign-off's slack table (func SS): FAIL, 310 of the 500 worst endpoints differ
+  by more than 25 ps; global route less extracted, max 195.4 ps, mean +49.8 ps; worst slack +18.6 ps at
+  global route against -120.3 ps extracted. The one-pass route's detours are what it measures.

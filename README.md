@@ -23,9 +23,8 @@ off**: it has a clock tree and a global route without overflow that meets setup 
 detailed route has not converged: the first pass leaves 23,111 violations (T10, after the
 top's straps were spread to the partition's pitch; T8 30,552) and the second pass runs at a fifth of the
 first one's speed. T10 was routed with the first pass alone, so that the top gets a GDS and a whole `signoff run`, each
-miss with its figure; on it, `signoff run` (not yet finished when this was written: its timing audit was
-still running) fails slack (setup -120.3 ps at SS; hold met), electrical, lvs, routing and drc as the
-unrepaired violations make it, and ir (3.28% and 4.31% against 2.0%); scan shift and the target check pass
+miss with its figure; on it, `signoff run` ends in SIGNOFF FAIL (23 checks pass) and fails slack (setup -120.3 ps at SS; hold met), electrical, lvs, routing and drc as the
+unrepaired violations make it, ir (3.28% and 4.31% against 2.0%) and record (no row for the top); scan shift and the target check pass
 on it (runs/top_t10.rst).
 Figures name the run (see [runs/](runs/README.rst)) and the commit they came from.
 
@@ -44,7 +43,7 @@ Figures name the run (see [runs/](runs/README.rst)) and the commit they came fro
 | Load requests and returns a cycle, at least 0.99 | 1.000 and 1.000 | bench workload, c137047; B5 |
 | Bench, coverage, mutants (signoff) | pass at both levels, coverage 100% of lines and branches | 82500f9 (top), B5 (partition) |
 | Layer RC within 10% of extraction on 90% of nets over 20 um | partition 64.3%, top 37.3% (one-pass route) with the fitted table (**miss**) | B5, T10 |
-| 500 worst endpoints within 25 ps of sign-off slack | partition max 23.2 ps; top not run | B5 |
+| 500 worst endpoints within 25 ps of sign-off slack | partition max 23.2 ps; top 310 of 500 outside, max 195.4 ps, one-pass route (**miss**) | B5, T10 |
 | Setup margins at most 4% a stage, none at sign-off | partition 0, 35, 23, 0 ps; top 0, 35, 0, 0 ps | B5, T10 |
 
 ## What is closed and what is open
@@ -73,7 +72,7 @@ Open, with their reasons in [signoff/pending](signoff/pending):
 - The top's IR drop on the one-pass route misses the 2.0% share: 3.28% on VDD and 4.31% on VSS, worst at
   the store buffer's register files (1 mW each through their M4 pins); the worst standard cell is at 2.2%.
 - Flat timing of both levels on the one-pass route fails at func SS (setup -120.3 ps) and passes at FF
-  and in shift; the top's slack correlation waits for a converged route.
+  and in shift; the top's slack correlation on it misses (310 of 500 endpoints outside 25 ps, max 195.4 ps).
 - The top's timing after global routing (T10): setup +18.6 ps, hold +14.4 ps, with delay chains in front of
   the short endpoints (flow/top/hold_chains.tcl) and hold repair for those where a chain would cost too
   much setup. A hold ECO after detailed routing was tried on the partition and dropped: its router
