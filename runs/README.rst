@@ -176,10 +176,11 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
 
    * - T10
      - top, M5 and M6 straps at 5.4 um, hold repair after the chains
-     - global route; detailed route
-     - +18.6 (global route)
-     - 0
-     - +14.4 (FF)
+     - global route; detailed route stopped in its second pass; one-pass route to GDS, sign-off FAIL
+       (23 checks pass)
+     - +18.6 (global route); -120.3 (sign-off, one-pass route)
+     - 0; -4,463 (one-pass route)
+     - +14.4 (FF, global route); met in sign-off
      - 0
      - 23,111 after the first detailed-route pass
      - 51,332 placed
