@@ -14,7 +14,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/top/config.mk WORK_HOME
 
 RESULTS = $(WORK_HOME)/results/asap7/lompoc_dae/base
 
-.PHONY: synth floorplan place cts grt route finish route-image strip_report check image density clean
+.PHONY: synth floorplan place cts grt route finish route-image strip_report check image density ir-probe bumps clean
 synth:
 	$(ORFS) synth
 
@@ -56,6 +56,20 @@ density:
 	DENSITY_ODB=$(RESULTS)/5_1_grt.odb DENSITY_OUT=$(WORK_HOME)/density_5_1_grt.txt \
 		openroad -no_init -no_splash -threads 1 -exit $(FLOW_DIR)/top/density.tcl
 	cat $(WORK_HOME)/density_5_1_grt.txt
+
+# The flow's own drop estimate on the placed top, one rail at a time (not sign-off; see ir_probe.tcl)
+IR_NET ?= VDD
+IR_SOURCES ?= $(REPO_DIR)/signoff/lompoc_dae.bumps.toml
+ir-probe:
+	IR_ODB=$(RESULTS)/3_place.odb IR_NET=$(IR_NET) IR_SOURCES=$(IR_SOURCES) IR_PDN=$(IR_PDN) \
+	  IR_OUT=$(WORK_HOME)/ir_probe_$(IR_NET).csv \
+	  openroad -no_init -no_splash -threads 2 -exit $(FLOW_DIR)/top/ir_probe.tcl | tee $(WORK_HOME)/ir_probe_$(IR_NET).log
+	grep -q "Percentage drop" $(WORK_HOME)/ir_probe_$(IR_NET).log
+
+# The sign-off configuration's feed points, from the grid of the top's floorplan
+bumps:
+	BUMP_ODB=$(RESULTS)/2_floorplan.odb BUMP_TOML=$(REPO_DIR)/signoff/lompoc_dae.bumps.toml \
+	  openroad -no_init -no_splash -threads 1 -exit $(FLOW_DIR)/top/bump_sources.tcl
 
 clean:
 	rm -rf $(WORK_HOME)

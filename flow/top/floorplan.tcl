@@ -111,14 +111,37 @@ foreach inst $partitions {
     }
     lappend pin_rows [list [tcl::mathfunc::min {*}$left] [tcl::mathfunc::max {*}$right]]
 }
+# The copies, which draw the most current of the strip's macros, are also kept out from under
+# the cluster's M7 bands, where the top may draw no M7 strap: under a band a copy's supply came
+# through its M6 straps from M7 straps up to 16 um away, and T10's drop analysis found 3.3% (VDD)
+# and 4.3% (VSS) at the register files against the top's 2.0%. Each copy moves outward, away
+# from the center, until it clears both the pin rows and the bands.
+set keep_out {}
 foreach row $pin_rows {
     lassign $row left right
-    if {$west_copy_x < $right + 2.0 && $west_copy_x + $copy_width > $left - 2.0} {
-        set west_copy_x [snap_down [expr {$left - 2.0 - $copy_width}] 0.432]
+    lappend keep_out [list [expr {$left - 2.0}] [expr {$right + 2.0}]]
+}
+foreach band [dict get $geometry reserved_bands] {
+    lassign $band left right
+    lappend keep_out [list [expr {$left - 0.2}] [expr {$right + 0.2}]]
+}
+for {set pass 0} {$pass < 8} {incr pass} {
+    set moved 0
+    foreach span $keep_out {
+        lassign $span left right
+        if {$west_copy_x < $right && $west_copy_x + $copy_width > $left} {
+            set west_copy_x [snap_down [expr {$left - $copy_width}] 0.432]
+            set moved 1
+        }
+        if {$east_copy_x < $right && $east_copy_x + $copy_width > $left} {
+            set east_copy_x [snap_up $right 0.432]
+            set moved 1
+        }
     }
-    if {$east_copy_x < $right + 2.0 && $east_copy_x + $copy_width > $left - 2.0} {
-        set east_copy_x [snap_up [expr {$right + 2.0}] 0.432]
-    }
+    if {!$moved} break
+}
+if {$moved} {
+    utl::error FLW 907 "floorplan: no place for the register-file copies outside the pin rows and M7 bands"
 }
 
 place_macro -macro_name [[lindex $register_copies 0] getName] -location [list $west_copy_x $macro_y] -orientation MY

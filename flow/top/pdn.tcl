@@ -25,22 +25,31 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.504
 
 # M7 straps
-# Three pairs in each band period, all inside the two thirds of M7 that the top owns,
-# centered a quarter period left of, on, and a quarter period right of each period edge.
+# Seven pairs in each band period, all inside the two thirds of M7 that the top owns: on each
+# period edge and a twelfth, a sixth and a quarter period to either side of it (about 3.9 um
+# apart). T10 had only the edge and quarter pairs; with seven, the drop analysis of T10's placed
+# top (register files at the specification's power plus their Liberty power) fell by 0.1 to 0.2
+# points, as M7 carries little else.
 set period [dict get $geometry band_period]
 set core_left [lindex [dict get $geometry core] 0]
 set m7_width 0.544
 set m7_spacing 0.512
 set m7_pair [expr {2 * $m7_width + $m7_spacing}]
-foreach center [list [expr {$period / 4.0}] [expr {$period * 3.0 / 4.0}] $period] {
+foreach center [list [expr {$period / 4.0}] [expr {$period * 3.0 / 4.0}] $period \
+        [expr {$period / 12.0}] [expr {$period * 11.0 / 12.0}] [expr {$period / 6.0}] [expr {$period * 5.0 / 6.0}]] {
     set offset [expr {fmod($center - $m7_pair / 2.0 - $core_left + $period, $period)}]
     add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $period -offset $offset
 }
 
 # M8 and M9 mesh
-# Two straps of each rail fall under every 16 um bump pad, wherever the pad lands.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+# 1.6 um straps at the kit's 1.0 um spacing for wide metal (M8.S.8, M9.S.8), a strap of each rail
+# every 5.2 um, so that three of each rail fall under every 16 um bump pad. At T10's 8 um pitch
+# the mesh carried the strip's current from the pads with 3.3% (VDD) and 4.3% (VSS) of drop at
+# the register files; on T10's placed top, with the register-file copies out from under the M7
+# bands, the denser M7 pairs and macro straps below, this mesh gave 1.36% and 1.85% in the flow's
+# own drop analysis.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -57,9 +66,11 @@ define_pdn_grid -macro -cells lompoc_partition -name partitions -voltage_domains
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # Strip macros
-# The fakeregfiles have M4 supply pins across their full width.
+# The fakeregfiles have M4 supply pins across their full width, and each draws 5 to 7 mW in the
+# drop analysis. M5 straps of 0.216 um every 1.08 um cross each pin with four times T10's cuts;
+# few signals cross the macros on M5.
 define_pdn_grid -macro -cells {fakeregfile_128x64 fakeregfile_32x46} -name strip_macros \
     -voltage_domains CORE -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
-add_pdn_stripe -grid strip_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid strip_macros -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid strip_macros -layers {M4 M5}
 add_pdn_connect -grid strip_macros -layers {M5 M6}
