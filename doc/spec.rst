@@ -516,7 +516,10 @@ The L2 port, the clocks, the reset and the scan ports sit at the centre of
 the south edge, with the request side to the west and the response side to
 the east. The store-data macros flank these pins at the south edge, and the
 address-register copies stand one logic column further out, the west ones
-mirrored, so that every macro faces the logic between them. The clock mux
+mirrored, so that every macro faces the logic between them. The copies draw
+the most current and are kept out from under the cluster's M7 bands, where
+the top draws no M7 strap; each moves outward until it clears them (see
+Power grid and IR drop). The clock mux
 is fixed at the middle of the strip on the die's centre line.
 
 M7 bands
@@ -580,8 +583,10 @@ Power grid and IR drop
        pins on M6. The load-data macros' M4 rails join the M5 straps that cross them
    * - top
      - The same rails and M5 and M6 straps in the strip and the north band, M7 straps of 0.544 um
-       over the whole die outside the cluster's bands, and a mesh of 1.6 um straps on M8 and M9
-       with an M9 strap of each rail at least every 12 um
+       over the whole die outside the cluster's bands (seven pairs in each band period, about
+       3.9 um apart), and a mesh of 1.6 um straps on M8 and M9, a strap of each rail every 5.2 um
+       at the kit's 1.0 um spacing for wide metal. The register files' M4 rails join M5 straps of
+       0.216 um every 1.08 um that cross them
 
 The feed points are the cluster's bump sites. Each rail has a bump every
 50 um in both directions, and each bump is a 16 um pad over the M9 straps.
@@ -596,9 +601,22 @@ own drop is small. The top carries the whole block's current through M9 to
 M7, so it gets the larger share. For the analysis each ``fakeregfile_128x64``
 draws 2.0 mW and each ``fakeregfile_32x46`` 1.0 mW, and the logic's power
 comes from the activity of the workload bench run. At the expected 1.5
-W/mm\ :sup:`2` we estimate about 2.5% at the top with one feed point a bump,
+W/mm\ :sup:`2` we estimated about 2.5% at the top with one feed point a bump,
 and about 1.3% with points along the straps under the pad, against the
-top's 2.0%. The drop analysis has not been run yet at either level.
+top's 2.0%.
+
+Sign-off adds the figures above to each register file's own Liberty power,
+so its analysis draws 6.7 mW for each ``fakeregfile_128x64`` and 5.7 mW for
+each ``fakeregfile_32x46``: 30 mW in five macros at the strip's south edge,
+more than the strip's logic. The first measured top (T10, a strap of each
+rail every 8 um on M8 and M9, three M7 pairs a band period, and both
+register-file copies under a cluster band, where the top may draw no M7)
+dropped 3.28% on VDD and 4.31% on VSS at those macros. The grid in the table
+and the copies' place outside the bands (see Die, strip and channels) follow from the
+flow's own estimate on T10's placed top (``make -C flow/top ir-probe``),
+which reproduces sign-off's 4.31% within 0.01 points: 1.36% on VDD and 1.85%
+on VSS with the new grid and the copies moved, of which the denser M8/M9
+mesh gives most and the copies' move the rest.
 
 Size and threshold voltages
 ---------------------------
