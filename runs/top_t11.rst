@@ -1,0 +1,93 @@
+T11: the top's grid for the register files, and global-route capacity from T10's route
+=====================================================================================
+
+Where T10's drop came from
+--------------------------
+
+T10's sign-off run measured 3.28% (VDD) and 4.31% (VSS) of static drop at the store buffer's register
+files, against the top's 2.0%. Its power list gives each ``fakeregfile_128x64`` 6.7 mW and each
+``fakeregfile_32x46`` 5.7 mW: sign-off adds the specification's 2.0 and 1.0 mW to the Liberty view's own
+power, so the five macros at the strip's south edge draw 30 mW, more than the strip's 36,821 logic
+cells (about 12 mW). The worst standard cells (15 mV on VDD) stood beside the macros at x 110 to
+160 um; elsewhere the strip dropped 1 to 5 mV.
+
+The flow's own estimate (``flow/top/ir_probe.tcl``: the grid rebuilt on a placed top, each partition
+and macro at its share from T10's sign-off power list, the logic's 12 mW spread evenly, feed points from
+the bump file) gives 3.28% and 4.30% on T10's placed top, against sign-off's 3.28% and 4.31%. On that
+placement, one grid change at a time (scratch runs in build/irprobe, two threads each, about three
+minutes a rail)::
+
+    grid                                                              VDD      VSS
+    T10: M5 macro straps 0.12 um / 2.16, 3 M7 pairs a period,
+         M8/M9 1.6 um every 8 um                                       3.28%    4.30%
+    T10 with the specification's 2.0 and 1.0 mW alone per macro       0.82%    -
+    macro straps every 1.08 um                                         3.07%    -
+    5 M7 pairs a period                                                2.69%    -
+    + macro straps 0.216 um every 1.08 um                              2.28%    2.92%
+    + M8/M9 every 4 um (breaks the kit's 1.0 um wide-metal spacing)    1.65%    2.18%
+    + 7 M7 pairs a period                                              1.63%    2.15%
+    the same, register-file copies moved out from under the M7 bands   1.12%    1.59%
+    T10's grid, copies moved                                           -        4.10%
+    + 5 M7 pairs and the macro straps, copies moved                    -        2.75%
+    7 M7 pairs, macro straps, M8/M9 1.6 um every 5.2 um, copies moved  1.36%    1.85%   (T11)
+    the same with M8/M9 2.0 um every 6 um                              1.38%    1.72%
+
+Both ``fakeregfile_128x64`` copies stood under a cluster band (x 110.4 to 126.2 and 252.3 to
+268.1 um), where the top may draw no M7 strap, so their current came through M6 from M7 straps up to
+16 um away. The mesh on M8 and M9, which carries the strip's current from the pads (VSS pads sit at
+y 50 um, above the macros), was the larger part. T11 takes the row marked T11: the kit's wide-metal
+rule (M8.S.8, M9.S.8: 1.0 um between edges of 1 um and more) sets the 5.2 um pitch, and the
+specification's grid table names 1.6 um straps. The floorplan moves each copy outward until it clears
+the bands and the partitions' pin rows (west copy to x 101.52 um, east copy to x 268.272 um). The
+sign-off configuration's feed points are regenerated from the new mesh (``make -C flow/top bumps``).
+
+Global-route capacity: what T10's route used
+--------------------------------------------
+
+T10's one-pass route (its DEF) gives the share of each layer's tracks that the router used, by 10 um
+square. In the rows at y 30 to 50 um over x 120 to 300 um, M4 used 50 to 70% and M6 55 to 74% of
+all tracks, M5 20 to 38% and M7 almost none; in the rows below y 30 um, M4 and M6 used 5 to 50%.
+Most of the horizontal wire there is the strip's own (nets of fanout up to eight: 13.7 mm on M4 and
+11.9 mm on M6 within x 200 to 300 um, y 30 to 50 um), such as the store buffer's second-data
+registers of core 3 at x 185 to 192 um, fed from buffers at x 300 to 308 um; the partitions' buses
+add 9.5 mm. A picture of a 5 um square at (244, 40) um shows M6 taken on nearly every track.
+Under every M5 strap, the via stacks to the rails put an M4 landing pad on a rail track every
+0.54 um for each supply, which costs a wire crossing the strap two to four of every eleven M4
+tracks. Global routing had M4 at 0.10 and M6 at 0.05 and saw no overflow.
+
+T11 sets M4 to 0.20 and M6 to 0.15 (flow/top/fastroute.tcl). As a check of that change alone,
+T10's tree-stage database was routed globally with it (30 extra rounds at most; no overflow, wire
+length 605,015 um against 591,531 um) and the router's first pass run on it on nine threads; it was
+stopped at 60% with 11,237 violations, where T10's first pass had 12,078 (6,212 against 6,508 at
+30%). The change alone takes about 7% off.
+
+Variants to global route
+------------------------
+
+Floorplan to global route on the flow of 240d354 (synthesis of T10 reused), side by side on four
+and five threads:
+
+- T11a: the committed flow (grid, copies moved, M4 0.20 and M6 0.15).
+- T11b: T11a with one site of padding on each side of every cell in global and detailed placement
+  (CELL_PAD_IN_SITES_GLOBAL_PLACEMENT and _DETAIL_PLACEMENT = 1) and a density of 0.50. Detailed
+  placement stopped (DPL-0033): the clock mux's two fixed cells abut, and the padding check fails on
+  them. Not pursued.
+- T11c: T11a with T10's global-route capacities (M4 0.10, M6 0.05), for comparison.
+
+=====================================  ====================  ====================  ====================
+Global route                           T10                   T11a                  T11c
+=====================================  ====================  ====================  ====================
+Setup WNS, SS                          +18.6 ps              +2.0 ps               +22.8 ps
+Hold WNS / TNS, FF                     +14.4 / 0 ps          +15.0 / 0 ps          +14.6 / 0 ps
+Overflow                               0                     0                     0
+Wire length                            591,531 um            600,529 um            590,853 um
+Hold buffers: repair after the tree    3,488                 3,542                 3,540
+chains after the tree / after GRT      3,684 / 359           2,861 / 244           1,737 / 249
+Standard cells                         51,332                51,872                -
+Densest 10 um square                   75.2%                 71.0% (x 300, y 40)   -
+Drop estimate VDD / VSS (placed)       3.28 / 4.30%          1.37 / 1.86%          (same grid)
+=====================================  ====================  ====================  ====================
+
+T11a's drop estimate is ``make -C flow/top ir-probe`` on its own placed database with the feed points
+regenerated from its grid. The longer detours of T11a's global route cost 20 ps of setup against
+T11c.
