@@ -2,7 +2,7 @@ Lompoc-DAE integration notes
 ============================
 
 Every cluster places one Lompoc-DAE between its four cores and its L2. The
-block is a 378.432 x 153.9 um rectangle, placed R0 with the cores to the
+block is a 378.432 x 162.54 um rectangle, placed R0 with the cores to the
 north and the L2 to the south. Inside it, four hardened partitions (one per
 core) sit along the north edge, and the access unit that serves all four,
 with the L2 port, sits in a strip along the south edge. The exact outline is

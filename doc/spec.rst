@@ -479,7 +479,12 @@ of the tracks, or about 80% with three quarters of them usable. In the
 first placements that was not enough: global routing overflowed where the
 outer buses and the return trunk cross address-register copy B (266
 overflows, 211 on M6), so the strip was raised to 56 um, which routes with
-no overflow. The top routes on M1 to M7, and these buses
+no overflow. Detailed routing then found the rows above the copies short of
+tracks: T10's route used 60 to 74% of all M4 and M6 tracks there, where the
+M5 straps' via stacks block two to four of every eleven M4 tracks, and its
+router's first pass left 23,111 violations. The strip is now 64 um, as tall
+as an outline of 2.3 to 1 allows, which took a sixth of the violations off
+the router's first pass (T12: 19,262) and 4% off global routing's wire length. The top routes on M1 to M7, and these buses
 run along the strip on M4 and M6 because the partitions below use M1 to M6
 and the cluster keeps a third of M7.
 
@@ -490,13 +495,13 @@ and the cluster keeps a third of M7.
    * - Item
      - Value
    * - Strip, above a 0.54 um core margin
-     - 56.70 um, plus a 1.08 um row halo below the partitions
+     - 65.34 um, plus a 1.08 um row halo below the partitions
    * - Partitions' lower edge (rounded up to 2.16 um)
-     - 58.32 um
+     - 66.96 um
    * - North band for the top's port buffers
      - 4.32 um
-   * - Die height (58.32 + 91.26 + 4.32)
-     - 153.90 um
+   * - Die height (66.96 + 91.26 + 4.32)
+     - 162.54 um
    * - Channels between partitions (6 um rounded up to the 0.144 um pin grid)
      - 6.048 um, no rows
    * - Side margins, half a channel
@@ -504,7 +509,7 @@ and the cluster keeps a third of M7.
    * - Partition pitch (88.56 + 6.048)
      - 94.608 um
    * - Die width (four partition pitches)
-     - 378.432 um, 2.46 times the height
+     - 378.432 um, 2.33 times the height
 
 The channels hold no cells, within the specification's limit of 12 um. We
 keep them at about 6 um rather than closing them, so that each partition's

@@ -185,9 +185,40 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - 23,111 after the first detailed-route pass
      - 51,332 placed
      - 5c0326f
+   * - T11a
+     - top, grid and copies for the drop (estimate 1.37% VDD, 1.86% VSS), M4 0.20 and M6 0.15 in global routing
+     - global route; detailed route stopped at 90% of its first pass
+     - +2.0 (global route)
+     - 0
+     - +15.0 (FF, global route)
+     - 0
+     - 13,832 at 90% of the first pass (T10: 15,317)
+     - 51,872 placed
+     - 240d354
+   * - T11c
+     - top, T11a with T10's global-route capacities
+     - global route
+     - +22.8 (global route)
+     - 0
+     - +14.6 (FF, global route)
+     - 0
+     - not run
+     - 
+     - 240d354, FASTROUTE_TCL of 5c0326f
+   * - T12
+     - top, T11a with a 64 um strip (die 378.432 x 162.54 um)
+     - global route; detailed route stopped in its second pass
+     - +23.2 (global route)
+     - 0
+     - +14.4 (FF, global route)
+     - 0
+     - 19,262 after the first detailed-route pass (T10: 23,111)
+     - 51,154 placed
+     - 240d354, STRIP_HEIGHT=64.0 (committed in the record's commit)
 
 Records: `B5: the partition rebuilt and signed off <partition_b5.rst>`_, `T8: the top with delay chains for hold <top_t8.rst>`_, `T9: the kit's hold buffers <top_t9.rst>`_,
 `T10: the top's straps at the partition's pitch <top_t10.rst>`_,
+`T11 and T12: the top's grid for the register files, global-route capacity and a taller strip <top_t11.rst>`_,
 `own checks on B5 <own_checks.rst>`_, `T5 and T6: the top's clock tree and routing <top_routed.rst>`_, `B4 hold ECO <partition_eco.rst>`_,
 `own checks on B4 <own_checks_b4.rst>`_, `B1 to B4: partition to GDS and its sign-off <partition_routed.rst>`_, `T1 to T3: first top-level placements <top_first_place.rst>`_,
 `T4: top placed against a timed view <top_place_timed.rst>`_, `P1 and P2: first partition placement and the queue depth <partition_first_place.rst>`_,

@@ -91,3 +91,71 @@ Drop estimate VDD / VSS (placed)       3.28 / 4.30%          1.37 / 1.86%       
 T11a's drop estimate is ``make -C flow/top ir-probe`` on its own placed database with the feed points
 regenerated from its grid. The longer detours of T11a's global route cost 20 ps of setup against
 T11c.
+
+Region capacity in the band
+---------------------------
+
+A further probe globally routed T11a's tree-stage database with 35% taken off M4 and M6 in the band
+alone (x 100 to 330 um, y 28 to 58 um; ``set_global_routing_region_adjustment``) on two threads. It
+had not ended 20 of its 30 extra rounds after 75 minutes and was stopped: the band cannot give up
+that share without overflow, which is what the detailed route finds.
+
+T11a's first detailed-route pass
+--------------------------------
+
+On twelve threads, beside T12's placement and tree on four, stopped at 90% of the first pass
+(59 minutes) to free the cores for T12. The router's running counts against T10's (14 threads):
+
+==========  ==========  ==========  ==========
+Pass 0      T10         T11a        T12
+==========  ==========  ==========  ==========
+30%         6,508       5,586       4,746
+60%         12,078      10,470      9,857
+80%         15,317      13,832      12,429
+90%         15,317      13,832      12,429
+end         23,111      -           19,262
+==========  ==========  ==========  ==========
+
+T12: a 64 um strip
+------------------
+
+T11a's change leaves the band above the copies short of tracks. The outline has room for a taller
+strip: the floorplan check allows 2.3 to 1, which a 64 um strip meets (die 378.432 x 162.54 um, 2.33
+to 1; strip 65.34 um above the core margin, partitions' lower edge at 66.96 um). T12 is T11a's flow
+with ``STRIP_HEIGHT=64.0`` on make's command line, floorplan to global route on four threads:
+
+- floorplan check: 0 misses (die 2.33 to 1, M7 bands 33.4%, no M7 supply shape in them);
+- global route: no overflow, wire length 576,190 um (T11a 600,529 um), setup +23.2 ps, hold
+  +14.4 ps; 51,154 cells, 7,488 um2, densest 10 um square 72.3%;
+- drop estimate on its placed database with feed points from its own grid: 1.37% (VDD), 1.85% (VSS).
+
+.. image:: lompoc_dae_t12_placed.png
+
+T12 placed (``make -C flow/top image``; partitions as abstracts along the north, register files in orange,
+M7 bands hatched, M7 straps in green): the strip's logic fills the rows under the partitions, where the
+buses come down, and leaves gaps between the register files below.
+
+Its detailed route ran on 14 threads from global route. The first pass took 1 h 4 min::
+
+    [INFO DRT-0199]   Number of violations = 19262.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    314      0    236      0     74      0      6      0
+    EOL                  0    912      0    181      0    135      0     30      0      6      0      1
+    Metal Spacing      126    551      0   1295      0    744      0    169      0     41      0      4
+    Recheck             15   2493      0   1434      0    332      0    116      0     58      0      4
+    Short                0   1893     77    575     17    569     29    121     20    176      6      2
+    eolKeepOut           0   4890      0    664      0    770      0    149      0     24      0      3
+    Total wire length = 488874 um.
+
+=================  ===========  ===========
+First pass         T10          T12
+=================  ===========  ===========
+Violations         23,111       19,262
+on M2              11,859       10,739
+on M3              5,095        4,149
+on M4              3,720        2,550
+on M6              498          305
+Wire length        499,403 um   488,874 um
+=================  ===========  ===========
+
+T12PASS

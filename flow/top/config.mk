@@ -35,9 +35,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PARTITION_FAST_LIB
 # the south strip, a partition and the north port-buffer band high. The strip is 56 um
 # rather than 50 because the outer partitions' buses and the return trunks cross the
 # 33.6 um register-file copies on M6 and in the rows above them only; at 50 um global
-# routing overflowed over the eastern copy.
+# routing overflowed over the eastern copy. At 56 um detailed routing used 60 to 74% of
+# the M4 and M6 tracks in the rows above the copies (T10), and its first pass left 23,111
+# violations; at 64 um, as tall as the outline's 2.3 to 1 allows, the first pass left fewer
+# (T12, runs/top_t11.rst) and global routing 4% less wire.
 export CHANNEL_WIDTH ?= 6.0
-export STRIP_HEIGHT ?= 56.0
+export STRIP_HEIGHT ?= 64.0
 export NORTH_BAND ?= 4.32
 export M7_RESERVED_BANDS ?= 8
 export SOUTH_PIN_PITCH ?= 0.144

@@ -19,22 +19,22 @@ the design review in [doc/design_review.rst](doc/design_review.rst). Runs and th
 
 The partition is **signed off**: `signoff run signoff/lompoc_partition.toml` gives SIGNOFF PASS on the
 routed partition (run B5, rebuilt from RTL with 20 ps of planned hold margin; 28 checks passed, record included). The top is **not signed
-off**: it has a clock tree and a global route without overflow that meets setup and hold (T10), but its
-detailed route has not converged: the first pass leaves 23,111 violations (T10, after the
-top's straps were spread to the partition's pitch; T8 30,552) and the second pass runs at a fifth of the
-first one's speed. T10 was routed with the first pass alone, so that the top gets a GDS and a whole `signoff run`, each
-miss with its figure; on it, `signoff run` ends in SIGNOFF FAIL (23 checks pass) and fails slack (setup -120.3 ps at SS; hold met), electrical, lvs, routing and drc as the
-unrepaired violations make it, ir (3.28% and 4.31% against 2.0%) and record (no row for the top); scan shift and the target check pass
-on it (runs/top_t10.rst).
+off**: its detailed route has not converged. T10 (56 um strip) was routed with the first pass alone (23,111
+violations left), so that the top got a GDS and a whole `signoff run`, each miss with its figure: SIGNOFF FAIL
+(23 checks pass), failing slack (setup -120.3 ps at SS; hold met), electrical, lvs, routing and drc as the
+unrepaired violations make it, ir (3.28% and 4.31% against 2.0%) and record (runs/top_t10.rst). The grid and the
+register-file copies' place were then changed for the drop (the flow's own estimate: 1.37% and 1.86%, T11a), global
+routing was given the capacity that T10's route showed, and the strip was raised to 64 um (T12: its router's first pass leaves 19,262
+violations against T10's 23,111; runs/top_t11.rst). The new grid's drop is an estimate until a routed top is measured by sign-off.
 Figures name the run (see [runs/](runs/README.rst)) and the commit they came from.
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
 | clk 1.176 ns at SS with 5% OCV, 35 ps setup and 10 ps hold uncertainty, partition | setup +65.0 ps (SS), hold +17.3 ps (FF), extracted, SIGNOFF PASS | B5, 82500f9 (recorded 35958ce) |
-| the same, top | setup +18.6 ps (SS), hold +14.4 ps (FF) at global route; on the one-pass route in sign-off, setup -120.3 ps (**miss**), hold met | T10, 5c0326f |
-| Static IR drop, 1.0% partition and 2.0% top | partition 0.78%; top 3.28% VDD, 4.31% VSS at the store buffer's register files (**miss**, one-pass route) | B5, T10 |
+| the same, top | setup +23.2 ps (SS), hold +14.4 ps (FF) at global route (T12); on T10's one-pass route in sign-off, setup -120.3 ps (**miss**), hold met | T12, T10 (5c0326f) |
+| Static IR drop, 1.0% partition and 2.0% top | partition 0.78%; top 3.28% VDD, 4.31% VSS at the register files in sign-off on T10's grid (**miss**); the new grid 1.37% and 1.85% in the flow's own estimate on the placed top (not sign-off) | B5, T10, T12 |
 | Partition utilization 54% | 53.9% placed, 65.5% routed | B5 |
-| Outline about 2.5 to 1, channels at most 12 um | 378.432 x 153.9 um (2.46 to 1), 58,241 um2, channels 6.05 um | T8 floorplan |
+| Outline about 2.5 to 1, channels at most 12 um | 378.432 x 162.54 um (2.33 to 1), 61,510 um2, channels 6.05 um; T8 to T11: 378.432 x 153.9 um (2.46 to 1) | T12 floorplan |
 | Reserved third of M7 | 8 bands, 1,972 of 5,913 M7 tracks (33.4%), blocked to the top's wires | T8 floorplan |
 | Clock: top registers against the partitions' boundary registers | -12.5 ps (SS), -3.6 ps (FF), clock-tree estimates | T8 |
 | SLVT at most 35% of cells | partition 2.2%; top 6.2% placed (T6) | B5, T6 |
@@ -59,18 +59,20 @@ CI.
 
 Open, with their reasons in [signoff/pending](signoff/pending):
 
-- The top's detailed route has not converged. T8's first pass left 30,552 violations;
-  T9 showed that the crowded corner at the L2 port was not the cause. T10 spreads the top's M5 and M6
-  straps from 2.16 and 4.32 um to the partition's 5.4 um, which takes a third of the violations off M3
-  and half off M4 (23,111 after the first pass, 1 h on 14 threads), but leaves M2 at 11,859, 1.5 times
-  the partition's count for each cell; the second pass would take about two hours. 57% of the
-  violations lie in the rows at y 30 to 50 um, where the partitions' buses run over the strip's densest
-  logic, and global routing, with its capacity on M4 to M7 reduced by only 10% and 5%, saw no overflow.
-  At the platform's 25% it overflows beside the register files' pins instead, not in that band, so the
-  band's trouble is reaching the pins of dense cells under the crossing buses; thinning its logic is the
-  next change to try.
-- The top's IR drop on the one-pass route misses the 2.0% share: 3.28% on VDD and 4.31% on VSS, worst at
-  the store buffer's register files (1 mW each through their M4 pins); the worst standard cell is at 2.2%.
+- The top's detailed route has not converged. T8's first pass left 30,552 violations; T10 spread the
+  top's M5 and M6 straps to the partition's 5.4 um (23,111 after the first pass, 1 h on 14 threads; the
+  second pass would take about two hours). T10's route used 60 to 74% of all M4 and M6 tracks in the rows
+  above the register-file copies, where 57% of its violations lay and where the M5 straps' via stacks block
+  two to four of every eleven M4 tracks; global routing had taken only 10% and 5% of those layers. T11 gives
+  global routing 20% and 15% (about 7% fewer violations in the first pass on T10's placement; setup at global
+  route +2.0 ps), and T12 raises the strip from 56 to 64 um, as tall as the outline's 2.3 to 1 allows
+  (19,262 violations after the first pass, against 23,111; setup +23.2 ps at global route). The router's first pass still leaves thousands of violations and each full pass takes about
+  an hour on 14 threads, so a converged top route needs a session of its own from T12's global route.
+- The top's IR drop: sign-off measured 3.28% (VDD) and 4.31% (VSS) on T10's grid, against 2.0%, at the register
+  files, to which sign-off gives 6.7 and 5.7 mW (the specification's 2.0 and 1.0 mW on top of the Liberty view's
+  own power). The flow's own estimate (`make -C flow/top ir-probe`), which reproduces T10's sign-off figure within
+  0.01 points, gives 1.37% and 1.85% for the new grid (denser M8/M9 mesh and M7 pairs, macro straps, the copies
+  out from under the cluster's M7 bands) on T12's placed top; sign-off has not yet measured it.
 - Flat timing of both levels on the one-pass route fails at func SS (setup -120.3 ps) and passes at FF
   and in shift; the top's slack correlation on it misses (310 of 500 endpoints outside 25 ps, max 195.4 ps).
 - The top's timing after global routing (T10): setup +18.6 ps, hold +14.4 ps, with delay chains in front of
@@ -97,9 +99,10 @@ review finding or a failing test, and the commit that makes it names that reason
 82500f9 drives the issue ports' strand bit (`core*_issue_op[47]`) at the top, because `signoff run --early`
 on T6 found those four ports unconstrained (the partition drives the bit as a constant and its Liberty view
 has no arc for it); bench, coverage (100% of lines and branches) and mutants pass on it at the top.
-With the freeze the outline is fixed at 378.432 x 153.9 um (58,240.7 um2, 2.46 to 1), four partitions of
-88.56 x 91.26 um at 53.9% placed utilization along the north edge, as the top's floorplan step reports it
-(runs T6 and T8).
+With the freeze the outline was fixed at 378.432 x 153.9 um (58,240.7 um2, 2.46 to 1; runs T6 and T8). The top's
+detailed route then showed the strip short of horizontal tracks (T10), and the outline is now 378.432 x 162.54 um
+(61,510.3 um2, 2.33 to 1), with the strip raised from 56 to 64 um (T12 floorplan step, FLW-0902); the four
+partitions of 88.56 x 91.26 um at 53.9% placed utilization along the north edge are unchanged.
 
 ## Tools
 
