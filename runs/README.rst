@@ -207,7 +207,7 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - 240d354, FASTROUTE_TCL of 5c0326f
    * - T12
      - top, T11a with a 64 um strip (die 378.432 x 162.54 um)
-     - global route; detailed route stopped in its second pass
+     - global route; detailed route stopped at 30 to 40% of its second pass (14,521 at 30%)
      - +23.2 (global route)
      - 0
      - +14.4 (FF, global route)
