@@ -161,9 +161,8 @@ Wire length        499,403 um   488,874 um
 The second pass, which reroutes every region again, reached 30% in 33 min 33 s with the running
 count down from 19,262 to 14,521 (T10's second pass: 20% in 23 min 29 s with no change in its count
 yet; T12's: 20% in 28 min 28 s, CI of the landing commit running beside it for 25 of them). It was
-stopped at 42 minutes, between 30 and 40%, to land within the session: at that pace a pass takes
-about 1.5 to 2 hours, and the route, which needs several more passes, a session of its own started
-from T12's global route (cached in build/flowtop12; with an empty cache, ``make -C flow/top route``
+stopped at 42 minutes, between 30 and 40%: at that pace a pass takes about 1.5 to 2 hours, and the
+route, which needs several more passes, a run of five hours or more started from T12's global route (cached in build/flowtop12; with an empty cache, ``make -C flow/top route``
 rebuilds it from the committed flow in about 1.5 hours to global route).
 
 What is still open

@@ -68,7 +68,7 @@ Open, with their reasons in [signoff/pending](signoff/pending):
   route +2.0 ps), and T12 raises the strip from 56 to 64 um, as tall as the outline's 2.3 to 1 allows
   (19,262 violations after the first pass, against 23,111; setup +23.2 ps at global route). The router's first pass still leaves 19,262 violations, and its second pass, which took them to
   14,521 by 30%, runs at half the first one's speed (1.5 to 2 hours a pass on 14 threads), so a converged top
-  route needs a session of its own from T12's global route.
+  route needs a run of five hours or more from T12's global route.
 - The top's IR drop: sign-off measured 3.28% (VDD) and 4.31% (VSS) on T10's grid, against 2.0%, at the register
   files, to which sign-off gives 6.7 and 5.7 mW (the specification's 2.0 and 1.0 mW on top of the Liberty view's
   own power). The flow's own estimate (`make -C flow/top ir-probe`), which reproduces T10's sign-off figure within
