@@ -160,10 +160,10 @@ Wire length        499,403 um   488,874 um
 
 The second pass, which reroutes every region again, reached 30% in 33 min 33 s with the running
 count down from 19,262 to 14,521 (T10's second pass: 20% in 23 min 29 s with no change in its count
-yet; T12's: 20% in 28 min 28 s, CI of the landing commit running beside it for 25 of them). It was
-stopped at 42 minutes, between 30 and 40%: at that pace a pass takes about 1.5 to 2 hours, and the
-route, which needs several more passes, a run of five hours or more started from T12's global route (cached in build/flowtop12; with an empty cache, ``make -C flow/top route``
-rebuilds it from the committed flow in about 1.5 hours to global route).
+yet; T12's: 20% in 28 min 28 s, a clean-clone ``make ci`` of e56a2b2 running beside it for 25 of them (CI PASS)). It was
+stopped at 42 minutes, between 30 and 40%: at that pace a pass takes about 1.5 to 2 hours, the route,
+which needs several more passes, needs a run of five hours or more from T12's global route (with an
+empty cache, ``make -C flow/top route`` rebuilds that from the committed flow in about 1.5 hours).
 
 What is still open
 ------------------
