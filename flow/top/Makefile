@@ -14,7 +14,8 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/top/config.mk WORK_HOME
 
 RESULTS = $(WORK_HOME)/results/asap7/lompoc_dae/base
 
-.PHONY: synth floorplan place cts grt route finish route-image strip_report check image density ir-probe bumps clean
+ROUTE_IMAGE_ECO = $(WORK_HOME)/lompoc_dae_eco_routed.png
+.PHONY: synth floorplan place cts grt route finish route-image eco eco-image strip_report check image density ir-probe bumps clean
 synth:
 	$(ORFS) synth
 
@@ -43,6 +44,30 @@ route-image: finish
 
 strip_report:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/top/strip_report.tcl RUN_LOG_NAME_STEM=strip_report
+
+# Timing ECO on the routed top (flow/common/eco_timing.tcl)
+# Repairs slew, capacitance, setup and hold against the top's own extraction, in a variant of its
+# own, and reroutes only the nets it touched and those of the cells beside them; the variant then
+# runs the flow's fill, report and GDS steps. Its results are in $(ECO_RESULTS).
+ECO_RESULTS = $(WORK_HOME)/results/asap7/lompoc_dae/eco
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 5
+ECO_NEIGHBOUR_HALO ?= 0.3
+ECO_ROUTE_TRIES ?= 4
+eco: finish
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
+	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/5_eco_in.spef
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_eco_timing \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_NEIGHBOUR_HALO=$(ECO_NEIGHBOUR_HALO) ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES)
+	$(ORFS) FLOW_VARIANT=eco do-finish
+	$(ORFS) FLOW_VARIANT=eco do-gds
+
+eco-image:
+	$(PYTHON_EXE) $(FLOW_DIR)/common/routed_image.py $(ECO_RESULTS)/6_final.gds $(ROUTE_IMAGE_ECO)
 
 check:
 	CHECK_ODB=$(RESULTS)/3_place.odb openroad -no_init -no_splash -threads 1 -exit $(FLOW_DIR)/top/check_floorplan.tcl

@@ -1,0 +1,188 @@
+# Timing ECO on the routed design, timed with its own extraction
+#
+# Reads 5_eco_in.odb (a copy of 6_final.odb) with its extracted SPEF at every corner, repairs slew and
+# capacitance, then setup at ECO_SETUP_MARGIN ps and hold at ECO_HOLD_MARGIN ps, places only the new
+# and resized cells, and reroutes the nets whose pins changed or moved. Nets of cells that abut a
+# changed cell are rerouted too, since a new neighbour can take a pin's only access point (DRT-1231);
+# where the router still stops on DRT-1231, that net's wires go as well and the router runs again, up
+# to ECO_ROUTE_TRIES times. Writes 5_route.odb, from which the flow's fill, report and GDS steps run.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_in.odb 5_eco_in.sdc
+
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_in.spef
+}
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set report [open $::env(REPORTS_DIR)/5_eco_timing.rpt w]
+proc eco_line {label value} {
+    upvar report report
+    puts $report [format "%-34s %s" $label $value]
+    flush $report
+    puts "eco: $label $value"
+}
+proc eco_slacks {when} {
+    upvar report report
+    eco_line "setup WNS $when, slow" [format "%.1f ps" [worst_slack -corner slow -max]]
+    eco_line "setup TNS $when, slow" [format "%.1f ps" [total_negative_slack -corner slow -max]]
+    eco_line "hold WNS $when, fast" [format "%.1f ps" [worst_slack -corner fast -min]]
+}
+puts $report "Timing ECO on the routed $::env(DESIGN_NAME): setup margin $::env(ECO_SETUP_MARGIN) ps,\
+ hold margin $::env(ECO_HOLD_MARGIN) ps"
+eco_slacks "before"
+
+# Cells before the change: location and master
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_buffer_percent 2 -verbose
+if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
+    unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
+if {[worst_slack -corner fast -min] < $::env(ECO_HOLD_MARGIN) &&
+    [catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1 -verbose} message]} {
+    eco_line "hold repair stopped" $message
+}
+if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
+    set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
+
+eco_slacks "after repair (extracted wires, new and changed nets estimated)"
+
+# Changed cells: new, resized or moved by repair
+proc changed_insts {block before} {
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] &&
+            [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        lappend changed $inst
+    }
+    return $changed
+}
+
+# Only new and resized cells move in legalisation; every other placed cell is held
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} { incr resized; continue }
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+source $::env(FLOW_DIR)/common/connect_supplies.tcl
+
+# Nets to reroute: every signal net on a changed cell, and on any cell that abuts one
+set changed [changed_insts $block $before]
+set touched [dict create]
+proc touch_inst {inst} {
+    upvar touched touched
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+set halo [ord::microns_to_dbu $::env(ECO_NEIGHBOUR_HALO)]
+set neighbours [dict create]
+# A grid of cell locations keeps the neighbour search linear
+set bin [ord::microns_to_dbu 5.0]
+set grid [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
+    set box [$inst getBBox]
+    dict lappend grid "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+}
+foreach inst $changed {
+    touch_inst $inst
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+            if {![dict exists $grid "$bx,$by"]} continue
+            foreach other [dict get $grid "$bx,$by"] {
+                set ob [$other getBBox]
+                if {[$ob xMax] < $x0 || [$ob xMin] > $x1 || [$ob yMax] < $y0 || [$ob yMin] > $y1} continue
+                if {![dict exists $neighbours [$other getName]]} {
+                    dict set neighbours [$other getName] 1
+                    touch_inst $other
+                }
+            }
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { incr added }
+}
+eco_line "cells added" $added
+eco_line "cells resized" $resized
+eco_line "cells changed" [llength $changed]
+eco_line "abutting cells" [dict size $neighbours]
+eco_line "nets rerouted" [dict size $touched]
+
+# ECO_DRY_RUN=1 stops here, before any rerouting, and writes nothing (a trial of the repair alone)
+if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
+    eco_line "dry run" "stopped before rerouting; no database written"
+    close $report
+    exit 0
+}
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Detailed route; on DRT-1231 the named pin's net loses its wires and the router runs again
+set tries 0
+while 1 {
+    incr tries
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
+        -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]
+    if {!$failed} break
+    eco_line "detailed route, try $tries" "stopped: $message"
+    if {$tries >= $::env(ECO_ROUTE_TRIES) ||
+        ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+        close $report
+        error "eco_timing: detailed route failed: $message"
+    }
+    set pin [string map {\\ ""} $pin]
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+        close $report
+        error "eco_timing: DRT-1231 names $pin, which the database does not hold"
+    }
+    touch_inst [$iterm getInst]
+    foreach iterm [[$iterm getInst] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+eco_line "detailed route tries" $tries
+
+filler_placement $::env(FILL_CELLS)
+source $::env(FLOW_DIR)/common/connect_supplies.tcl
+check_placement -verbose
+
+close $report
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
