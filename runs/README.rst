@@ -207,7 +207,9 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - 240d354, FASTROUTE_TCL of 5c0326f
    * - T12
      - top, T11a with a 64 um strip (die 378.432 x 162.54 um)
-     - global route; detailed route stopped at 30 to 40% of its second pass (14,521 at 30%)
+     - global route; a first detailed route stopped at 30 to 40% of its second pass (14,521 at 30%); the
+       full route from the same global route: 19,262, 3,288 and 2,164 after its first three passes, 1,091
+       at 60 to 70% of the fourth, still running when recorded (runs/top_t12.rst)
      - +23.2 (global route)
      - 0
      - +14.4 (FF, global route)
@@ -219,6 +221,7 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
 Records: `B5: the partition rebuilt and signed off <partition_b5.rst>`_, `T8: the top with delay chains for hold <top_t8.rst>`_, `T9: the kit's hold buffers <top_t9.rst>`_,
 `T10: the top's straps at the partition's pitch <top_t10.rst>`_,
 `T11 and T12: the top's grid for the register files, global-route capacity and a taller strip <top_t11.rst>`_,
+`T12's full route, T10's slack gap and the timing ECO <top_t12.rst>`_,
 `own checks on B5 <own_checks.rst>`_, `T5 and T6: the top's clock tree and routing <top_routed.rst>`_, `B4 hold ECO <partition_eco.rst>`_,
 `own checks on B4 <own_checks_b4.rst>`_, `B1 to B4: partition to GDS and its sign-off <partition_routed.rst>`_, `T1 to T3: first top-level placements <top_first_place.rst>`_,
 `T4: top placed against a timed view <top_place_timed.rst>`_, `P1 and P2: first partition placement and the queue depth <partition_first_place.rst>`_,

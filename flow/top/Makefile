@@ -48,7 +48,8 @@ strip_report:
 # Timing ECO on the routed top (flow/common/eco_timing.tcl)
 # Repairs slew, capacitance, setup and hold against the top's own extraction, in a variant of its
 # own, and reroutes only the nets it touched and those of the cells beside them; the variant then
-# runs the flow's fill, report and GDS steps. Its results are in $(ECO_RESULTS).
+# runs the flow's fill, report and GDS steps. Its results are in $(ECO_RESULTS). With ECO_DRY_RUN=1
+# it stops before rerouting and writes no database.
 ECO_RESULTS = $(WORK_HOME)/results/asap7/lompoc_dae/eco
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
@@ -63,8 +64,8 @@ eco: finish
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_eco_timing \
 		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		ECO_NEIGHBOUR_HALO=$(ECO_NEIGHBOUR_HALO) ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES)
-	$(ORFS) FLOW_VARIANT=eco do-finish
-	$(ORFS) FLOW_VARIANT=eco do-gds
+	$(if $(filter 1,$(ECO_DRY_RUN)),,$(ORFS) FLOW_VARIANT=eco do-finish)
+	$(if $(filter 1,$(ECO_DRY_RUN)),,$(ORFS) FLOW_VARIANT=eco do-gds)
 
 eco-image:
 	$(PYTHON_EXE) $(FLOW_DIR)/common/routed_image.py $(ECO_RESULTS)/6_final.gds $(ROUTE_IMAGE_ECO)

@@ -1,0 +1,89 @@
+T12: the top routed in full, and a timing ECO for the routed top
+===============================================================
+
+T12's detailed route
+--------------------
+
+T12's global-routed database (64 um strip, runs/top_t11.rst) was routed in full on 14 threads
+(``make -C flow/top route NUM_CORES=14``, flow of e56a2b2, DETAILED_ROUTE_END_ITERATION 20). The first
+pass repeated the earlier T12 attempt exactly (19,262 violations), as the router does at a fixed thread
+count. Passes, from the router's log::
+
+    pass   violations after   time
+    0      19,262             1 h 12 min (beside a one-thread trial, below)
+    1       3,288             1 h 41 min
+    2       2,164             1 h 24 min
+    3       1,091 at 60 to 70% of the pass, about 45 minutes in
+
+The run was still in its fourth pass when this record was written; it stops at no violations or after
+pass 20, and writes its database only then.
+
+After the second pass, 822 of the 3,288 were M2 end-of-line keep-outs and 471 M3 spacing; by 40 x 20 um
+square, the most lay at y 40 to 60 um over x 160 to 280 um (528, 440 and 371), the strip's upper rows
+where T10's route had been densest.
+
+After the third pass (2,164), 676 lay in the 5 um of rows at y 45 to 50 um, and 283 in the 20 x 10 um
+square at x 180 to 200, y 40 to 50 um; 489 were M2 end-of-line keep-outs and 328 M3 spacing. Passes
+from the second on take 45 to 100 minutes each while the count falls by a third to a half a pass: the
+router works on every square that holds a violation, and these lie in many.
+
+Cell area by 10 um square on T12's global-routed database (``make -C flow/top density``) shows why the
+upper rows are hard. The strip's cells sit between x 40 and 330 um, at 45 to 72% of each square's area
+in the rows at y 20 to 60 um (72.3% at x 170 to 180, y 40 to 50 um), while the columns at x 0 to 40 and
+330 to 378 um hold almost none; the whole strip averages 31% (7,488 um2 of cells in 24,200 um2). The
+placer's density of 0.42 is a target for its bins, which the repairs after placement and the clock
+tree then exceed: T12's global-routed top holds 7,330 hold-buffer cells (HB*), 3,523 of them chains
+added after the tree and 265 after global routing. Spreading the cells over the strip's ends is the
+next step for the route's time; one site of padding on every cell (T11b) stopped in detailed placement
+on the clock mux's two abutting fixed cells, which a gap between them would cure.
+
+Why global-route slack ran ahead of sign-off on T10
+---------------------------------------------------
+
+T10's sign-off run found setup at SS -120.3 ps where global routing had reported +18.6 ps. The worst
+path (``u_receive3.head_valid[3]`` to ``u_pipe.m1_slot_q[0]``) was timed once with global-route
+parasitics on T10's 5_1_grt.odb and once with T10's extraction on its 6_final.odb, in the flow's
+environment (one thread each)::
+
+                                          global route   extracted
+    launch clock arrival                  505.96 ps      510.96 ps
+    capture clock arrival                 1,591.78 ps    1,584.02 ps
+    _32198_ (OR4x1, after a 30 fF net)    148.5 ps       203.3 ps
+    place8781 (BUFx2)                     85.2 ps        107.7 ps
+    place8623 (BUFx5, fanout 24)          109.3 ps       127.9 ps
+    _41597_ (OA22x2, on that net)         114.0 ps       156.5 ps
+    slack                                 +40.5 ps       -120.3 ps
+
+The clock trees agree within 8 ps at either end. The difference is in the data path's long and
+high-fanout nets, whose extracted capacitance and resistance exceed the global-route estimate: the net
+out of ``place9513`` reads 30.2 fF at global route and 40.9 fF extracted, and the gate delays that
+include those nets' wire delays grow by 20 to 55 ps each. This agrees with the layer RC check on T10
+(median estimate/extraction 0.917 with the fitted table, 37.3% of nets within 10%). T10's route was
+a one-pass route with detours; how much of the gap a converged route keeps is measured below.
+
+A timing ECO on the routed top
+------------------------------
+
+``make -C flow/top eco`` (flow/common/eco_timing.tcl) copies 6_final.odb and its extraction into a
+variant of its own, reads the SPEF at both corners, repairs slew and capacitance, then setup with a
+10 ps margin and hold with a 5 ps margin; only new and resized cells are legalised, and the nets of
+every changed cell and of every cell within 0.3 um of one lose their wires. Global routing then routes
+them incrementally and the router runs again; where it stops on DRT-1231 (a pin without an access
+point, seen in the partition's hold ECO), that pin's cell's nets lose their wires too and it runs
+again, up to four times. The variant then runs the flow's fill, report and GDS steps.
+
+A dry run on T10's routed top (``ECO_DRY_RUN=1``, which stops before rerouting; one thread, about
+five minutes, run twice with the same figures)::
+
+    setup WNS before, slow      -120.3 ps
+    setup TNS before, slow      -4,463.2 ps
+    hold WNS before, fast       +4.1 ps
+    repair_design               124 resized, 16 buffers (157 slew, 6 capacitance misses)
+    repair_timing -setup        199 endpoints; 109 resized (86 to a faster Vt, 23 up), 3 cloned,
+                                8 pin swaps
+    repair_timing -hold         6 hold buffers
+    setup WNS after repair      +10.3 ps (extracted wires, changed nets estimated)
+    hold WNS after repair       +5.0 ps
+    cells changed               237 (25 added); 1,102 abutting cells; 2,380 nets to reroute
+
+The ECO has not yet been run on T12's route; it needs T12's routed and extracted database.

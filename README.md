@@ -66,9 +66,16 @@ Open, with their reasons in [signoff/pending](signoff/pending):
   two to four of every eleven M4 tracks; global routing had taken only 10% and 5% of those layers. T11 gives
   global routing 20% and 15% (about 7% fewer violations in the first pass on T10's placement; setup at global
   route +2.0 ps), and T12 raises the strip from 56 to 64 um, as tall as the outline's 2.3 to 1 allows
-  (19,262 violations after the first pass, against 23,111; setup +23.2 ps at global route). The router's first pass still leaves 19,262 violations, and its second pass, which took them to
-  14,521 by 30%, runs at half the first one's speed (1.5 to 2 hours a pass on 14 threads), so a converged top
-  route needs a run of five hours or more from T12's global route.
+  (19,262 violations after the first pass, against 23,111; setup +23.2 ps at global route). A full route from
+  T12's global route left 3,288 violations after its second pass and 2,164 after its third, at 45 to 100
+  minutes a pass on 14 threads (runs/top_t12.rst). The rest lie in the strip's upper rows, where the cells
+  fill 45 to 72% of each 10 um square while the strip's ends hold almost none; spreading them is the next
+  step for the route's time.
+- The top's setup at sign-off on T10's one-pass route (-120.3 ps) was 159 ps worse than at global route. On
+  its worst path the clock arrivals agree within 8 ps and the gap is in long and high-fanout data nets,
+  whose extracted wires exceed the global-route estimate (runs/top_t12.rst). A timing ECO on the routed
+  database (`make -C flow/top eco`) took that database from -120.3 to +10.3 ps before rerouting in a dry run;
+  it has not yet been run through rerouting on a routed top.
 - The top's IR drop: sign-off measured 3.28% (VDD) and 4.31% (VSS) on T10's grid, against 2.0%, at the register
   files, to which sign-off gives 6.7 and 5.7 mW (the specification's 2.0 and 1.0 mW on top of the Liberty view's
   own power). The flow's own estimate (`make -C flow/top ir-probe`), which reproduces T10's sign-off figure within
@@ -122,7 +129,8 @@ placement with the flow's own stop conditions, the floorplan and scan-target che
 damaged database), and `signoff run --early` at both levels.
 
 Other targets: `make bench`, `make model` (outside CI, about 5 minutes), `make partition`, `make top`,
-`make check`.
+`make check`. `make -C flow/top eco` runs the timing ECO on the routed top in a variant of its own
+(with `ECO_DRY_RUN=1` it stops before rerouting); it is not yet part of `make signoff`.
 
 `make signoff` (outside CI, several hours) builds the partition from RTL to GDS and writes its views, runs
 `signoff` on it, builds the top against those views to GDS, runs `signoff` on the top, and runs the
