@@ -31,11 +31,13 @@ Cell area by 10 um square on T12's global-routed database (``make -C flow/top de
 upper rows are hard. The strip's cells sit between x 40 and 330 um, at 45 to 72% of each square's area
 in the rows at y 20 to 60 um (72.3% at x 170 to 180, y 40 to 50 um), while the columns at x 0 to 40 and
 330 to 378 um hold almost none; the whole strip averages 31% (7,488 um2 of cells in 24,200 um2). The
-placer's density of 0.42 is a target for its bins, which the repairs after placement and the clock
-tree then exceed: T12's global-routed top holds 7,330 hold-buffer cells (HB*), 3,523 of them chains
-added after the tree and 265 after global routing. Spreading the cells over the strip's ends is the
-next step for the route's time; one site of padding on every cell (T11b) stopped in detailed placement
-on the clock mux's two abutting fixed cells, which a gap between them would cure.
+placer meets its density of 0.42: after detailed placement (T12's 3_5_place_dp.odb, 39,863 cells,
+6,021 um2) the same squares hold 35 to 45%. The clock-tree stage then adds 10,855 cells and 1,407 um2
+(4_cts.odb: 50,718 cells, 7,428 um2), and they land in the rows that already hold the most: hold
+repair found 7,017 endpoints short of hold and inserted 3,497 buffers, the delay chains 3,523, beside the clock tree's own buffers, so that
+T12's global-routed top holds 7,330 hold-buffer cells (HB*). The square at x 170 to 180, y 40 to 50 um
+goes from 44% to 72%. The hold buffers, not the placer, fill the rows where the router spends its
+time; fewer of them, or room left for them, is the next step for the route's time.
 
 Why global-route slack ran ahead of sign-off on T10
 ---------------------------------------------------

@@ -69,8 +69,9 @@ Open, with their reasons in [signoff/pending](signoff/pending):
   (19,262 violations after the first pass, against 23,111; setup +23.2 ps at global route). A full route from
   T12's global route left 3,288 violations after its second pass and 2,164 after its third, at 45 to 100
   minutes a pass on 14 threads (runs/top_t12.rst). The rest lie in the strip's upper rows, where the cells
-  fill 45 to 72% of each 10 um square while the strip's ends hold almost none; spreading them is the next
-  step for the route's time.
+  fill 45 to 72% of each 10 um square after the clock-tree stage (35 to 45% after placement): its 10,855
+  new cells, 7,020 of them hold buffers and delay chains, land there. Fewer hold buffers, or room left
+  for them, is the next step for the route's time.
 - The top's setup at sign-off on T10's one-pass route (-120.3 ps) was 159 ps worse than at global route. On
   its worst path the clock arrivals agree within 8 ps and the gap is in long and high-fanout data nets,
   whose extracted wires exceed the global-route estimate (runs/top_t12.rst). A timing ECO on the routed
