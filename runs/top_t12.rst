@@ -13,10 +13,10 @@ count. Passes, from the router's log::
     0      19,262             1 h 12 min (beside a one-thread trial, below)
     1       3,288             1 h 41 min
     2       2,164             1 h 24 min
-    3       1,091 at 60 to 70% of the pass, about 45 minutes in
+    3         262             58 min
 
-The run was still in its fourth pass when this record was written; it stops at no violations or after
-pass 20, and writes its database only then.
+The run was in its fifth pass when this record was written; it stops at no violations or after pass 20,
+and writes its database only then.
 
 After the second pass, 822 of the 3,288 were M2 end-of-line keep-outs and 471 M3 spacing; by 40 x 20 um
 square, the most lay at y 40 to 60 um over x 160 to 280 um (528, 440 and 371), the strip's upper rows
@@ -24,8 +24,8 @@ where T10's route had been densest.
 
 After the third pass (2,164), 676 lay in the 5 um of rows at y 45 to 50 um, and 283 in the 20 x 10 um
 square at x 180 to 200, y 40 to 50 um; 489 were M2 end-of-line keep-outs and 328 M3 spacing. Passes
-from the second on take 45 to 100 minutes each while the count falls by a third to a half a pass: the
-router works on every square that holds a violation, and these lie in many.
+from the second to the fourth took 58 to 101 minutes each: the router works on every square that holds a
+violation, and these lay in many.
 
 Cell area by 10 um square on T12's global-routed database (``make -C flow/top density``) shows why the
 upper rows are hard. The strip's cells sit between x 40 and 330 um, at 45 to 72% of each square's area
