@@ -217,6 +217,16 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - 19,262 after the first detailed-route pass (T10: 23,111)
      - 51,154 placed
      - 240d354, STRIP_HEIGHT=64.0 (committed in the record's commit)
+   * - T13
+     - top, T12's placement, tree stage with a 5 ps hold margin (trial, not in the flow)
+     - clock tree
+     - 
+     - 
+     - +5.0 (FF, tree stage, repair estimate)
+     - 
+     - not run
+     - 45,988 / 6,945 (T12: 50,718 / 7,428)
+     - flow of e56a2b2, HOLD_SLACK_MARGIN=5 on the command line
 
 Records: `B5: the partition rebuilt and signed off <partition_b5.rst>`_, `T8: the top with delay chains for hold <top_t8.rst>`_, `T9: the kit's hold buffers <top_t9.rst>`_,
 `T10: the top's straps at the partition's pitch <top_t10.rst>`_,

@@ -89,3 +89,26 @@ five minutes, run twice with the same figures)::
     cells changed               237 (25 added); 1,102 abutting cells; 2,380 nets to reroute
 
 The ECO has not yet been run on T12's route; it needs T12's routed and extracted database.
+
+T13: the tree stage with a 5 ps hold margin (trial)
+---------------------------------------------------
+
+Almost all of the 7,017 endpoints that the tree stage's hold repair found were scan links (SI pins)
+with about +7 ps of hold slack at FF, short only of the flow's 15 ps margin (HOLD_SLACK_MARGIN); repair
+then stopped at its cap of 8% of the instances, and the delay chains took the rest. T13 repeats T12's
+tree stage from T12's placement with HOLD_SLACK_MARGIN = 5 (one thread, in a work folder of its own,
+beside T12's route; ``make -C flow/top ORFS_ARGS='HOLD_SLACK_MARGIN=5 do-cts'``)::
+
+                                          T12 (15 ps)         T13 (5 ps)
+    endpoints short of the margin         7,017               2,158
+    hold buffers from repair              3,497 (cap hit)     2,287 (all met, hold WNS +5.0 ps)
+    delay-chain buffers                   3,523               3
+    cells after the tree stage            50,718              45,988
+    cell area after the tree stage        7,428 um2           6,945 um2
+    densest 10 um square                  71.7%               66.2%
+
+That takes 4,730 cells and 483 um2 out of the strip's busiest rows, but those rows still hold 50 to
+66% after the tree. The margin was set for the partition, where flat timing reads hold inside the block
+4 to 6 ps worse than alone; at the top, hold misses left after routing would go to the ECO above, which has not yet been
+run through rerouting.
+T13 was not taken further; the flow still has the 15 ps margin.
