@@ -15,7 +15,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/top/config.mk WORK_HOME
 RESULTS = $(WORK_HOME)/results/asap7/lompoc_dae/base
 
 ROUTE_IMAGE_ECO = $(WORK_HOME)/lompoc_dae_eco_routed.png
-.PHONY: synth floorplan place cts grt route finish route-image eco eco-image strip_report check image density ir-probe bumps clean
+.PHONY: synth floorplan place cts grt route route-continue finish route-image eco eco-image strip_report check image density ir-probe bumps clean
 synth:
 	$(ORFS) synth
 
@@ -34,6 +34,13 @@ grt:
 
 route:
 	$(ORFS) route
+
+# Another round of detailed routing on the routed database (route_continue.tcl), then the flow's fill
+# step again; run it while the router's report still lists violations.
+route-continue:
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_before_continue.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/top/route_continue.tcl RUN_LOG_NAME_STEM=5_2_route_continue
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish:
 	$(ORFS) finish

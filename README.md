@@ -132,6 +132,8 @@ damaged database), and `signoff run --early` at both levels.
 Other targets: `make bench`, `make model` (outside CI, about 5 minutes), `make partition`, `make top`,
 `make check`. `make -C flow/top eco` runs the timing ECO on the routed top in a variant of its own
 (with `ECO_DRY_RUN=1` it stops before rerouting); it is not yet part of `make signoff`.
+`make -C flow/top route-continue` runs the router again on the top's routed database, for a route that
+ended with violations left; it has not yet been run.
 
 `make signoff` (outside CI, several hours) builds the partition from RTL to GDS and writes its views, runs
 `signoff` on it, builds the top against those views to GDS, runs `signoff` on the top, and runs the
