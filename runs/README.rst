@@ -209,7 +209,7 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - top, T11a with a 64 um strip (die 378.432 x 162.54 um)
      - global route; a first detailed route stopped at 30 to 40% of its second pass (14,521 at 30%); the
        full route from the same global route: 19,262, 3,288, 2,164, 262, 142 and 74 after its first six
-       passes (6 h 24 min on 14 threads), still running when recorded (runs/top_t12.rst)
+       passes (about 6 h 20 min on 14 threads), still running when recorded (runs/top_t12.rst)
      - +23.2 (global route)
      - 0
      - +14.4 (FF, global route)

@@ -68,7 +68,7 @@ Open, with their reasons in [signoff/pending](signoff/pending):
   route +2.0 ps), and T12 raises the strip from 56 to 64 um, as tall as the outline's 2.3 to 1 allows
   (19,262 violations after the first pass, against 23,111; setup +23.2 ps at global route). A full route from
   T12's global route left 3,288 violations after its second pass, 2,164 after its third, 262 after its
-  fourth and 74 after its sixth (6 h 24 min on 14 threads in all; runs/top_t12.rst). The router writes
+  fourth and 74 after its sixth (about 6 h 20 min on 14 threads in all; runs/top_t12.rst). The router writes
   its database only when it ends, so `make -C flow/top route-continue` (not yet run) lets a route end
   early with its database and carry on from it. The rest lie in the strip's upper rows, where the cells
   fill 45 to 72% of each 10 um square after the clock-tree stage (35 to 45% after placement): its 10,855
