@@ -116,4 +116,8 @@ That takes 4,730 cells and 483 um2 out of the strip's busiest rows, but those ro
 66% after the tree. The margin was set for the partition, where flat timing reads hold inside the block
 4 to 6 ps worse than alone; at the top, hold misses left after routing would go to the ECO above, which has not yet been
 run through rerouting.
-T13 was not taken further; the flow still has the 15 ps margin.
+T13's global route (``ORFS_ARGS='HOLD_SLACK_MARGIN=5 do-5_1_grt'``, eight threads, 21 minutes) has no
+overflow and 567,797 um of wire (T12: 576,190 um); after it the delay chains added 528 buffers and hold
+repair 11. Its stage report: setup +24.5 ps at SS, hold +5.0 ps at FF, against T12's +23.2 and +14.4 ps;
+46,648 cells (T12: 51,154), 7,027 um2, densest 10 um square 66.6%. T13 has not been routed, and the flow
+still has the 15 ps margin.
