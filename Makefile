@@ -83,6 +83,8 @@ PART_FLOW := build/flow/lompoc_partition
 PART_LOGS := $(PART_FLOW)/logs/asap7/lompoc_partition/base
 TOP_RESULTS := build/flowtop/results/asap7/lompoc_dae/base
 TOP_LOGS := build/flowtop/logs/asap7/lompoc_dae/base
+# The top's final design is the timing ECO's variant (flow/top/Makefile, eco)
+TOP_ECO_LOGS := build/flowtop/logs/asap7/lompoc_dae/eco
 SIGNOFF_JOBS ?= 8
 
 signoff: signoff-partition own-partition signoff-top own-top
@@ -94,7 +96,7 @@ signoff-partition: partition-gds
 	signoff run signoff/lompoc_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff/lompoc_partition
 
 top-gds: partition-gds
-	$(MAKE) -C flow/top finish route-image
+	$(MAKE) -C flow/top eco route-image eco-image
 
 signoff-top: top-gds signoff-partition
 	signoff run signoff/lompoc_dae.toml -j $(SIGNOFF_JOBS) --out build/signoff/lompoc_dae
@@ -110,7 +112,7 @@ own-partition: partition-gds
 own-top: top-gds
 	$(MAKE) -C scripts/sim scan-top
 	scripts/targets/check_targets.sh top
-	python3 scripts/check_stage_margins.py $(TOP_LOGS) $(TOP_RESULTS)
+	python3 scripts/check_stage_margins.py $(TOP_LOGS) $(TOP_RESULTS) $(TOP_ECO_LOGS)
 	$(MAKE) -f scripts/timing/Makefile check-rc-top correlate-top flat
 
 clean:

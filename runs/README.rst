@@ -232,6 +232,7 @@ Records: `B5: the partition rebuilt and signed off <partition_b5.rst>`_, `T8: th
 `T10: the top's straps at the partition's pitch <top_t10.rst>`_,
 `T11 and T12: the top's grid for the register files, global-route capacity and a taller strip <top_t11.rst>`_,
 `T12's full route, T10's slack gap and the timing ECO <top_t12.rst>`_,
+`T13: the route with a 5 ps hold margin, and a timing ECO that needs no rerouting <top_t13.rst>`_,
 `own checks on B5 <own_checks.rst>`_, `T5 and T6: the top's clock tree and routing <top_routed.rst>`_, `B4 hold ECO <partition_eco.rst>`_,
 `own checks on B4 <own_checks_b4.rst>`_, `B1 to B4: partition to GDS and its sign-off <partition_routed.rst>`_, `T1 to T3: first top-level placements <top_first_place.rst>`_,
 `T4: top placed against a timed view <top_place_timed.rst>`_, `P1 and P2: first partition placement and the queue depth <partition_first_place.rst>`_,

@@ -19,9 +19,9 @@ count. Passes, from the router's log::
 
 The seventh pass was still at 10% after 18 minutes when this record was written, six hours and
 40 minutes after the route started. The router stops at no violations or after pass 20, and writes its
-database only then, so a run stopped before that keeps nothing. ``make -C flow/top route-continue``
-(flow/top/route_continue.tcl, not yet run) is there so that a route can end after fewer passes, with its
-database written, and be carried on from it.
+database only then, so a run stopped before that keeps nothing. A step that ran the router again on a
+routed database, to carry a route on from fewer passes, was written and then taken out unrun, since
+the router's first pass on a routed database routes every net again (runs/top_t13.rst).
 
 After the second pass, 822 of the 3,288 were M2 end-of-line keep-outs and 471 M3 spacing; by 40 x 20 um
 square, the most lay at y 40 to 60 um over x 160 to 280 um (528, 440 and 371), the strip's upper rows

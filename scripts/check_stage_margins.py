@@ -3,8 +3,10 @@
 
     check_stage_margins.py LOG_DIR RESULTS_DIR [ECO_LOG_DIR]
 
-Every setup repair a stage ran must plan for at most 4% of the clock period, and the stages after
-global routing (detailed routing, the hold ECO) must plan for none, as sign-off does.
+Every setup repair a stage ran must plan for at most 4% of the clock period. Detailed routing and
+the hold ECO must plan for none. A timing ECO on the routed database is a repair stage like those
+before it (at most 4%); sign-off itself plans for none. ECO_LOG_DIR holds the ECO's log: 5_eco_hold.log
+(hold ECO), 5_eco_vt.log or 5_eco_full.log (timing ECO); at least one must be there.
 """
 
 import re
@@ -52,7 +54,15 @@ def main():
 
     stages = [(name, log_dir / log, may_plan) for name, log, may_plan in STAGES]
     if len(sys.argv) == 4:
-        stages.append(("hold ECO", Path(sys.argv[3]) / "5_eco_hold.log", False))
+        eco_dir = Path(sys.argv[3])
+        eco_stages = [("hold ECO", eco_dir / "5_eco_hold.log", False),
+                      ("timing ECO", eco_dir / "5_eco_vt.log", True),
+                      ("timing ECO", eco_dir / "5_eco_full.log", True)]
+        found = [stage for stage in eco_stages if stage[1].is_file()]
+        if not found:
+            print(f"FAIL: no ECO log (5_eco_hold.log, 5_eco_vt.log, 5_eco_full.log) in {eco_dir}")
+            return 1
+        stages += found
 
     failed = False
     print(f"Setup margins by stage, clock period {period:g} ps, limit {limit:.1f} ps (4%)")

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flowtop/results/asap7/lompoc_dae/base/1_2_yosys.v"
-odb = "build/flowtop/results/asap7/lompoc_dae/base/6_final.odb"
-gds = "build/flowtop/results/asap7/lompoc_dae/base/6_final.gds"
+synth = "build/flowtop/results/asap7/lompoc_dae/eco/1_2_yosys.v"
+odb = "build/flowtop/results/asap7/lompoc_dae/eco/6_final.odb"
+gds = "build/flowtop/results/asap7/lompoc_dae/eco/6_final.gds"
 
 # Control and scan ports: the L2 port's budget in func, 30% of the scan period in shift
 [[timing.port]]

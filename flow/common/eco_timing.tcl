@@ -44,12 +44,12 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 repair_design -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_buffer_percent 2 -verbose
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_buffer_percent 2 -verbose
 if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
     unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
 if {[worst_slack -corner fast -min] < $::env(ECO_HOLD_MARGIN) &&
-    [catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1 -verbose} message]} {
+    [catch {log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1 -verbose} message]} {
     eco_line "hold repair stopped" $message
 }
 if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {

@@ -15,7 +15,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/top/config.mk WORK_HOME
 RESULTS = $(WORK_HOME)/results/asap7/lompoc_dae/base
 
 ROUTE_IMAGE_ECO = $(WORK_HOME)/lompoc_dae_eco_routed.png
-.PHONY: synth floorplan place cts grt route route-continue finish route-image eco eco-image strip_report check image density ir-probe bumps clean
+.PHONY: synth floorplan place cts grt route finish route-image eco eco-image strip_report check image density ir-probe bumps clean
 synth:
 	$(ORFS) synth
 
@@ -35,13 +35,6 @@ grt:
 route:
 	$(ORFS) route
 
-# Another round of detailed routing on the routed database (route_continue.tcl), then the flow's fill
-# step again; run it while the router's report still lists violations.
-route-continue:
-	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_before_continue.odb
-	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/top/route_continue.tcl RUN_LOG_NAME_STEM=5_2_route_continue
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
-
 finish:
 	$(ORFS) finish
 
@@ -52,23 +45,31 @@ route-image: finish
 strip_report:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/top/strip_report.tcl RUN_LOG_NAME_STEM=strip_report
 
-# Timing ECO on the routed top (flow/common/eco_timing.tcl)
-# Repairs slew, capacitance, setup and hold against the top's own extraction, in a variant of its
-# own, and reroutes only the nets it touched and those of the cells beside them; the variant then
-# runs the flow's fill, report and GDS steps. Its results are in $(ECO_RESULTS). With ECO_DRY_RUN=1
-# it stops before rerouting and writes no database.
+# Timing ECO on the routed top, against its own extraction, in a variant of its own whose results are
+# in $(ECO_RESULTS); the variant then runs the flow's report and GDS steps.
+# ECO_MODE=vt (the default, eco_vt.tcl): setup repair by threshold-voltage swap alone, so that no cell
+# moves and no net is rerouted.
+# ECO_MODE=full (eco_timing.tcl): repairs slew, capacitance, setup and hold with sizing and buffers,
+# and reroutes the nets it touched and those of the cells beside them. The router's first pass then
+# routes every net again, so at the top this takes about as long as the route. With ECO_DRY_RUN=1 it
+# stops before rerouting and writes no database.
 ECO_RESULTS = $(WORK_HOME)/results/asap7/lompoc_dae/eco
+ECO_MODE ?= vt
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
 ECO_NEIGHBOUR_HALO ?= 0.3
 ECO_ROUTE_TRIES ?= 4
+ECO_SCRIPT_vt = eco_vt.tcl
+ECO_SCRIPT_full = eco_timing.tcl
 eco: finish
+	test -n "$(ECO_SCRIPT_$(ECO_MODE))" || { echo "eco: ECO_MODE is vt or full, not $(ECO_MODE)"; exit 1; }
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
 	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/5_eco_in.spef
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_eco_timing \
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/common/$(ECO_SCRIPT_$(ECO_MODE)) \
+		RUN_LOG_NAME_STEM=5_eco_$(ECO_MODE) \
 		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		ECO_NEIGHBOUR_HALO=$(ECO_NEIGHBOUR_HALO) ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES)
 	$(if $(filter 1,$(ECO_DRY_RUN)),,$(ORFS) FLOW_VARIANT=eco do-finish)

@@ -83,6 +83,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # global routing, which would do the same up to 20%, gives way to post_global_route.tcl, which
 # repairs slew, capacitance and setup only.
 export HOLD_BUFFER_PERCENT = 8
+# The hold margin that repair plans for is 5 ps, not the 15 ps of both levels' settings. With 15 ps
+# (T12) the tree stage added 7,020 hold buffers and delay cells, almost all on scan links already at
+# about +7 ps, and took the strip's upper rows from 35 to 45% cells to up to 72%, where the detailed
+# route spent most of its six hours. With 5 ps (T13) it added 2,290, and the densest 10 um square
+# fell from 71.7% to 66.6%, with hold +5.0 ps at global route.
+export HOLD_SLACK_MARGIN = 5
 # Where repair stalls, hold_chains.tcl puts buffers straight in front of the short endpoints' data
 # pins after the tree and after global routing, up to HOLD_CHAIN_ROUNDS rounds, and passes over any
 # endpoint whose setup slack is under SETUP_GUARD ps.
@@ -109,6 +115,8 @@ export FASTROUTE_TCL = $(FLOW_DIR)/top/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/top/post_global_route.tcl
 
 # Detailed routing
+# A database after each pass (pre_detail_route.tcl)
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/top/pre_detail_route.tcl
 # T6's first detailed-route pass alone ran for over 50 minutes on 14 threads. The router stops after
 # its pass number 20 (it counts from 0), so that the stage always ends with a database on which
 # sign-off counts what is left.

@@ -12,7 +12,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -max_buffer_percent 5 -verbose
+# log_cmd writes the command to the log, where the stage-margin record reads its margin.
+log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -max_buffer_percent 5 -verbose
 
 global_route -start_incremental
 detailed_placement
@@ -29,7 +30,7 @@ hold_chains "after global routing" -global_routing $::env(REPORTS_DIR)/5_1_hold_
 # endpoints it cannot mend draw buffers that change nothing (RSZ-0060 then ends it, as reported).
 estimate_parasitics -global_routing
 if {[worst_slack -corner fast -min] < $::env(HOLD_SLACK_MARGIN) &&
-    [catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1 -verbose} message]} {
+    [catch {log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1 -verbose} message]} {
     puts "post_global_route: hold repair stopped: $message"
 }
 if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} { set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)] }

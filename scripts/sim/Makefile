@@ -6,7 +6,7 @@ REPO := $(abspath $(SIM_DIR)/../..)
 # The partition after its hold ECO when that has run, as the top is built against it
 PARTITION_RESULTS := $(REPO)/build/flow/lompoc_partition/results/asap7/lompoc_partition
 PARTITION_NETLIST ?= $(PARTITION_RESULTS)/base/6_final.v
-TOP_NETLIST ?= $(REPO)/build/flowtop/results/asap7/lompoc_dae/base/6_final.v
+TOP_NETLIST ?= $(REPO)/build/flowtop/results/asap7/lompoc_dae/eco/6_final.v
 
 .PHONY: all four-state four-state-selftest scan-partition scan-top scan-selftest
 

@@ -14,6 +14,8 @@ scripts=$repo/scripts/targets
 # environment can override. The placed stage runs only what applies before routing. The cts stage runs
 # only the clock checks, on the clock-tree database with wires estimated from the placement.
 top_results=$(realpath -ms "${TOP_RESULTS:-$repo/build/flowtop/results/asap7/lompoc_dae/base}")
+# The top's routed design is the timing ECO's variant (flow/top/Makefile, eco)
+top_final=$(realpath -ms "${TOP_FINAL:-$repo/build/flowtop/results/asap7/lompoc_dae/eco}")
 out=$(realpath -ms "${TARGETS_OUT:-$repo/build/targets}")
 checks=${TARGET_CHECKS:-vt utilization layers bands channels pins clock}
 name=$level
@@ -59,9 +61,11 @@ else
     signal_top=7
     supply_top=9
 fi
+final=$results
+[ "$level" = top ] && final=$top_final
 placed_odb=$results/3_place.odb
-routed_odb=$results/6_final.odb
-routed_spef=$results/6_final.spef
+routed_odb=$final/6_final.odb
+routed_spef=$final/6_final.spef
 layout_odb=$routed_odb
 [ "$stage" = placed ] && layout_odb=$placed_odb
 

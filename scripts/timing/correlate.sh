@@ -9,9 +9,12 @@ case $level in
     partition)
         base=$root/build/flow/lompoc_partition/results/asap7/lompoc_partition/base
         sdc=$root/constraints/lompoc_partition.sdc
+        final=$base
         signoff_run=lompoc_partition ;;
     top)
         base=$root/build/flowtop/results/asap7/lompoc_dae/base
+        # The routed design that sign-off reads is the timing ECO's variant (same wires)
+        final=$root/build/flowtop/results/asap7/lompoc_dae/eco
         sdc=$root/constraints/lompoc_dae.sdc
         signoff_run=lompoc_dae ;;
     *) echo "correlate: unknown level $level" >&2; exit 1 ;;
@@ -19,7 +22,7 @@ esac
 signoff_table=${2:-$root/build/signoff/$signoff_run/timing/func/SS/sta.tsv}
 table=${RC_TABLE:-$root/flow/common/layer_rc/asap7_layer_rc.tcl}
 platform=$FLOW_HOME/platforms/asap7/setRC.tcl
-for file in "$base/5_1_grt.odb" "$base/6_final.odb" "$base/6_final.spef" "$sdc" "$table" "$platform"; do
+for file in "$base/5_1_grt.odb" "$final/6_final.odb" "$final/6_final.spef" "$sdc" "$table" "$platform"; do
     [ -f "$file" ] || { echo "correlate: missing $file" >&2; exit 1; }
 done
 
@@ -42,7 +45,7 @@ SLACK_ODB=$base/5_1_grt.odb SLACK_RC_TABLES="$platform $table" SLACK_SPEF= SLACK
 global_route=$!
 
 # Final database with the flow's extraction
-SLACK_ODB=$base/6_final.odb SLACK_SPEF=$base/6_final.spef SLACK_OUT=$work/extracted.tsv \
+SLACK_ODB=$final/6_final.odb SLACK_SPEF=$final/6_final.spef SLACK_OUT=$work/extracted.tsv \
     openroad -exit -no_init -no_splash -threads 2 "$root/scripts/timing/endpoint_slack.tcl" \
     >"$work/extracted.log" 2>&1 ||
     { kill $global_route; echo "correlate: extracted session failed, see $work/extracted.log" >&2; exit 1; }

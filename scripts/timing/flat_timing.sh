@@ -12,7 +12,7 @@ case $corner in SS|FF) ;; *) echo "flat_timing: unknown corner $corner" >&2; exi
 
 export FLAT_LEVEL=$level FLAT_CORNER=$corner SIGNOFF_MODE=$mode LOMPOC_MODE=$mode
 export FLAT_PARTITION_DIR=${FLAT_PARTITION_DIR:-$root/build/flow/lompoc_partition/results/asap7/lompoc_partition/base}
-export FLAT_TOP_DIR=${FLAT_TOP_DIR:-$root/build/flowtop/results/asap7/lompoc_dae/base}
+export FLAT_TOP_DIR=${FLAT_TOP_DIR:-$root/build/flowtop/results/asap7/lompoc_dae/eco}
 needed=("$FLAT_PARTITION_DIR/6_final.v" "$FLAT_PARTITION_DIR/6_final.spef")
 case $level in
     top)

@@ -1,0 +1,149 @@
+# Timing ECO by threshold-voltage swap alone, on the routed design, timed with its own extraction
+#
+# Reads 5_eco_in.odb (a copy of 6_final.odb) with its extracted SPEF at every corner and repairs setup
+# at ECO_SETUP_MARGIN ps by moving cells on failing paths to a faster threshold voltage. The kit's
+# R, L and SL flavours of a cell share one layout, so no cell moves, no net changes and the routed
+# wires stand as they are: no rerouting is needed, and the extraction stays that of the final wires.
+# (The router, started on a routed database, routes every net again in its first pass, which at the
+# top takes as long as the route itself.) Pin swaps, buffering and cloning are left out; any other
+# change than a flavour swap (the resizer's last phase sizes a few cells) is undone, and any change of
+# a net on a pin stops the step.
+# Writes 5_route.odb, from which the flow's report and GDS steps run.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_in.odb 5_eco_in.sdc
+
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_in.spef
+}
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set report [open $::env(REPORTS_DIR)/5_eco_vt.rpt w]
+proc eco_line {label value} {
+    upvar report report
+    puts $report [format "%-40s %s" $label $value]
+    flush $report
+    puts "eco_vt: $label $value"
+}
+proc eco_slacks {when} {
+    upvar report report
+    eco_line "setup WNS $when, slow" [format "%.1f ps" [worst_slack -corner slow -max]]
+    eco_line "setup TNS $when, slow" [format "%.1f ps" [total_negative_slack -corner slow -max]]
+    eco_line "hold WNS $when, fast" [format "%.1f ps" [worst_slack -corner fast -min]]
+}
+proc net_name {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    return [$net getName]
+}
+proc flavour {master_name} {
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $master_name -> vt]} { return $vt }
+    return ""
+}
+proc stem {master_name} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master_name "" stem
+    return $stem
+}
+proc count_flavours {block} {
+    set counts [dict create R 0 L 0 SL 0]
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} continue
+        set vt [flavour [$master getName]]
+        if {$vt eq ""} continue
+        incr cells
+        dict incr counts $vt
+    }
+    return [list $cells $counts]
+}
+
+puts $report "Timing ECO by flavour swap on the routed $::env(DESIGN_NAME): setup margin\
+ $::env(ECO_SETUP_MARGIN) ps"
+eco_slacks "before"
+
+# Every cell's master and the net on each of its pins, before the change
+set masters [dict create]
+set pins [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+        dict set pins "[$inst getName]/[[$iterm getMTerm] getName]" [net_name $iterm]
+    }
+}
+set cells_before [llength [$block getInsts]]
+
+# The resizer's callbacks report changed cells to the global router, which must have its routes loaded;
+# no net is rerouted here, so the incremental round is never ended.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Repair, then undo whatever is not a flavour swap. The resizer's last phase also sizes a few cells;
+# those are undone, and a second round of flavour swaps alone takes up what they had gained.
+# log_cmd writes each command to the log, where the stage-margin record reads its margin.
+set swapped [dict create]
+set undone 0
+set db [ord::get_db]
+foreach round {1 2} {
+    set last_gasp {}
+    if {$round == 2} { set last_gasp -skip_last_gasp }
+    log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -repair_tns 100 \
+        -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal {*}$last_gasp -verbose
+
+    # The same cells, the same nets on every pin, and only flavour swaps
+    if {[llength [$block getInsts]] != $cells_before} {
+        close $report
+        error "eco_vt: the number of cells changed ($cells_before to [llength [$block getInsts]])"
+    }
+    set undone_round 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            close $report
+            error "eco_vt: $name is a new cell"
+        }
+        set old [dict get $masters $name]
+        set new [[$inst getMaster] getName]
+        if {$old eq $new} continue
+        if {[stem $old] ne [stem $new] || [flavour $new] eq ""} {
+            $inst swapMaster [$db findMaster $old]
+            incr undone_round
+        }
+    }
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set key "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[dict get $pins $key] ne [net_name $iterm]} {
+                close $report
+                error "eco_vt: the net on $key changed"
+            }
+        }
+    }
+    incr undone $undone_round
+    eco_line "round $round: other changes undone" $undone_round
+    eco_slacks "after round $round"
+    if {$undone_round == 0 || [worst_slack -corner slow -max] >= $::env(ECO_SETUP_MARGIN)} break
+}
+foreach inst [$block getInsts] {
+    set old [dict get $masters [$inst getName]]
+    set new [[$inst getMaster] getName]
+    if {$old ne $new} { dict incr swapped "[flavour $old] to [flavour $new]" }
+}
+
+set total 0
+dict for {change count} $swapped {
+    eco_line "cells swapped, $change" $count
+    incr total $count
+}
+eco_line "cells swapped" $total
+eco_line "other changes undone, in all" $undone
+lassign [count_flavours $block] cells counts
+dict for {vt count} $counts {
+    eco_line "cells in $vt after the change" [format "%d (%.1f%%)" $count [expr {100.0 * $count / $cells}]]
+}
+eco_slacks "after"
+close $report
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

@@ -1,0 +1,86 @@
+T13: the top's route with a 5 ps hold margin, and a timing ECO that needs no rerouting
+=====================================================================================
+
+The hold margin
+---------------
+
+T13 (runs/top_t12.rst) repeated T12's tree stage and global route with a 5 ps hold margin in place of
+15 ps: 2,290 hold cells after the tree against 7,020, 46,648 cells at global route against 51,154, and a
+densest 10 um square of 66.6% against 71.7%, with setup +24.5 ps and hold +5.0 ps at global route.
+The top's configuration now sets HOLD_SLACK_MARGIN = 5 (flow/top/config.mk); the partition keeps its
+own 20 ps, since flat timing reads hold inside the block 4 to 6 ps worse than alone.
+
+Carrying a route on from a routed database: it cannot be done
+-------------------------------------------------------------
+
+The router writes its database only when it ends (no violations, or pass 20). The plan was to end a
+route after a few passes and run the router again on its database (a ``route-continue`` step, written
+but not run). Before the top depended on it, the router was tried on the partition's routed database
+(B5, 5_2_route.odb, clean) with the wires of 19 of its nets destroyed, ``detailed_route
+-droute_end_iter 1`` on one thread:
+
+* track assignment ran over every net again (137,218 vertical and 95,338 horizontal wires), as in a
+  fresh route;
+* the first pass had reached 10% after 11 min 13 s, with 3.6 GB. The partition's own fresh route
+  reached 10% of its first pass in 58 s on eight threads (4.4 GB), about as much work.
+
+The router's first pass, started on a routed database, routes every net again; it does not keep what is
+there and mend the rest. The trial was stopped at that point. A route that ends early therefore cannot be
+carried on, and the step was taken out. So was the plan to end T13's route after four passes: that run
+(DETAILED_ROUTE_END_ITERATION 3 on make's command line) was stopped 57 minutes in, at 90% of its first
+pass (12,078 violations at 80%; T12 had 12,429 at 80%).
+
+The same finding rules out, at the top, any ECO that adds or moves cells after routing: its reroute costs
+a first pass over every net (over an hour on 14 threads here) and the passes that clean up after it.
+
+A database after every pass
+---------------------------
+
+The route stage now keeps a database after each pass (flow/top/pre_detail_route.tcl: the router's
+snapshot folder, results/.../route_snapshots/drt_iter<N>.odb). A route stopped by the end of a session
+then still leaves its last completed pass to look at, time and count. It is a record, not a starting
+point, for the reason above.
+
+T13's route
+-----------
+
+T13's global-routed database, routed in full on 14 threads (``make -C flow/top route NUM_CORES=14``),
+with the committed DETAILED_ROUTE_END_ITERATION of 20 and the snapshots. Results follow below once the
+route ends.
+
+A timing ECO by threshold-voltage swap
+--------------------------------------
+
+The kit's R, L and SL flavours of a cell share one layout, so a cell can change flavour on the routed
+database with no cell moved and no wire changed, and the extraction stays that of the final wires.
+flow/common/eco_vt.tcl does that: it reads 6_final.odb with its SPEF at both corners, runs the
+resizer's setup repair with flavour swaps alone (``-sequence vt_swap``, no pin swap, buffering or
+cloning), undoes any other change (its last phase sizes a few cells), runs a second round of flavour
+swaps alone where it undid something, and stops with an error if a cell was added or removed or the net
+on any pin changed. ``make -C flow/top eco`` now runs it by default (ECO_MODE=vt); the ECO that sizes,
+buffers and reroutes stays as ECO_MODE=full (flow/common/eco_timing.tcl).
+
+Trial on T10's routed top (the one-pass route, runs/top_t10.rst), one thread, ECO_SETUP_MARGIN 10 ps::
+
+                                       setup WNS (SS)   setup TNS (SS)   hold WNS (FF)
+    before                             -120.3 ps        -4,463.2 ps      +4.1 ps
+    round 1 (7 sizings undone)          -38.9 ps          -139.9 ps      +4.1 ps
+    round 2, flavour swaps alone        -19.6 ps           -22.2 ps      +4.1 ps
+
+201 cells went from L to SL (the top then has 5.1% SL cells, against the specification's limit of 35%).
+A first try that left the resizer free (5 minutes of repair) reached +10.3 ps with 121 flavour swaps,
+but also two sizings and a pin swap, which would need rerouting. On T10, flavour alone leaves five endpoints short, the worst
+u_pipe.m1_slot_q[0] at -19.6 ps. The check that undoes other changes was seen to act on a damaged input
+(a BUFx2 swapped to BUFx3 on the partition's database: one change undone; six flavour swaps counted).
+
+The ECO is a repair stage and plans a margin (10 ps, under the 4% of the period that each stage may
+plan); the stage-margin record now reads it from the ECO's log (5_eco_vt.log) and fails where an ECO
+folder holds no ECO log (its self-test covers both cases). The record also could not see the top's
+setup repair after global routing, which its hook called without writing the command to the log; the
+hook now logs it (log_cmd). T13's global-route log predates that, and its margin there is the
+configuration's SETUP_SLACK_MARGIN of 0.
+
+The top's final design is now the ECO's variant: ``make signoff`` runs the ECO after finishing, and
+signoff/lompoc_dae.toml, the scan shift, the target checks, flat timing and the extracted side of the
+slack correlation read results/asap7/lompoc_dae/eco. The layer RC check and the global-route side of
+the correlation still read the base variant, whose wires are the same.

@@ -69,16 +69,20 @@ Open, with their reasons in [signoff/pending](signoff/pending):
   (19,262 violations after the first pass, against 23,111; setup +23.2 ps at global route). A full route from
   T12's global route left 3,288 violations after its second pass, 2,164 after its third, 262 after its
   fourth and 74 after its sixth (about 6 h 20 min on 14 threads in all; runs/top_t12.rst). The router writes
-  its database only when it ends, so `make -C flow/top route-continue` (not yet run) lets a route end
-  early with its database and carry on from it. The rest lie in the strip's upper rows, where the cells
+  its database only when it ends; the route stage now keeps one after every pass as well
+  (flow/top/pre_detail_route.tcl). A route cannot be carried on from such a database: on a routed
+  database the router's first pass routes every net again (runs/top_t13.rst). The rest lie in the strip's upper rows, where the cells
   fill 45 to 72% of each 10 um square after the clock-tree stage (35 to 45% after placement): its 10,855
   new cells, 7,020 of them hold buffers and delay chains, land there. Fewer hold buffers, or room left
   for them, is the next step for the route's time.
 - The top's setup at sign-off on T10's one-pass route (-120.3 ps) was 159 ps worse than at global route. On
   its worst path the clock arrivals agree within 8 ps and the gap is in long and high-fanout data nets,
-  whose extracted wires exceed the global-route estimate (runs/top_t12.rst). A timing ECO on the routed
-  database (`make -C flow/top eco`) took that database from -120.3 to +10.3 ps before rerouting in a dry run;
-  it has not yet been run through rerouting on a routed top.
+  whose extracted wires exceed the global-route estimate (runs/top_t12.rst). Any ECO that adds or moves
+  cells after routing costs the top a new route, since the router's first pass on a routed database routes
+  every net again (runs/top_t13.rst). The top's timing ECO (`make -C flow/top eco`, flow/common/eco_vt.tcl)
+  therefore only swaps cells between the kit's R, L and SL flavours, which share one layout: no wire
+  changes. On T10's routed top it took setup from -120.3 to -19.6 ps (201 cells to SL; five endpoints
+  still short). It now runs in `make signoff`, and the top's sign-off reads its variant.
 - The top's IR drop: sign-off measured 3.28% (VDD) and 4.31% (VSS) on T10's grid, against 2.0%, at the register
   files, to which sign-off gives 6.7 and 5.7 mW (the specification's 2.0 and 1.0 mW on top of the Liberty view's
   own power). The flow's own estimate (`make -C flow/top ir-probe`), which reproduces T10's sign-off figure within
@@ -133,14 +137,13 @@ damaged database), and `signoff run --early` at both levels.
 
 Other targets: `make bench`, `make model` (outside CI, about 5 minutes), `make partition`, `make top`,
 `make check`. `make -C flow/top eco` runs the timing ECO on the routed top in a variant of its own
-(with `ECO_DRY_RUN=1` it stops before rerouting); it is not yet part of `make signoff`.
-`make -C flow/top route-continue` runs the router again on the top's routed database, for a route that
-ended with violations left; it has not yet been run.
+(results/asap7/lompoc_dae/eco): flavour swaps alone by default, or with `ECO_MODE=full` the ECO that
+sizes, buffers and reroutes (with `ECO_DRY_RUN=1` that one stops before rerouting).
 
 `make signoff` (outside CI, several hours) builds the partition from RTL to GDS and writes its views, runs
-`signoff` on it, builds the top against those views to GDS, runs `signoff` on the top, and runs the
-project's own checks at both levels: `make -k signoff` carries on past a failing check. The own checks
-can be run alone:
+`signoff` on it, builds the top against those views to GDS with its timing ECO, runs `signoff` on the
+top, and runs the project's own checks at both levels: `make -k signoff` carries on past a failing
+check. The own checks can be run alone:
 
 | Check | Command | Self-test |
 |---|---|---|
@@ -149,7 +152,7 @@ can be run alone:
 | Flat timing in sta, func and shift, SS and FF | `make -f scripts/timing/Makefile flat-partition flat` | `selftest-flat` |
 | Layer RC against OpenRCX, and the table's generator | `make -f scripts/timing/Makefile check-rc-partition check-rc-top fit` | `selftest-layer-rc` |
 | Global-route against sign-off slack, 500 endpoints | `make -f scripts/timing/Makefile correlate-partition correlate-top` | `selftest-correlate` |
-| Setup margins by stage | `scripts/check_stage_margins.py LOG_DIR RESULTS_DIR` | `scripts/check_stage_margins_selftest.sh` |
+| Setup margins by stage | `scripts/check_stage_margins.py LOG_DIR RESULTS_DIR [ECO_LOG_DIR]` | `scripts/check_stage_margins_selftest.sh` |
 | SLVT, utilization, layers, M7 bands, channels, pins, clock | `scripts/targets/check_targets.sh partition\|top` | `scripts/targets/selftest.sh` |
 
 `signoff` itself is the project's sign-off and is not wrapped or re-checked by any of these.
