@@ -73,6 +73,17 @@ but also two sizings and a pin swap, which would need rerouting. On T10, flavour
 u_pipe.m1_slot_q[0] at -19.6 ps. The check that undoes other changes was seen to act on a damaged input
 (a BUFx2 swapped to BUFx3 on the partition's database: one change undone; six flavour swaps counted).
 
+The first full trial through the flow's finish step showed a fault in the ECO itself: the final report
+gave +18.7 ps where the ECO had ended at -19.6 ps. The ECO's database had lost the wires of 541 nets,
+those on the swapped cells: in that session the global router, whose callbacks the resizer needs,
+takes the wires off every net whose cell changes. The extraction then left those nets out (50,580
+nets against 51,121), and the report read them as wireless. The ECO now applies its swaps to a fresh
+copy of its input database, with no tool attached, checks that the copy has as many nets without wires
+as the input (none) and writes that copy; it also reads the extraction again before its last report.
+Repeated on T10: 201 swaps applied, no net without wires in input or output, -19.6 ps after the
+extraction was read again. The flow's finish step on the written database (its own extraction, one
+thread) then reports setup -19.65 ps and TNS -22.23 ps, the ECO's own figures.
+
 The ECO is a repair stage and plans a margin (10 ps, under the 4% of the period that each stage may
 plan); the stage-margin record now reads it from the ECO's log (5_eco_vt.log) and fails where an ECO
 folder holds no ECO log (its self-test covers both cases). The record also could not see the top's

@@ -143,7 +143,49 @@ dict for {vt count} $counts {
     eco_line "cells in $vt after the change" [format "%d (%.1f%%)" $count [expr {100.0 * $count / $cells}]]
 }
 eco_slacks "after"
-close $report
+# The extraction again on every net, in case the resizer estimated any of them while it worked
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_in.spef
+}
+eco_slacks "after, extraction read again"
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The swaps go onto a fresh copy of the input database, with no tool attached to it. In this session
+# the global router's callbacks take the wires off every net on a swapped cell (T10's trial lost them
+# on 541 nets, which the final extraction then left out); timing here reads the SPEF and is not
+# affected. The copy must keep every wire that the input has.
+proc unwired_nets {block} {
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+        if {[$net getWire] eq "NULL"} { incr count }
+    }
+    return $count
+}
+set copy [odb::dbDatabase_create]
+odb::read_db $copy $::env(RESULTS_DIR)/5_eco_in.odb
+set copy_block [[$copy getChip] getBlock]
+set unwired_before [unwired_nets $copy_block]
+set applied 0
+foreach inst [$block getInsts] {
+    set new [[$inst getMaster] getName]
+    if {[dict get $masters [$inst getName]] eq $new} continue
+    set target [$copy_block findInst [$inst getName]]
+    set master [$copy findMaster $new]
+    if {$target eq "NULL" || $master eq "NULL"} {
+        close $report
+        error "eco_vt: cannot swap [$inst getName] to $new in the copy"
+    }
+    $target swapMaster $master
+    incr applied
+}
+set unwired_after [unwired_nets $copy_block]
+eco_line "swaps applied to the copy" $applied
+eco_line "nets without wires, input and output" "$unwired_before, $unwired_after"
+close $report
+if {$applied != $total || $unwired_after != $unwired_before} {
+    error "eco_vt: the copy has $applied swaps for $total, and $unwired_after nets without wires for\
+ $unwired_before"
+}
+odb::write_db $copy $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
