@@ -33,19 +33,21 @@ pass (12,078 violations at 80%; T12 had 12,429 at 80%).
 The same finding rules out, at the top, any ECO that adds or moves cells after routing: its reroute costs
 a first pass over every net (over an hour on 14 threads here) and the passes that clean up after it.
 
-A database after every pass
----------------------------
+A database after every pass: not available
+------------------------------------------
 
-The route stage now keeps a database after each pass (flow/top/pre_detail_route.tcl: the router's
-snapshot folder, results/.../route_snapshots/drt_iter<N>.odb). A route stopped by the end of a session
-then still leaves its last completed pass to look at, time and count. It is a record, not a starting
-point, for the reason above.
+The router has a snapshot folder (``detailed_route_debug -snapshot_dir``), meant to receive
+drt_iter<N>.odb after its passes. T13's route was started with it set (a PRE_DETAIL_ROUTE_TCL hook),
+and nothing was written after its first pass. On the flow's small example design (gcd, the same
+OpenROAD), with the folder alone, with ``-iter 1`` and ``-iter 2``, and with ``-dr -iter 1``, four passes
+each, nothing was written either. The hook was taken out again; a stopped route still keeps nothing.
 
 T13's route
 -----------
 
 T13's global-routed database, routed in full on 14 threads (``make -C flow/top route NUM_CORES=14``),
-with the committed DETAILED_ROUTE_END_ITERATION of 20 and the snapshots. Results follow below once the
+with the committed DETAILED_ROUTE_END_ITERATION of 20, flow of 1d9afd3 (the snapshot hook above was
+set and wrote nothing). Results follow below once the
 route ends.
 
 A timing ECO by threshold-voltage swap

@@ -69,9 +69,8 @@ Open, with their reasons in [signoff/pending](signoff/pending):
   (19,262 violations after the first pass, against 23,111; setup +23.2 ps at global route). A full route from
   T12's global route left 3,288 violations after its second pass, 2,164 after its third, 262 after its
   fourth and 74 after its sixth (about 6 h 20 min on 14 threads in all; runs/top_t12.rst). The router writes
-  its database only when it ends; the route stage now keeps one after every pass as well
-  (flow/top/pre_detail_route.tcl). A route cannot be carried on from such a database: on a routed
-  database the router's first pass routes every net again (runs/top_t13.rst). The rest lie in the strip's upper rows, where the cells
+  its database only when it ends, and a route cannot be carried on from a routed database: there the
+  router's first pass routes every net again (runs/top_t13.rst). The rest lie in the strip's upper rows, where the cells
   fill 45 to 72% of each 10 um square after the clock-tree stage (35 to 45% after placement): its 10,855
   new cells, 7,020 of them hold buffers and delay chains, land there. Fewer hold buffers, or room left
   for them, is the next step for the route's time.
