@@ -218,15 +218,15 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - 51,154 placed
      - 240d354, STRIP_HEIGHT=64.0 (committed in the record's commit)
    * - T13
-     - top, T12's placement, tree stage and global route with a 5 ps hold margin (trial, not in the flow)
-     - global route
+     - top, T12's placement, tree stage and global route with a 5 ps hold margin (in the flow from 1d9afd3)
+     - global route; full detailed route on 14 threads: 19,632, 3,101, 2,332 and 374 after its first four passes (4 h 15 min), still running when recorded (runs/top_t13.rst)
      - +24.5 (global route)
      - 0
      - +5.0 (FF, global route)
      - 0
-     - not run
+     - 19,632 after the first detailed-route pass (T12: 19,262)
      - 46,648 / 7,027 at global route (T12: 51,154)
-     - flow of e56a2b2, HOLD_SLACK_MARGIN=5 on the command line (do-cts, do-5_1_grt)
+     - flow of e56a2b2, HOLD_SLACK_MARGIN=5 on the command line (do-cts, do-5_1_grt); route on the flow of 1d9afd3
 
 Records: `B5: the partition rebuilt and signed off <partition_b5.rst>`_, `T8: the top with delay chains for hold <top_t8.rst>`_, `T9: the kit's hold buffers <top_t9.rst>`_,
 `T10: the top's straps at the partition's pitch <top_t10.rst>`_,

@@ -47,8 +47,32 @@ T13's route
 
 T13's global-routed database, routed in full on 14 threads (``make -C flow/top route NUM_CORES=14``),
 with the committed DETAILED_ROUTE_END_ITERATION of 20, flow of 1d9afd3 (the snapshot hook above was
-set and wrote nothing). Results follow below once the
-route ends.
+set and wrote nothing). Passes, from the router's log, beside T12's::
+
+    pass   T13 violations after   time          T12 violations after   time
+    0      19,632                 58 min        19,262                 1 h 12 min
+    1       3,101                 1 h 25 min     3,288                 1 h 41 min
+    2       2,332                 1 h 8 min      2,164                 1 h 24 min
+    3         374                 43 min           262                 58 min
+
+The route was still running (its fifth pass) when this was recorded, 4 h 20 min after it started
+(T12: 5 h 15 min for the same four passes).
+After the second pass, 657 of T13's 3,101 violations involve a clock net (T12: 684 of 3,288); after the
+fourth, 197 of 374 (T12: 149 of 262).
+
+What the route's last passes work on
+------------------------------------
+
+T12's router reports after its passes, counted by the nets they name: after the second pass 684 of
+3,288 violations involve a clock net, after the fourth 149 of 262, after the sixth 61 of 74. Most of
+these are the nets of the gated clock regions (u_receive*.g_entry[*].entry_clk_region_*). All of the
+last 74 lie within x 190 to 209 um and y 46 to 50 um, and 18 of them are on one net,
+clknet_0_u_receive3.g_entry[1].entry_clk_region_1. The tree builder gives a non-default rule to 1,297 of the 3,279 clock nets of T13's
+global-routed database (960 of them gated-region nets), and the rule doubles the spacing on every
+layer from M2 to M7 (M2: 36 nm against 18 nm). Those nets reach the flops' clock pins in the densest
+rows, where the doubled spacing costs the tracks that the pins need. The next step for the route's time
+is a tree without that rule below the trunk (the tree builder's -apply_ndr), judged by the router's
+first pass and by its pass count; it has not been tried.
 
 A timing ECO by threshold-voltage swap
 --------------------------------------
@@ -85,6 +109,14 @@ as the input (none) and writes that copy; it also reads the extraction again bef
 Repeated on T10: 201 swaps applied, no net without wires in input or output, -19.6 ps after the
 extraction was read again. The flow's finish step on the written database (its own extraction, one
 thread) then reports setup -19.65 ps and TNS -22.23 ps, the ECO's own figures.
+
+Sign-off's slack check on that database (``signoff run --only slack`` with the ECO's files, one job,
+18 minutes) agrees: setup -19.646 ps at func SS, two of 20,164 endpoints short by 22.2 ps in all, hold
++7.2 ps; 35 of 36 items pass. Its worst path runs from u_receive3.head_valid[3] to
+u_pipe.m1_slot_q[0]: every data cell on it is SL already, and the launch clock arrives 103 ps after the
+capture clock (0.511 ns through the register tree's delayed branch, clock_regs, against 0.408 ns
+through the branch that feeds u_pipe's m1 clock gate). That skew, not the cells, is what the flavour
+swaps cannot reach.
 
 The ECO is a repair stage and plans a margin (10 ps, under the 4% of the period that each stage may
 plan); the stage-margin record now reads it from the ECO's log (5_eco_vt.log) and fails where an ECO

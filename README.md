@@ -26,12 +26,16 @@ unrepaired violations make it, ir (3.28% and 4.31% against 2.0%) and record (run
 register-file copies' place were then changed for the drop (the flow's own estimate: 1.37% and 1.86%, T11a), global
 routing was given the capacity that T10's route showed, and the strip was raised to 64 um (T12: its router's first pass leaves 19,262
 violations against T10's 23,111; runs/top_t11.rst). The new grid's drop is an estimate until a routed top is measured by sign-off.
+T13 (T12's placement with a 5 ps hold margin, 46,648 cells) is being routed in full on 14 threads: 19,632, 3,101, 2,332 and 374 violations after its first four
+passes, in 4 h 15 min (T12: 19,262, 3,288, 2,164 and 262 in 5 h 15 min), still routing when recorded (runs/top_t13.rst).
+The top's final stage is now a timing ECO by flavour swap alone, which changes no wire; on T10's routed
+top, sign-off's slack check gives setup -19.6 ps after it, against -120.3 ps before.
 Figures name the run (see [runs/](runs/README.rst)) and the commit they came from.
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
 | clk 1.176 ns at SS with 5% OCV, 35 ps setup and 10 ps hold uncertainty, partition | setup +65.0 ps (SS), hold +17.3 ps (FF), extracted, SIGNOFF PASS | B5, 82500f9 (recorded 35958ce) |
-| the same, top | setup +23.2 ps (SS), hold +14.4 ps (FF) at global route (T12); on T10's one-pass route in sign-off, setup -120.3 ps (**miss**), hold met | T12, T10 (5c0326f) |
+| the same, top | setup +24.5 ps (SS), hold +5.0 ps (FF) at global route (T13); on T10's one-pass route in sign-off, setup -120.3 ps, and -19.6 ps after the flavour-swap ECO (**miss**), hold +7.2 ps | T13, T10 (5c0326f; ECO of 9db7059) |
 | Static IR drop, 1.0% partition and 2.0% top | partition 0.78%; top 3.28% VDD, 4.31% VSS at the register files in sign-off on T10's grid (**miss**); the new grid 1.37% and 1.85% in the flow's own estimate on the placed top (not sign-off) | B5, T10, T12 |
 | Partition utilization 54% | 53.9% placed, 65.5% routed | B5 |
 | Outline about 2.5 to 1, channels at most 12 um | 378.432 x 162.54 um (2.33 to 1), 61,510 um2, channels 6.05 um; T8 to T11: 378.432 x 153.9 um (2.46 to 1) | T12 floorplan |
@@ -72,8 +76,11 @@ Open, with their reasons in [signoff/pending](signoff/pending):
   its database only when it ends, and a route cannot be carried on from a routed database: there the
   router's first pass routes every net again (runs/top_t13.rst). The rest lie in the strip's upper rows, where the cells
   fill 45 to 72% of each 10 um square after the clock-tree stage (35 to 45% after placement): its 10,855
-  new cells, 7,020 of them hold buffers and delay chains, land there. Fewer hold buffers, or room left
-  for them, is the next step for the route's time.
+  new cells, 7,020 of them hold buffers and delay chains, land there. T13 plans 5 ps of hold margin
+  in place of 15 (2,290 hold cells after the tree, not 7,020); its full route is faster pass for pass
+  (374 violations after four passes in 4 h 15 min; T12 262 in 5 h 15 min). Most of the late violations involve the gated clock regions' nets, which the
+  tree builder gives a double-spacing rule on every layer (1,297 of 3,279 clock nets); a tree without
+  that rule below the trunk is the next step for the route's time.
 - The top's setup at sign-off on T10's one-pass route (-120.3 ps) was 159 ps worse than at global route. On
   its worst path the clock arrivals agree within 8 ps and the gap is in long and high-fanout data nets,
   whose extracted wires exceed the global-route estimate (runs/top_t12.rst). Any ECO that adds or moves
