@@ -54,11 +54,27 @@ set and wrote nothing). Passes, from the router's log, beside T12's::
     1       3,101                 1 h 25 min     3,288                 1 h 41 min
     2       2,332                 1 h 8 min      2,164                 1 h 24 min
     3         374                 43 min           262                 58 min
+    4         226                 31 min           142                 29 min
 
-The route was still running (its fifth pass) when this was recorded, 4 h 20 min after it started
-(T12: 5 h 15 min for the same four passes).
+T13 gains on T12 in the early passes and loses in the late ones: after five passes it had 226
+violations against T12's 142, and its sixth pass stood at 213 at half way (11 min). At that pace it
+would not have ended in the time left, and a route that ends unfinished keeps nothing, so it was
+stopped there, 5 h 4 min after it started, for the trial below (T14).
 After the second pass, 657 of T13's 3,101 violations involve a clock net (T12: 684 of 3,288); after the
 fourth, 197 of 374 (T12: 149 of 262).
+
+T14: the clock nets at the default rule (trial)
+-----------------------------------------------
+
+T14 is T13's global-routed database routed with flow/top/pre_detail_route.tcl, which takes the tree
+builder's non-default rule off every clock net (1,297 nets) before the detailed route; global routing
+keeps the room it reserved for the rule. Same thread count (14), same seed, flow of the commit that
+adds the hook. Beside T13::
+
+    pass   T14 violations after   time          T13 violations after   time
+    0      15,728                 17 min        19,632                 58 min
+
+Its second pass stood at 8,300 at 60% after 9 min (T13's second pass: 10,852 at 60% after 49 min).
 
 What the route's last passes work on
 ------------------------------------

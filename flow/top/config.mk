@@ -115,6 +115,8 @@ export FASTROUTE_TCL = $(FLOW_DIR)/top/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/top/post_global_route.tcl
 
 # Detailed routing
+# Clock nets at the default rule (pre_detail_route.tcl)
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/top/pre_detail_route.tcl
 # T6's first detailed-route pass alone ran for over 50 minutes on 14 threads. The router stops after
 # its pass number 20 (it counts from 0), so that the stage always ends with a database on which
 # sign-off counts what is left.
