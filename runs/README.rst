@@ -219,7 +219,7 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - 240d354, STRIP_HEIGHT=64.0 (committed in the record's commit)
    * - T13
      - top, T12's placement, tree stage and global route with a 5 ps hold margin (in the flow from 1d9afd3)
-     - global route; full detailed route on 14 threads: 19,632, 3,101, 2,332 and 374 after its first four passes (4 h 15 min), still running when recorded (runs/top_t13.rst)
+     - global route; full detailed route on 14 threads: 19,632, 3,101, 2,332, 374 and 226 after its first five passes, stopped in its sixth after 5 h 4 min (runs/top_t13.rst)
      - +24.5 (global route)
      - 0
      - +5.0 (FF, global route)
@@ -227,6 +227,16 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - 19,632 after the first detailed-route pass (T12: 19,262)
      - 46,648 / 7,027 at global route (T12: 51,154)
      - flow of e56a2b2, HOLD_SLACK_MARGIN=5 on the command line (do-cts, do-5_1_grt); route on the flow of 1d9afd3
+   * - T14
+     - top, T13's global route, detailed route with the clock nets at the default rule (pre_detail_route.tcl)
+     - detailed route converged: 15,728, 1,919, 1,103, 10, 2, 1, 1, 0 violations, 48 min on 14 threads
+     - see runs/top_t13.rst
+     - 
+     - 
+     - 0
+     - 0
+     - 46,648 at global route; 482,035 um of wire
+     - 9cf30f3
 
 Records: `B5: the partition rebuilt and signed off <partition_b5.rst>`_, `T8: the top with delay chains for hold <top_t8.rst>`_, `T9: the kit's hold buffers <top_t9.rst>`_,
 `T10: the top's straps at the partition's pitch <top_t10.rst>`_,

@@ -63,18 +63,26 @@ stopped there, 5 h 4 min after it started, for the trial below (T14).
 After the second pass, 657 of T13's 3,101 violations involve a clock net (T12: 684 of 3,288); after the
 fourth, 197 of 374 (T12: 149 of 262).
 
-T14: the clock nets at the default rule (trial)
------------------------------------------------
+T14: the clock nets at the default rule
+---------------------------------------
 
 T14 is T13's global-routed database routed with flow/top/pre_detail_route.tcl, which takes the tree
 builder's non-default rule off every clock net (1,297 nets) before the detailed route; global routing
-keeps the room it reserved for the rule. Same thread count (14), same seed, flow of the commit that
-adds the hook. Beside T13::
+keeps the room it reserved for the rule. Same thread count (14), same seed, flow of 9cf30f3. Beside
+T13::
 
-    pass   T14 violations after   time          T13 violations after   time
-    0      15,728                 17 min        19,632                 58 min
+    pass                   T14 violations after   time        T13 violations after   time
+    0                      15,728                 17 min      19,632                 58 min
+    1                       1,919                 16 min       3,101                 1 h 25 min
+    2                       1,103                  8 min       2,332                 1 h 8 min
+    3                          10                  3 min         374                 43 min
+    4 to 6 (guide tiles)   2, 1, 1                under 1 min    226                 31 min (pass 4)
+    7 (stubborn tiles)          0                 1 min
 
-Its second pass stood at 8,300 at 60% after 9 min (T13's second pass: 10,852 at 60% after 49 min).
+**T14's detailed route converged: no violations, after eight passes, in 48 min 25 s** (the stage 49 min
+34 s), against more than five hours without converging for T13 and T12. 482,035 um of wire and 521,282
+vias. The only difference between the two runs is the doubled spacing on the clock nets, to which the
+late passes had pointed.
 
 What the route's last passes work on
 ------------------------------------
@@ -87,8 +95,7 @@ clknet_0_u_receive3.g_entry[1].entry_clk_region_1. The tree builder gives a non-
 global-routed database (960 of them gated-region nets), and the rule doubles the spacing on every
 layer from M2 to M7 (M2: 36 nm against 18 nm). Those nets reach the flops' clock pins in the densest
 rows, where the doubled spacing costs the tracks that the pins need. The next step for the route's time
-is a tree without that rule below the trunk (the tree builder's -apply_ndr), judged by the router's
-first pass and by its pass count; it has not been tried.
+is to route the clock nets at the default rule: T14 above.
 
 A timing ECO by threshold-voltage swap
 --------------------------------------
