@@ -26,8 +26,9 @@ unrepaired violations make it, ir (3.28% and 4.31% against 2.0%) and record (run
 register-file copies' place were then changed for the drop (the flow's own estimate: 1.37% and 1.86%, T11a), global
 routing was given the capacity that T10's route showed, and the strip was raised to 64 um (T12: its router's first pass leaves 19,262
 violations against T10's 23,111; runs/top_t11.rst). The new grid's drop is an estimate until a routed top is measured by sign-off.
-T13 (T12's placement with a 5 ps hold margin, 46,648 cells) is being routed in full on 14 threads: 19,632, 3,101, 2,332 and 374 violations after its first four
-passes, in 4 h 15 min (T12: 19,262, 3,288, 2,164 and 262 in 5 h 15 min), still routing when recorded (runs/top_t13.rst).
+T13 (T12's placement with a 5 ps hold margin, 46,648 cells) had 226 violations left after five passes
+and five hours. **T14, T13's global route with the clock nets at the default routing rule, routes with no
+violations in 48 min on 14 threads** (runs/top_t13.rst); finish, ECO and sign-off on it follow.
 The top's final stage is now a timing ECO by flavour swap alone, which changes no wire; on T10's routed
 top, sign-off's slack check gives setup -19.6 ps after it, against -120.3 ps before.
 Figures name the run (see [runs/](runs/README.rst)) and the commit they came from.
@@ -63,24 +64,12 @@ CI.
 
 Open, with their reasons in [signoff/pending](signoff/pending):
 
-- The top's detailed route has not converged. T8's first pass left 30,552 violations; T10 spread the
-  top's M5 and M6 straps to the partition's 5.4 um (23,111 after the first pass, 1 h on 14 threads; the
-  second pass would take about two hours). T10's route used 60 to 74% of all M4 and M6 tracks in the rows
-  above the register-file copies, where 57% of its violations lay and where the M5 straps' via stacks block
-  two to four of every eleven M4 tracks; global routing had taken only 10% and 5% of those layers. T11 gives
-  global routing 20% and 15% (about 7% fewer violations in the first pass on T10's placement; setup at global
-  route +2.0 ps), and T12 raises the strip from 56 to 64 um, as tall as the outline's 2.3 to 1 allows
-  (19,262 violations after the first pass, against 23,111; setup +23.2 ps at global route). A full route from
-  T12's global route left 3,288 violations after its second pass, 2,164 after its third, 262 after its
-  fourth and 74 after its sixth (about 6 h 20 min on 14 threads in all; runs/top_t12.rst). The router writes
-  its database only when it ends, and a route cannot be carried on from a routed database: there the
-  router's first pass routes every net again (runs/top_t13.rst). The rest lie in the strip's upper rows, where the cells
-  fill 45 to 72% of each 10 um square after the clock-tree stage (35 to 45% after placement): its 10,855
-  new cells, 7,020 of them hold buffers and delay chains, land there. T13 plans 5 ps of hold margin
-  in place of 15 (2,290 hold cells after the tree, not 7,020); its full route is faster pass for pass
-  (374 violations after four passes in 4 h 15 min; T12 262 in 5 h 15 min). Most of the late violations involve the gated clock regions' nets, which the
-  tree builder gives a double-spacing rule on every layer (1,297 of 3,279 clock nets); a tree without
-  that rule below the trunk is the next step for the route's time.
+- The top's detailed route converges since T14 (0 violations, 48 min on 14 threads): the tree builder's
+  double-spacing rule on 1,297 clock nets, most of them the gated clock regions' nets in the densest
+  rows, had held T12 and T13 at 74 and 226 violations after five to six hours (runs/top_t12.rst,
+  runs/top_t13.rst); the detailed route now draws clock nets at the default rule
+  (flow/top/pre_detail_route.tcl). The router writes its database only when it ends, and a route cannot
+  be carried on from a routed database: there the router's first pass routes every net again.
 - The top's setup at sign-off on T10's one-pass route (-120.3 ps) was 159 ps worse than at global route. On
   its worst path the clock arrivals agree within 8 ps and the gap is in long and high-fanout data nets,
   whose extracted wires exceed the global-route estimate (runs/top_t12.rst). Any ECO that adds or moves
