@@ -84,6 +84,16 @@ T13::
 vias. The only difference between the two runs is the doubled spacing on the clock nets, to which the
 late passes had pointed.
 
+T14's finish step (``make -C flow/top finish route-image``, flow of 9cf30f3, 14 threads, 11 min): the
+flow's final report on its own extraction gives setup +5.33 ps at SS (no endpoint short; clock period
+minimum 1,170.67 ps against 1,176), hold -4.94 ps at FF on 16 endpoints (the first a u_receive3
+payload register), 173 pins over the 320 ps slew limit (the worst 441.5 ps, on _37189_/Y) and 6 over
+their capacitance limit, and an IR estimate of 0.79% (VDD) and 0.88% (VSS). The flow's report reads
+the extraction once for both corners, so its hold figure is an estimate; sign-off has not yet timed T14.
+The layout, partitions as their abstract outlines: runs/top_t14_routed.png.
+
+.. image:: top_t14_routed.png
+
 What the route's last passes work on
 ------------------------------------
 
