@@ -92,6 +92,13 @@ their capacitance limit, and an IR estimate of 0.79% (VDD) and 0.88% (VSS). The 
 the extraction once for both corners, so its hold figure is an estimate; sign-off has not yet timed T14.
 The layout, partitions as their abstract outlines: runs/top_t14_routed.png.
 
+The timing ECO on T14 (``make -C flow/top eco``, flavour swaps, 10 ps margin): one cell from L to SL,
+setup +10.8 ps at SS, hold -4.7 ps at FF in its own timing; no net lost its wires. The flow's finish
+step on the ECO's database: setup +10.80 ps, no setup miss, 16 hold misses, 173 slew and 6 capacitance
+misses as before (the swaps touch none of those). The stage-margin record on T14 with the ECO passes
+(floorplan 0, tree 35, global route 0, detailed route 0, ECO 10 ps; T13's global-route log predates
+the logged repair command, see above).
+
 .. image:: top_t14_routed.png
 
 What the route's last passes work on
