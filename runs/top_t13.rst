@@ -101,6 +101,21 @@ the logged repair command, see above).
 
 .. image:: top_t14_routed.png
 
+Sign-off on T14 with the ECO, in part (``signoff run signoff/lompoc_dae.toml --only
+slack,ir,power,electrical -j 8``, its own output folder, 27 minutes): SIGNOFF FAIL with 2 of 4 checks
+passed::
+
+    slack        FAIL  setup +10.8 ps (func and shift, every corner, met); hold -4.71 ps at FF in both
+                       modes, 12 of 20,159 endpoints, 16.6 ps in all; worst u_receive3.input_payload_q[35]
+                       to u_receive3.g_entry[1].payload_q[35]
+    electrical   FAIL  func/shift SS: 173 pins over the 0.32 ns slew limit (worst _37189_/Y 0.4415 ns),
+                       6 over their capacitance limit (_37189_/Y 99.66 fF against 92.16); TT and FF: 6
+                       and 3 slew pins (clock-gate enables), 6 and 7 capacitance pins
+    power        PASS  110.4 mW (the partitions at 17.09 mW each and the memories as stated: 98.9 mW)
+    ir           PASS  1.932% (13.5 mV) at the bump sites, against 2.0%
+
+The rest of the run (drc, lvs, routing and the others) has not been run on T14.
+
 What the route's last passes work on
 ------------------------------------
 

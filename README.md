@@ -28,7 +28,9 @@ routing was given the capacity that T10's route showed, and the strip was raised
 violations against T10's 23,111; runs/top_t11.rst). The new grid's drop is an estimate until a routed top is measured by sign-off.
 T13 (T12's placement with a 5 ps hold margin, 46,648 cells) had 226 violations left after five passes
 and five hours. **T14, T13's global route with the clock nets at the default routing rule, routes with no
-violations in 48 min on 14 threads** (runs/top_t13.rst); finish, ECO and sign-off on it follow.
+violations in 48 min on 14 threads** (runs/top_t13.rst). With its timing ECO, a partial sign-off run
+(slack, ir, power, electrical) gives setup +10.8 ps (met), hold -4.71 ps at FF on 12 endpoints, IR
+1.932% (met, limit 2.0%) and 173 slew pins over their limit; the rest of `signoff run` is not yet run on it.
 The top's final stage is now a timing ECO by flavour swap alone, which changes no wire; on T10's routed
 top, sign-off's slack check gives setup -19.6 ps after it, against -120.3 ps before.
 Figures name the run (see [runs/](runs/README.rst)) and the commit they came from.
@@ -36,8 +38,8 @@ Figures name the run (see [runs/](runs/README.rst)) and the commit they came fro
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
 | clk 1.176 ns at SS with 5% OCV, 35 ps setup and 10 ps hold uncertainty, partition | setup +65.0 ps (SS), hold +17.3 ps (FF), extracted, SIGNOFF PASS | B5, 82500f9 (recorded 35958ce) |
-| the same, top | setup +24.5 ps (SS), hold +5.0 ps (FF) at global route (T13); on T10's one-pass route in sign-off, setup -120.3 ps, and -19.6 ps after the flavour-swap ECO (**miss**), hold +7.2 ps | T13, T10 (5c0326f; ECO of 9db7059) |
-| Static IR drop, 1.0% partition and 2.0% top | partition 0.78%; top 3.28% VDD, 4.31% VSS at the register files in sign-off on T10's grid (**miss**); the new grid 1.37% and 1.85% in the flow's own estimate on the placed top (not sign-off) | B5, T10, T12 |
+| the same, top | sign-off on T14 with its ECO: setup +10.8 ps (SS), hold -4.71 ps (FF, 12 endpoints, **miss**) | T14 (9cf30f3) |
+| Static IR drop, 1.0% partition and 2.0% top | partition 0.78%; top 1.932% in sign-off on T14 (new grid); T10's grid had 3.28% and 4.31% | B5, T14 (9cf30f3), T10 |
 | Partition utilization 54% | 53.9% placed, 65.5% routed | B5 |
 | Outline about 2.5 to 1, channels at most 12 um | 378.432 x 162.54 um (2.33 to 1), 61,510 um2, channels 6.05 um; T8 to T11: 378.432 x 153.9 um (2.46 to 1) | T12 floorplan |
 | Reserved third of M7 | 8 bands, 1,972 of 5,913 M7 tracks (33.4%), blocked to the top's wires | T8 floorplan |
