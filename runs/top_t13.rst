@@ -114,7 +114,10 @@ passed::
     power        PASS  110.4 mW (the partitions at 17.09 mW each and the memories as stated: 98.9 mW)
     ir           PASS  1.932% (13.5 mV) at the bump sites, against 2.0%
 
-The rest of the run (drc, lvs, routing and the others) has not been run on T14.
+The rest of the run (drc, lvs, routing and the others) has not been run on T14. Of the project's own
+checks, the stage-margin record passes (above), and the scan chain trace on T14's final netlist passes
+(28,721 scan flops, all on one chain each); the shift simulation itself, flat timing, the RC check and
+the correlation had not ended or not started when this was recorded.
 
 What the route's last passes work on
 ------------------------------------
