@@ -2,6 +2,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
+# The flow's stage scripts each bar the platform's and the project's unused cells; a script run
+# through the flow's run target must do the same, or the resizer picks from every cell (weak *xp*
+# cells among them).
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Extracted parasitics at both corners
 # The flow's final report reads its SPEF for one corner only, which left the fast corner's hold

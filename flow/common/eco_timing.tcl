@@ -1,7 +1,8 @@
 # Timing ECO on the routed design, timed with its own extraction
 #
 # Reads 5_eco_in.odb (a copy of 6_final.odb) with its extracted SPEF at every corner, repairs slew and
-# capacitance, then setup at ECO_SETUP_MARGIN ps and hold at ECO_HOLD_MARGIN ps, places only the new
+# capacitance with ECO_SLEW_MARGIN and ECO_CAP_MARGIN percent in hand (the new buffers' own wires are
+# only estimated until they are routed), then setup at ECO_SETUP_MARGIN ps and hold at ECO_HOLD_MARGIN ps, places only the new
 # and resized cells, and reroutes the nets whose pins changed or moved. Nets of cells that abut a
 # changed cell are rerouted too, since a new neighbour can take a pin's only access point (DRT-1231);
 # where the router still stops on DRT-1231, that net's wires go as well and the router runs again, up
@@ -9,6 +10,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
+# The flow's stage scripts each bar the platform's and the project's unused cells; a script run
+# through the flow's run target must do the same, or the resizer picks from every cell (weak *xp*
+# cells among them).
+set_dont_use $::env(DONT_USE_CELLS)
 
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_in.spef
@@ -43,7 +48,7 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-repair_design -verbose
+log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_buffer_percent 2 -verbose
 if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
     unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
@@ -135,6 +140,24 @@ foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} { incr added }
 }
 eco_line "cells added" $added
+# No new or resized cell may be of a barred master, hold repair's delay cells apart
+set barred 0
+set delay_cells [expr {[info exists ::env(HOLD_DELAY_CELLS)] ? $::env(HOLD_DELAY_CELLS) : {}}]
+foreach inst $changed {
+    set master [[$inst getMaster] getName]
+    if {$master in $delay_cells} continue
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $master]} {
+            incr barred
+            eco_line "barred master" "[$inst getName] $master"
+            break
+        }
+    }
+}
+if {$barred} {
+    close $report
+    error "eco_timing: $barred new or resized cells use a barred master"
+}
 eco_line "cells resized" $resized
 eco_line "cells changed" [llength $changed]
 eco_line "abutting cells" [dict size $neighbours]

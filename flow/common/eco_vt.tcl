@@ -12,6 +12,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
+# The flow's stage scripts each bar the platform's and the project's unused cells; a script run
+# through the flow's run target must do the same, or the resizer picks from every cell (weak *xp*
+# cells among them).
+set_dont_use $::env(DONT_USE_CELLS)
 
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_in.spef

@@ -57,6 +57,8 @@ ECO_RESULTS = $(WORK_HOME)/results/asap7/lompoc_dae/eco
 ECO_MODE ?= vt
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
+ECO_SLEW_MARGIN ?= 10
+ECO_CAP_MARGIN ?= 10
 ECO_NEIGHBOUR_HALO ?= 0.3
 ECO_ROUTE_TRIES ?= 4
 ECO_SCRIPT_vt = eco_vt.tcl
@@ -71,6 +73,7 @@ eco: finish
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/common/$(ECO_SCRIPT_$(ECO_MODE)) \
 		RUN_LOG_NAME_STEM=5_eco_$(ECO_MODE) \
 		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 		ECO_NEIGHBOUR_HALO=$(ECO_NEIGHBOUR_HALO) ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES)
 	$(if $(filter 1,$(ECO_DRY_RUN)),,$(ORFS) FLOW_VARIANT=eco do-finish)
 	$(if $(filter 1,$(ECO_DRY_RUN)),,$(ORFS) FLOW_VARIANT=eco do-gds)
