@@ -52,6 +52,7 @@ ci-floorplan: ci-place
 	CHECK_LEVEL=partition CHECK_ODB=$(PART_CI_RESULTS)/3_3_place_gp.odb CHECK_CONFIG=flow/lompoc_partition/config.mk \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 	scripts/check_floorplan_selftest.sh $(PART_CI_RESULTS)/3_3_place_gp.odb
+	scripts/eco_barred_selftest.sh $(PART_CI_RESULTS)/3_3_place_gp.odb
 
 # Constraints and taps before routing: the placed partition, and the top's synthesized netlist. The top
 # takes the partition from a Liberty view, which CI writes from the partition's global placement.

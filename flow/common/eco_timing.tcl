@@ -141,22 +141,13 @@ foreach inst [$block getInsts] {
 }
 eco_line "cells added" $added
 # No new or resized cell may be of a barred master, hold repair's delay cells apart
-set barred 0
+source $::env(FLOW_DIR)/common/barred_masters.tcl
 set delay_cells [expr {[info exists ::env(HOLD_DELAY_CELLS)] ? $::env(HOLD_DELAY_CELLS) : {}}]
-foreach inst $changed {
-    set master [[$inst getMaster] getName]
-    if {$master in $delay_cells} continue
-    foreach pattern $::env(DONT_USE_CELLS) {
-        if {[string match $pattern $master]} {
-            incr barred
-            eco_line "barred master" "[$inst getName] $master"
-            break
-        }
-    }
-}
-if {$barred} {
+set barred [barred_masters $changed $::env(DONT_USE_CELLS) $delay_cells]
+foreach item $barred { eco_line "barred master" $item }
+if {[llength $barred]} {
     close $report
-    error "eco_timing: $barred new or resized cells use a barred master"
+    error "eco_timing: [llength $barred] new or resized cells use a barred master"
 }
 eco_line "cells resized" $resized
 eco_line "cells changed" [llength $changed]

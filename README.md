@@ -150,6 +150,7 @@ check. The own checks can be run alone:
 | Layer RC against OpenRCX, and the table's generator | `make -f scripts/timing/Makefile check-rc-partition check-rc-top fit` | `selftest-layer-rc` |
 | Global-route against sign-off slack, 500 endpoints | `make -f scripts/timing/Makefile correlate-partition correlate-top` | `selftest-correlate` |
 | Setup margins by stage | `scripts/check_stage_margins.py LOG_DIR RESULTS_DIR [ECO_LOG_DIR]` | `scripts/check_stage_margins_selftest.sh` |
+| No barred cell among the full ECO's new and resized cells | run inside `make -C flow/top eco ECO_MODE=full` (flow/common/barred_masters.tcl) | `scripts/eco_barred_selftest.sh ODB` (in `make ci`) |
 | SLVT, utilization, layers, M7 bands, channels, pins, clock | `scripts/targets/check_targets.sh partition\|top` | `scripts/targets/selftest.sh` |
 
 `signoff` itself is the project's sign-off and is not wrapped or re-checked by any of these.
