@@ -59,6 +59,8 @@ ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
 ECO_SLEW_MARGIN ?= 10
 ECO_CAP_MARGIN ?= 10
+ECO_CLOCK_REACH ?= 30
+ECO_CLOCK_BUFFER ?= BUFx4_ASAP7_75t_L
 ECO_NEIGHBOUR_HALO ?= 0.3
 ECO_ROUTE_TRIES ?= 4
 ECO_SCRIPT_vt = eco_vt.tcl
@@ -74,6 +76,7 @@ eco: finish
 		RUN_LOG_NAME_STEM=5_eco_$(ECO_MODE) \
 		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+		ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
 		ECO_NEIGHBOUR_HALO=$(ECO_NEIGHBOUR_HALO) ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES)
 	$(if $(filter 1,$(ECO_DRY_RUN)),,$(ORFS) FLOW_VARIANT=eco do-finish)
 	$(if $(filter 1,$(ECO_DRY_RUN)),,$(ORFS) FLOW_VARIANT=eco do-gds)
