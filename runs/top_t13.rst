@@ -114,10 +114,37 @@ passed::
     power        PASS  110.4 mW (the partitions at 17.09 mW each and the memories as stated: 98.9 mW)
     ir           PASS  1.932% (13.5 mV) at the bump sites, against 2.0%
 
-The rest of the run (drc, lvs, routing and the others) has not been run on T14. Of the project's own
-checks, the stage-margin record passes (above), and the scan chain trace on T14's final netlist passes
-(28,721 scan flops, all on one chain each); the shift simulation itself, flat timing, the RC check and
-the correlation had not ended or not started when this was recorded.
+The whole run on T14 with the ECO followed (``signoff run`` on a copy of signoff/lompoc_dae.toml whose
+[files] name T14's work folder, since the project's folder had moved on; -j 5, 1 h 27 min, beside
+other runs; figures recorded at 089222e). **SIGNOFF FAIL, 26 checks passed; failed slack, clocks,
+electrical and record; not applicable frozen, antenna, rebuilt and faults**::
+
+    slack        FAIL  as in the partial run: setup +10.8 ps met; hold -4.71 ps at FF, 12 endpoints
+    electrical   FAIL  as in the partial run: 173 slew and 6 capacitance pins at SS
+    clocks       FAIL  8 of 10: clock slew 79.155 ps against 60 at TT (func and shift) on one pin of
+                       8,649, u_store_buffer.g_receive[3].first_data_q[127]/CLK: its clock gate
+                       (u_store_buffer.g_receive[3].u_first_gate.u_icg) drives it alone from 63.6 um
+                       away, with no tree behind it
+    record       ERROR the copy of the configuration has no row in runs/signoff.csv (expected: it is
+                       not the project's configuration)
+    lvs          PASS  7 of 7 (metal and vias traced to the cells' pins; the kit has no LVS deck)
+    drc          PASS  3 of 3, the deck on 130 of the die's 646 windows
+    routing, ir, power, gatesim, bench, coverage, mutants, macros, grid, placement, parasitics,
+    corners, crossings, equiv, rtl, structure, design, size, sdc, constrained, exceptions, levels,
+    goals, lock: PASS
+
+Of the project's own checks on T14: flat timing (both levels' final netlists, each partition copy's
+extraction) gives setup +10.8 ps at func SS and hold -4.7 ps at func FF, as sign-off does, and fails on
+that hold; shift passes at SS, fails hold at FF by the same 4.7 ps. The scan shift simulation passes on
+the final netlist (20 chains at 100 MHz, 1,281 s). The slack correlation against sign-off's SS table:
+28 of the 500 worst endpoints differ by more than 25 ps (max 83.9 ps, mean 12.4 ps, the global route
+the more optimistic; T10's one-pass route had 310); of the 20 that the report lists, 16 are u_pipe's
+m1 and w1 registers, whose clocks come through gated branches, and three the register file's inputs. The target checks fail 2 of 42 rows: the top's
+registers reach 459.9 ps of clock latency at SS against 497.6 and 500.0 ps at the boundary registers
+of u_partition0 and u_partition1 (37.6 and 40.0 ps, against 30), while u_partition2 and 3 are within
+(25.0 and 24.3 ps) and all four are within at FF. The RC check on T14's converged route: 44.1% of
+6,051 nets over 20 um within 10% with the fitted table, 51.7% with the platform's (T10's one-pass
+route: 37.3% and 43.6%), against 90%.
 
 What the route's last passes work on
 ------------------------------------
