@@ -1,7 +1,8 @@
 # Timing ECO by threshold-voltage swap alone, on the routed design, timed with its own extraction
 #
 # Reads 5_eco_in.odb (a copy of 6_final.odb) with its extracted SPEF at every corner and repairs setup
-# at ECO_SETUP_MARGIN ps by moving cells on failing paths to a faster threshold voltage. The kit's
+# at ECO_SETUP_MARGIN ps by moving cells on failing paths to a faster threshold voltage, then moves the
+# drivers of pins over their slew limit to SL. The kit's
 # R, L and SL flavours of a cell share one layout, so no cell moves, no net changes and the routed
 # wires stand as they are: no rerouting is needed, and the extraction stays that of the final wires.
 # (The router, started on a routed database, routes every net again in its first pass, which at the
@@ -129,6 +130,55 @@ foreach round {1 2} {
     eco_slacks "after round $round"
     if {$undone_round == 0 || [worst_slack -corner slow -max] >= $::env(ECO_SETUP_MARGIN)} break
 }
+
+# Slew: the driver of each pin over its slew limit goes to SL, the kit's strongest flavour of the same
+# cell, where that master is not barred (T17: 11 drivers of the return data bus and two buffers, 0.6 to
+# 30 ps over the 320 ps limit at SS, all within it in SL). Up to two rounds; what remains is reported.
+source $::env(FLOW_DIR)/common/barred_masters.tcl
+proc slew_violators {file} {
+    report_check_types -max_slew -violators > $file
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    set found {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} { lappend found $pin }
+    }
+    if {[sta::max_slew_violation_count] > 0 && [llength $found] == 0} {
+        error "eco_vt: [sta::max_slew_violation_count] slew violations but no line of $file was read"
+    }
+    return [lsort -unique $found]
+}
+set slew_file $::env(REPORTS_DIR)/5_eco_vt_slew.rpt
+eco_line "pins over the slew limit, before" [sta::max_slew_violation_count]
+foreach round {1 2} {
+    set slew_swaps 0
+    foreach name [slew_violators $slew_file] {
+        set pin [get_pins $name]
+        if {$pin eq ""} continue
+        # The driver: the pin's own cell for an output, else the driver of the pin's net
+        if {[get_property $pin direction] ne "output"} {
+            set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+            if {[llength $drivers] != 1} continue
+            set pin [lindex $drivers 0]
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set old [[$inst getMaster] getName]
+        if {[flavour $old] in {"" SL}} continue
+        set target [$db findMaster "[stem $old]_ASAP7_75t_SL"]
+        if {$target eq "NULL"} continue
+        $inst swapMaster $target
+        if {[llength [barred_masters [list $inst] $::env(DONT_USE_CELLS) {}]]} {
+            $inst swapMaster [$db findMaster $old]
+            continue
+        }
+        incr slew_swaps
+    }
+    eco_line "slew round $round: drivers to SL" $slew_swaps
+    if {$slew_swaps == 0} break
+}
+eco_line "pins over the slew limit, after" [sta::max_slew_violation_count]
+
 foreach inst [$block getInsts] {
     set old [dict get $masters [$inst getName]]
     set new [[$inst getMaster] getName]

@@ -46,39 +46,47 @@ strip_report:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/top/strip_report.tcl RUN_LOG_NAME_STEM=strip_report
 
 # Timing ECO on the routed top, against its own extraction, in a variant of its own whose results are
-# in $(ECO_RESULTS); the variant then runs the flow's report and GDS steps.
-# ECO_MODE=vt (the default, eco_vt.tcl): setup repair by threshold-voltage swap alone, so that no cell
-# moves and no net is rerouted.
-# ECO_MODE=full (eco_timing.tcl): repairs slew, capacitance, setup and hold with sizing and buffers,
-# and reroutes the nets it touched and those of the cells beside them. The router's first pass then
-# routes every net again, so at the top this takes about as long as the route. With ECO_DRY_RUN=1 it
-# stops before rerouting and writes no database.
+# in $(ECO_RESULTS); the variant runs the flow's report step after each ECO step and the GDS step at
+# the end. ECO_MODE lists the steps, in order; the first reads the final database of the variant
+# ECO_FROM (base, the routed top, by default), each later one the step before it.
+# full (eco_timing.tcl): repairs slew, capacitance, setup and hold with sizing and buffers, buffers long
+# gated clock nets, and reroutes the nets it touched and those of the cells beside them. The router's
+# first pass then routes every net again, so at the top this takes about as long as the route. With
+# ECO_DRY_RUN=1 it stops before rerouting and writes no database.
+# vt (eco_vt.tcl): setup repair by threshold-voltage swap, then the drivers of pins over their slew
+# limit to SL; no cell moves and no net is rerouted.
+# The top's final stage is "full vt" (T17 and T18). ECO_FROM=eco ECO_MODE=vt runs the second step alone
+# on an existing ECO variant.
 ECO_RESULTS = $(WORK_HOME)/results/asap7/lompoc_dae/eco
-ECO_MODE ?= vt
+ECO_MODE ?= full vt
+ECO_FROM ?= base
 ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 10
 ECO_SLEW_MARGIN ?= 10
 ECO_CAP_MARGIN ?= 10
 ECO_CLOCK_REACH ?= 30
 ECO_CLOCK_BUFFER ?= BUFx4_ASAP7_75t_L
 ECO_NEIGHBOUR_HALO ?= 0.3
 ECO_ROUTE_TRIES ?= 4
-ECO_SCRIPT_vt = eco_vt.tcl
-ECO_SCRIPT_full = eco_timing.tcl
+ECO_FROM_DIR = $(WORK_HOME)/results/asap7/lompoc_dae/$(ECO_FROM)
+ECO_ARGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
+	ECO_NEIGHBOUR_HALO=$(ECO_NEIGHBOUR_HALO) ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES)
 eco: finish
-	test -n "$(ECO_SCRIPT_$(ECO_MODE))" || { echo "eco: ECO_MODE is vt or full, not $(ECO_MODE)"; exit 1; }
+	for mode in $(ECO_MODE); do \
+	  case $$mode in vt|full) ;; *) echo "eco: ECO_MODE lists vt and full, not $$mode"; exit 1 ;; esac; done
 	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
-	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/5_eco_in.spef
-	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/common/$(ECO_SCRIPT_$(ECO_MODE)) \
-		RUN_LOG_NAME_STEM=5_eco_$(ECO_MODE) \
-		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
-		ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
-		ECO_NEIGHBOUR_HALO=$(ECO_NEIGHBOUR_HALO) ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES)
-	$(if $(filter 1,$(ECO_DRY_RUN)),,$(ORFS) FLOW_VARIANT=eco do-finish)
+	test -f $(ECO_FROM_DIR)/6_final.odb || { echo "eco: no $(ECO_FROM_DIR)/6_final.odb"; exit 1; }
+	if [ "$(ECO_FROM)" != eco ]; then cp $(ECO_FROM_DIR)/1_2_yosys.v $(ECO_FROM_DIR)/1_2_yosys.sdc $(ECO_RESULTS)/; fi
+	from=$(ECO_FROM_DIR); for mode in $(ECO_MODE); do \
+	  for ext in odb sdc spef; do cp $$from/6_final.$$ext $(ECO_RESULTS)/5_eco_in.$$ext.new || exit 1; done; \
+	  for ext in odb sdc spef; do mv $(ECO_RESULTS)/5_eco_in.$$ext.new $(ECO_RESULTS)/5_eco_in.$$ext; done; \
+	  script=$(FLOW_DIR)/common/eco_timing.tcl; [ $$mode = vt ] && script=$(FLOW_DIR)/common/eco_vt.tcl; \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$$script RUN_LOG_NAME_STEM=5_eco_$$mode $(ECO_ARGS) || exit 1; \
+	  [ "$(ECO_DRY_RUN)" = 1 ] && exit 0; \
+	  $(ORFS) FLOW_VARIANT=eco do-finish || exit 1; \
+	  from=$(ECO_RESULTS); done
 	$(if $(filter 1,$(ECO_DRY_RUN)),,$(ORFS) FLOW_VARIANT=eco do-gds)
 
 eco-image:
