@@ -1,4 +1,6 @@
 # Partition and top flows on ORFS: make DESIGN=lompoc_partition place
+# The flow's own stages run one at a time (-j1): under a parallel parent make, its floorplan step
+# raced its own SDC rule (2_1_floorplan.sdc, "No rule to make target").
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 REPO_DIR := $(abspath $(FLOW_DIR)/..)
@@ -10,7 +12,7 @@ LOGS = $(WORK_HOME)/logs/asap7/$(DESIGN)/base
 
 include $(FLOW_DIR)/common/asap7_cells.mk
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f Makefile \
 	DESIGN_CONFIG=$(FLOW_DIR)/$(DESIGN)/config.mk \
 	FLOW_DIR=$(FLOW_DIR) REPO_DIR=$(REPO_DIR) WORK_HOME=$(WORK_HOME) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"

@@ -8,7 +8,7 @@ NUM_CORES ?= 4
 include $(FLOW_DIR)/common/asap7_cells.mk
 
 # DONT_USE_CELLS goes on the command line because the platform overwrites it.
-ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/top/config.mk WORK_HOME=$(WORK_HOME) \
+ORFS = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/top/config.mk WORK_HOME=$(WORK_HOME) \
   FLOW_DIR=$(FLOW_DIR) REPO_DIR=$(REPO_DIR) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE_CELLS)' \
   $(ORFS_ARGS)
 
