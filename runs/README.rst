@@ -237,12 +237,55 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - 0
      - 46,648 at global route; 482,035 um of wire
      - 9cf30f3
+   * - T14 whole sign-off
+     - top, T14 with its flavour-swap ECO
+     - ``signoff run`` in full: SIGNOFF FAIL, 26 checks pass; slack, electrical, clocks and record fail
+       (runs/top_t13.rst)
+     - +10.8 (sign-off)
+     - 0
+     - -4.71 (FF, 12 endpoints)
+     - 0
+     - 0 (drc and routing pass)
+     - 
+     - 9cf30f3
+   * - T15
+     - top, full ECO on T14 (sizing, buffers, 10 ps hold margin, reroute), cells not barred
+     - ECO route 13,900 to 0 violations in 52 min 37 s; finish
+     - -28.96 (finish report, through two HB1xp67 the ECO chose)
+     - -118.1
+     - no violation (FF)
+     - 0
+     - 0
+     - 498 added, 140 resized
+     - d7b938c's parent
+   * - T17
+     - top, full ECO on T14 with the flow's barred cells and one clock-gate buffer
+     - ECO route 13,802, 371, 2, 0; finish; whole sign-off stopped when the machine's session ended
+       (slack passed, electrical failed on 11 slew pins)
+     - +14.27 (finish report)
+     - 0
+     - no violation (FF)
+     - 0
+     - 0
+     - 499 added, 140 resized
+     - 089222e
+   * - T18
+     - top, flavour-swap step (slew drivers to SL) on T17
+     - lost with the machine's build cache before it ended
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1ce25aa
 
 Records: `B5: the partition rebuilt and signed off <partition_b5.rst>`_, `T8: the top with delay chains for hold <top_t8.rst>`_, `T9: the kit's hold buffers <top_t9.rst>`_,
 `T10: the top's straps at the partition's pitch <top_t10.rst>`_,
 `T11 and T12: the top's grid for the register files, global-route capacity and a taller strip <top_t11.rst>`_,
 `T12's full route, T10's slack gap and the timing ECO <top_t12.rst>`_,
 `T13: the route with a 5 ps hold margin, and a timing ECO that needs no rerouting <top_t13.rst>`_,
+`T15 to T18: the full ECO on T14's routed top <top_t15.rst>`_,
 `own checks on B5 <own_checks.rst>`_, `T5 and T6: the top's clock tree and routing <top_routed.rst>`_, `B4 hold ECO <partition_eco.rst>`_,
 `own checks on B4 <own_checks_b4.rst>`_, `B1 to B4: partition to GDS and its sign-off <partition_routed.rst>`_, `T1 to T3: first top-level placements <top_first_place.rst>`_,
 `T4: top placed against a timed view <top_place_timed.rst>`_, `P1 and P2: first partition placement and the queue depth <partition_first_place.rst>`_,

@@ -1,4 +1,4 @@
-Top T15 and T16: the timing ECO that sizes, buffers and reroutes, on T14's routed top
+Top T15 to T18: the timing ECO that sizes, buffers and reroutes, on T14's routed top
 ===================================================================================
 
 T14's routed top (runs/top_t13.rst) met setup in sign-off (+10.8 ps after its flavour-swap ECO) but
@@ -47,4 +47,41 @@ barred master (hold repair's delay cells, HOLD_DELAY_CELLS, apart). T15 is not s
 T16: the same ECO with the flow's barred cells
 ----------------------------------------------
 
-Started from T14's final database with the corrected scripts, same settings; figures to follow.
+Started from T14's final database with the corrected scripts, same settings. It was stopped during its
+detailed route in favour of T17, which adds the clock-gate buffer below; it gave no figures.
+
+T17: full ECO with a buffer on long clock-gate nets, flow of 089222e
+------------------------------------------------------------------
+
+T14's whole sign-off run failed ``clocks`` on one pin: u_store_buffer.g_receive[3].first_data_q[127]/CLK
+at 79.155 ps of clock slew at TT against 60, driven alone by its clock gate from 63.6 um away. The
+placement step's gate cloning (flow/common/clone_clock_gates.tcl) copies a gate into each 20 um region
+of its registers but leaves the original where it stood, so a gate whose registers all moved away drives
+one long wire. The full ECO now puts a clock buffer (ECO_CLOCK_BUFFER, BUFx4) half way along any
+clock-gate output net that reaches more than ECO_CLOCK_REACH (30 um) from its gate. Same margins as T15
+(setup and hold 10 ps, slew and capacitance 10%).
+
+From T14's final database: one clock buffer (the net above), 499 cells added and 140 resized, 7,140 nets
+rerouted; the detailed route went from 13,802 violations after its first pass to 371, 2 and 0. The
+flow's finish step on it: setup +14.27 ps at SS, no setup or hold violation, no capacitance violation,
+and 11 pins over the slew limit at SS (worst _37196_/Y at 350 ps against 320): the inverters (INVx3 and
+INVx4) that drive the return data bus to the partitions, and two BUFx2 placement buffers
+(place9354, place9356). The target checks: the same two clock-latency rows fail as on T14 (-37.2 and
+-39.5 ps at SS for u_partition0 and u_partition1). A whole sign-off run on it was stopped by the end
+of the machine's session; before that its slack check had passed (36 of 36 items) and electrical had
+failed on the same 11 slew pins.
+
+A trial on T17's final database showed that moving those 11 drivers to their SL flavour, which shares
+the layout, leaves no pin over its slew limit and setup at +14.27 ps. The flavour-swap ECO step
+(flow/common/eco_vt.tcl) now does that after its setup rounds: the driver of every pin that
+``report_check_types -max_slew -violators`` lists goes to SL unless that master is barred, for up to
+two rounds, and the report gives the count before and after.
+
+T18: the flavour-swap step on T17
+---------------------------------
+
+``make -C flow/top eco ECO_FROM=eco ECO_MODE=vt`` on a copy of T17's work folder. It was running when
+the machine was replaced, and its work folder was lost with the machine's cache; it gave no figures.
+The top's final stage is now the full ECO followed by the flavour-swap step (ECO_MODE "full vt", the
+default), which T19 runs from RTL.
+

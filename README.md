@@ -18,40 +18,36 @@ the design review in [doc/design_review.rst](doc/design_review.rst). Runs and th
 ## Targets and results
 
 The partition is **signed off**: `signoff run signoff/lompoc_partition.toml` gives SIGNOFF PASS on the
-routed partition (run B5, rebuilt from RTL with 20 ps of planned hold margin; 28 checks passed, record included). The top is **not signed
-off**: its detailed route has not converged. T10 (56 um strip) was routed with the first pass alone (23,111
-violations left), so that the top got a GDS and a whole `signoff run`, each miss with its figure: SIGNOFF FAIL
-(23 checks pass), failing slack (setup -120.3 ps at SS; hold met), electrical, lvs, routing and drc as the
-unrepaired violations make it, ir (3.28% and 4.31% against 2.0%) and record (runs/top_t10.rst). The grid and the
-register-file copies' place were then changed for the drop (the flow's own estimate: 1.37% and 1.86%, T11a), global
-routing was given the capacity that T10's route showed, and the strip was raised to 64 um (T12: its router's first pass leaves 19,262
-violations against T10's 23,111; runs/top_t11.rst). The new grid's drop is an estimate until a routed top is measured by sign-off.
-T13 (T12's placement with a 5 ps hold margin, 46,648 cells) had 226 violations left after five passes
-and five hours. **T14, T13's global route with the clock nets at the default routing rule, routes with no
-violations in 48 min on 14 threads** (runs/top_t13.rst). With its timing ECO, a partial sign-off run
-(slack, ir, power, electrical) gives setup +10.8 ps (met), hold -4.71 ps at FF on 12 endpoints, IR
-1.932% (met, limit 2.0%) and 173 slew pins over their limit; the rest of `signoff run` is not yet run on it.
-The top's final stage is now a timing ECO by flavour swap alone, which changes no wire; on T10's routed
-top, sign-off's slack check gives setup -19.6 ps after it, against -120.3 ps before.
+routed partition (run B5, rebuilt from RTL with 20 ps of planned hold margin; 28 checks passed, record
+included). The top is **not signed off**. Its detailed route converges since T14 (0 violations in 48 min on 14
+threads, runs/top_t13.rst), and the whole `signoff run signoff/lompoc_dae.toml` on T14 with its flavour-swap
+ECO gave SIGNOFF FAIL with 26 checks passed (drc, lvs, routing, ir at 1.932% against 2.0%, power, gatesim,
+bench, coverage, mutants, levels and the rest) and four failed: slack (setup +10.8 ps met, hold -4.71 ps at
+FF on 12 endpoints), electrical (173 slew and 6 capacitance pins at SS), clocks (one register at 79.2 ps of
+clock slew against 60) and record (the run used a copy of the configuration). The full ECO, which sizes,
+buffers and reroutes, now repairs those: on T14 it gave T17, whose finish report has no setup or hold
+violation (setup +14.27 ps) and 11 slew pins, which its flavour-swap step now moves to SL
+(runs/top_t15.rst). T17's work folder was lost with the machine's build cache before its whole sign-off
+run ended; T19 rebuilds both levels from RTL with this flow.
 Figures name the run (see [runs/](runs/README.rst)) and the commit they came from.
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
 | clk 1.176 ns at SS with 5% OCV, 35 ps setup and 10 ps hold uncertainty, partition | setup +65.0 ps (SS), hold +17.3 ps (FF), extracted, SIGNOFF PASS | B5, 82500f9 (recorded 35958ce) |
-| the same, top | sign-off on T14 with its ECO: setup +10.8 ps (SS), hold -4.71 ps (FF, 12 endpoints, **miss**) | T14 (9cf30f3) |
-| Static IR drop, 1.0% partition and 2.0% top | partition 0.78%; top 1.932% in sign-off on T14 (new grid); T10's grid had 3.28% and 4.31% | B5, T14 (9cf30f3), T10 |
+| the same, top | whole sign-off on T14 with its flavour-swap ECO: setup +10.8 ps (SS), hold -4.71 ps (FF, 12 endpoints, **miss**); T17 (full ECO) finish report: setup +14.27 ps, no hold violation | T14 (9cf30f3), T17 (089222e) |
+| Static IR drop, 1.0% partition and 2.0% top | partition 0.78%; top 1.932% in the whole sign-off run on T14 (ir passes) | B5, T14 (9cf30f3) |
 | Partition utilization 54% | 53.9% placed, 65.5% routed | B5 |
 | Outline about 2.5 to 1, channels at most 12 um | 378.432 x 162.54 um (2.33 to 1), 61,510 um2, channels 6.05 um; T8 to T11: 378.432 x 153.9 um (2.46 to 1) | T12 floorplan |
 | Reserved third of M7 | 8 bands, 1,972 of 5,913 M7 tracks (33.4%), blocked to the top's wires | T8 floorplan |
-| Clock: top registers against the partitions' boundary registers | -12.5 ps (SS), -3.6 ps (FF), clock-tree estimates | T8 |
+| Clock: top registers within 30 ps of the partitions' boundary registers | extracted, SS: -37.6 and -40.0 ps against u_partition0 and 1 (**miss**), -25.0 and -24.3 ps against 2 and 3; FF within | T14 (9cf30f3) |
 | SLVT at most 35% of cells | partition 2.2%; top 6.2% placed (T6) | B5, T6 |
 | Partition size (estimate 26,000 cells, depth 4 to 8 nearest it) | depth 8: 24,035 synthesized, 34,815 routed | B5 |
 | Top logic size (estimate 17,000 cells) | 34,468 synthesized (partitions and memories included as cells) | T8 |
 | Load requests and returns a cycle, at least 0.99 | 1.000 and 1.000 | bench workload, c137047; B5 |
 | Bench, coverage, mutants (signoff) | pass at both levels, coverage 100% of lines and branches | 82500f9 (top), B5 (partition) |
-| Layer RC within 10% of extraction on 90% of nets over 20 um | partition 64.3%, top 37.3% (one-pass route) with the fitted table (**miss**) | B5, T10 |
-| 500 worst endpoints within 25 ps of sign-off slack | partition max 23.2 ps; top 310 of 500 outside, max 195.4 ps, one-pass route (**miss**) | B5, T10 |
-| Setup margins at most 4% a stage, none at sign-off | partition 0, 35, 23, 0 ps; top 0, 35, 0, 0 ps | B5, T10 |
+| Layer RC within 10% of extraction on 90% of nets over 20 um | partition 64.3%, top 44.1% with the fitted table (**miss**) | B5, T14 |
+| 500 worst endpoints within 25 ps of sign-off slack | partition max 23.2 ps; top 28 of 500 outside, max 83.9 ps (**miss**) | B5, T14 |
+| Setup margins at most 4% a stage, none at sign-off | partition 0, 35, 23, 0 ps; top 0, 35, 0, 0 ps, ECO 10 ps | B5, T17 |
 
 ## What is closed and what is open
 
@@ -60,39 +56,27 @@ full RTL of both levels; the self-checking testbench (12 runs, all pass); the te
 constraints for the `func` and `shift` modes at both levels; the partition from RTL to a signed-off GDS
 with its views for the top (B5); the project's own checks on the partition (four-state and scan-shift
 simulations, flat timing, slack correlation, stage margins, target checks), each with a self-test; the
-top's constraints (T6's unconstrained strand bits are driven by the top, and `signoff run --early` on
-T8's global route passes `constrained`); the top's scan chains (shift passes on T8's global-routed netlist);
-CI.
+top's constraints (`signoff run --early` passes `constrained`); the top routed to GDS with no routing
+violation and a whole sign-off run recorded (T14); the top's scan chains (shift passes at 100 MHz on T14's
+final netlist, 20 chains); the top's IR drop (1.932% in sign-off, T14); CI.
 
-Open, with their reasons in [signoff/pending](signoff/pending):
+Open, with their reasons and figures in [signoff/pending](signoff/pending):
 
-- The top's detailed route converges since T14 (0 violations, 48 min on 14 threads): the tree builder's
-  double-spacing rule on 1,297 clock nets, most of them the gated clock regions' nets in the densest
-  rows, had held T12 and T13 at 74 and 226 violations after five to six hours (runs/top_t12.rst,
-  runs/top_t13.rst); the detailed route now draws clock nets at the default rule
-  (flow/top/pre_detail_route.tcl). The router writes its database only when it ends, and a route cannot
-  be carried on from a routed database: there the router's first pass routes every net again.
-- The top's setup at sign-off on T10's one-pass route (-120.3 ps) was 159 ps worse than at global route. On
-  its worst path the clock arrivals agree within 8 ps and the gap is in long and high-fanout data nets,
-  whose extracted wires exceed the global-route estimate (runs/top_t12.rst). Any ECO that adds or moves
-  cells after routing costs the top a new route, since the router's first pass on a routed database routes
-  every net again (runs/top_t13.rst). The top's timing ECO (`make -C flow/top eco`, flow/common/eco_vt.tcl)
-  therefore only swaps cells between the kit's R, L and SL flavours, which share one layout: no wire
-  changes. On T10's routed top it took setup from -120.3 to -19.6 ps (201 cells to SL; five endpoints
-  still short). It now runs in `make signoff`, and the top's sign-off reads its variant.
-- The top's IR drop: sign-off measured 3.28% (VDD) and 4.31% (VSS) on T10's grid, against 2.0%, at the register
-  files, to which sign-off gives 6.7 and 5.7 mW (the specification's 2.0 and 1.0 mW on top of the Liberty view's
-  own power). The flow's own estimate (`make -C flow/top ir-probe`), which reproduces T10's sign-off figure within
-  0.01 points, gives 1.37% and 1.85% for the new grid (denser M8/M9 mesh and M7 pairs, macro straps, the copies
-  out from under the cluster's M7 bands) on T12's placed top; sign-off has not yet measured it.
-- Flat timing of both levels on the one-pass route fails at func SS (setup -120.3 ps) and passes at FF
-  and in shift; the top's slack correlation on it misses (310 of 500 endpoints outside 25 ps, max 195.4 ps).
-- The top's timing after global routing (T10): setup +18.6 ps, hold +14.4 ps, with delay chains in front of
-  the short endpoints (flow/top/hold_chains.tcl) and hold repair for those where a chain would cost too
-  much setup. A hold ECO after detailed routing was tried on the partition and dropped: its router
-  reported 397,007 violations in its first pass for 142 new cells (runs/top_t10.rst).
-- The layer RC target is missed (partition 64.3%, top 37.3% on the one-pass route, against 90%), since the spread between global and detailed route
-  lengths is beyond what a layer table can absorb.
+- The top's hold (-4.71 ps at FF on 12 endpoints), slew (173 pins at SS) and one register's clock slew in
+  T14's whole sign-off run. The full ECO (`make -C flow/top eco`, flow/common/eco_timing.tcl) repairs
+  slew, capacitance, setup and hold with sizing and buffers, buffers clock-gate nets that reach over
+  30 um, and reroutes; its flavour-swap step (flow/common/eco_vt.tcl) then moves slow drivers to SL
+  without touching a wire. T17 (full ECO on T14) met setup and hold in the flow's finish report and left
+  11 slew pins, which the swap step clears in a trial. No whole sign-off run on the repaired top has
+  ended yet (runs/top_t15.rst).
+- Any ECO that adds or moves cells after routing costs the top a new route (about 50 minutes), since the
+  router's first pass on a routed database routes every net again (runs/top_t13.rst).
+- The top's registers sit 37.6 and 40.0 ps below the boundary registers of u_partition0 and u_partition1
+  at SS once extracted, against 30 ps (T14); the tree stage balances them at placement parasitics.
+- Flat timing of both levels on T14 fails hold at FF by the same 4.7 ps as sign-off, and passes setup
+  (+10.8 ps at SS); the top's slack correlation misses (28 of 500 endpoints outside 25 ps, max 83.9 ps).
+- The layer RC target is missed (partition 64.3%, top 44.1% against 90%), since the spread between global
+  and detailed route lengths is beyond what a layer table can absorb.
 - The top logic is twice its size estimate (34,468 cells against 17,000), within the size check's 1.5 times
   the locked 34,000. The receive queues, store buffer and wait buffer are flops.
 - Mutants that survive: the top's receive-queue slot select (no port difference, not proved by the tool), the
@@ -102,6 +86,10 @@ Open, with their reasons in [signoff/pending](signoff/pending):
 - The guarantee of deadlock freedom holds for programs that follow the program and slot rules in the
   specification; the models show programs outside them that deadlock.
 - Timing figures that involve the fakeregfile macros rest on their typical-only view and are estimates.
+- Design weaknesses found on the way: the placement step's clock-gate cloning leaves the original gate
+  where it stood, so a gate whose registers all moved away drives one long wire (T14; the full ECO's clock
+  buffer mends it after routing); u_pipe's m1 and w1 registers, clocked through gated branches, carry most
+  of the top's global-route-to-sign-off slack error.
 
 ## RTL freeze
 
@@ -134,8 +122,9 @@ damaged database), and `signoff run --early` at both levels.
 
 Other targets: `make bench`, `make model` (outside CI, about 5 minutes), `make partition`, `make top`,
 `make check`. `make -C flow/top eco` runs the timing ECO on the routed top in a variant of its own
-(results/asap7/lompoc_dae/eco): flavour swaps alone by default, or with `ECO_MODE=full` the ECO that
-sizes, buffers and reroutes (with `ECO_DRY_RUN=1` that one stops before rerouting).
+(results/asap7/lompoc_dae/eco): by default the full ECO that sizes, buffers and reroutes, then the
+flavour-swap step that changes no wire (`ECO_MODE="full vt"`); `ECO_FROM=eco ECO_MODE=vt` runs the second
+step alone on an existing variant, and `ECO_DRY_RUN=1` stops the full ECO before rerouting.
 
 `make signoff` (outside CI, several hours) builds the partition from RTL to GDS and writes its views, runs
 `signoff` on it, builds the top against those views to GDS with its timing ECO, runs `signoff` on the
