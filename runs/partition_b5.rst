@@ -47,3 +47,20 @@ Cells, area, utilization          34,815 placed, 4,449.5 um2, 65.5%
 
 Against B4 the hold margin grew from +2.3 to +17.3 ps, at the cost of 2,500 more hold buffers (the area
 went from 4,260 to 4,450 um2) and 47 ps of setup slack, which stays positive at every corner.
+
+B6: B5 rebuilt on a new machine
+-------------------------------
+
+The machine's build cache was empty, so ``make partition-gds`` rebuilt the partition from RTL with B5's
+flow and configuration (unchanged since 82500f9), on 14 threads instead of 8 (``NUM_CORES=14``). The first
+try stopped in the floorplan step: under the parent make's ``-j4`` the flow's own make raced its SDC
+rule ("No rule to make target 2_1_floorplan.sdc"); the flow's stages now run with ``-j1`` (7be8c90).
+
+The detailed route gave B5's counts exactly (9,044, 1,076, 748, 14, 3, 3, 0) in 22 min 4 s; synthesis to
+views took 45 minutes. ``signoff run signoff/lompoc_partition.toml -j 4`` (build/signoff/lompoc_partition,
+11 minutes beside the top's synthesis and placement)::
+
+    SIGNOFF PASS lompoc_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+``record`` passed 20 of 20 items against runs/signoff.csv: B6's figures are B5's (setup +65.0 ps,
+hold +17.3 ps, cell area 4,449.5 um2, wire length 174,450 um, 17.094 mW).
