@@ -121,7 +121,7 @@ floorplan_job() {
 }
 
 clock_job() {
-    local job=$1 design=$2 corner=$3 odb=$4 spef=$5 design_sdc=$6 design_config=$7 limit=$8
+    local job=$1 design=$2 corner=$3 odb=$4 spef=$5 design_sdc=$6 design_config=$7 limit=$8 undriven=${9:-0}
     local libs
     libs=$(setting "${corner}_LIB_FILES" "$design_config")
     if [ -z "$libs" ]; then echo "no $corner Liberty list from $(short "$design_config")" > "$logs/$job.why"; return; fi
@@ -129,7 +129,7 @@ clock_job() {
     [ "$spef" != estimate ] && inputs+=("$spef")
     if why=$(missing "${inputs[@]}"); then echo "$why" > "$logs/$job.why"; return; fi
     openroad_job "$job" "$limit" "$scripts/clock.tcl" TARGET_LEVEL="$design" TARGET_ODB="$odb" TARGET_SPEF="$spef" \
-        TARGET_SDC="$design_sdc" TARGET_LIBS="$libs"
+        TARGET_SDC="$design_sdc" TARGET_LIBS="$libs" TARGET_UNDRIVEN_CLOCK="$undriven"
 }
 
 # Start the jobs
@@ -157,8 +157,12 @@ if [ "$stage" != placed ] && wanted clock; then
     partition_sdc=$repo/constraints/lompoc_partition.sdc
     for corner in SLOW FAST; do
         if [ "$level" = top ]; then
+            # The partition as the top drives it: no driving cell on its clock port, since the top's
+            # pin arrival already holds the trunk buffer that drives it (with the partition's own BUFx2
+            # counted as well, T14 read about 28 ps too early against the boundary)
             clock_job "clock_partition_$corner" partition "$corner" "$partition_results/6_final.odb" \
-                "$partition_results/6_final.spef" "$partition_sdc" "$partition_config" 1800
+                "$partition_results/6_final.spef" "$partition_sdc" "$partition_config" 1800 \
+                "${TARGET_PARTITION_UNDRIVEN:-1}"
             clock_job "clock_top_$corner" top "$corner" "$clock_odb" "$clock_spef" "$sdc" "$config" 3600
         else
             clock_job "clock_partition_$corner" partition "$corner" "$clock_odb" "$clock_spef" "$sdc" "$config" 1800
@@ -371,11 +375,13 @@ if wanted clock && [ "$stage" != placed ]; then
             continue
         fi
         clock_rows "clock_top_$corner" "Top" "$label"
-        clock_rows "clock_partition_$corner" "Partition (own run)" "$label"
+        clock_rows "clock_partition_$corner" "Partition (own run, clock port undriven)" "$label"
 
         # The top's registers against the partitions' boundary registers
         problem=$(trouble "clock_top_$corner" "^figure done")
         [ -z "$problem" ] && problem=$(trouble "clock_partition_$corner" "^figure done")
+        [ -z "$problem" ] && ! grep -q "^figure undriven_clock" "$logs/clock_partition_$corner.log" 2>/dev/null &&
+            problem="the partition was measured with its clock port driven"
         read -r _ top_mean _ <<< "$(figure "clock_top_$corner" insertion)"
         read -r _ partition_mean _ <<< "$(figure "clock_partition_$corner" insertion)"
         pins=$(sed -n 's/^figure partition_pin //p' "$logs/clock_top_$corner.log" 2>/dev/null)

@@ -13,7 +13,25 @@ foreach path $inputs {
 foreach lib $::env(TARGET_LIBS) { read_liberty $lib }
 read_db $::env(TARGET_ODB)
 set ::env(SIGNOFF_MODE) func
-read_sdc $::env(TARGET_SDC)
+# TARGET_UNDRIVEN_CLOCK=1: the constraints' driving cells are left out, as when the partition is
+# measured for the top, whose own trunk buffer drives the partition's clock pin and is counted in the
+# pin's arrival. The partition's own constraints put a BUFx2 on every input, the clock too.
+if {[info exists ::env(TARGET_UNDRIVEN_CLOCK)] && $::env(TARGET_UNDRIVEN_CLOCK)} {
+    set source [open $::env(TARGET_SDC)]
+    set text [read $source]
+    close $source
+    set kept [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\s}]
+    if {[llength $kept] == [llength [split $text \n]]} { puts "error no set_driving_cell line in $::env(TARGET_SDC)"; exit 1 }
+    set copy_name [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] clock_undriven_[pid].sdc]
+    set copy [open $copy_name w]
+    puts $copy [join $kept \n]
+    close $copy
+    read_sdc $copy_name
+    file delete $copy_name
+    puts "figure undriven_clock"
+} else {
+    read_sdc $::env(TARGET_SDC)
+}
 
 # Extracted parasitics, or before routing the platform's layer RC on placement estimates
 if {$estimate} {

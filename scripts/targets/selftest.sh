@@ -1,7 +1,7 @@
 #!/bin/bash
 # Each target check must fail on a damaged copy of a good database: selftest.sh [partition|top]
 # Damaged copies go under /tmp/targets/selftest. The top's cases take its placed database (TOP_PLACED), and
-# the clock case its routed one.
+# the routed cases (M7 wiring, clock) the routed top that the check reads (TOP_FINAL, the ECO's variant).
 
 set -uo pipefail
 repo=$(cd "$(dirname "$0")/../.." && pwd)
@@ -10,6 +10,8 @@ levels=${1:-partition top}
 partition_results=$(realpath -ms "${PARTITION_RESULTS:-build/flow/lompoc_partition/results/asap7/lompoc_partition/base}")
 top_results=$(realpath -ms "${TOP_RESULTS:-build/flowtop/results/asap7/lompoc_dae/base}")
 top_placed=$(realpath -ms "${TOP_PLACED:-$top_results}")
+# The routed top that the target check reads is the timing ECO's variant
+top_final=$(realpath -ms "${TOP_FINAL:-build/flowtop/results/asap7/lompoc_dae/eco}")
 work=/tmp/targets/selftest
 rm -rf "$work"
 mkdir -p "$work"
@@ -108,13 +110,13 @@ if [[ " $levels " == *" top "* ]]; then
     # The first reserved band is the middle third of the first of eight periods, 1/24 to 2/24 of the width.
     if damaged m7_band "$top_placed" 3_place.odb m7_wire DAMAGE_X_FRACTION=0.0625; then
         ln -sf 3_place.odb "$work/m7_band/results/6_final.odb"
-        expect m7_band FAIL "Top signal wiring on M7 inside the bands" top routed bands TOP_RESULTS "$work/m7_band/results"
+        expect m7_band FAIL "Top signal wiring on M7 inside the bands" top routed bands TOP_FINAL "$work/m7_band/results"
     else
         echo "FAIL  m7_band: no damaged database ($work/m7_band/damage.log)"; misses=$((misses + 1))
     fi
     if damaged m7_outside "$top_placed" 3_place.odb m7_wire DAMAGE_X_FRACTION=0.02; then
         ln -sf 3_place.odb "$work/m7_outside/results/6_final.odb"
-        expect m7_outside PASS "Top signal wiring on M7 inside the bands" top routed bands TOP_RESULTS "$work/m7_outside/results"
+        expect m7_outside PASS "Top signal wiring on M7 inside the bands" top routed bands TOP_FINAL "$work/m7_outside/results"
     else
         echo "FAIL  m7_outside: no damaged database ($work/m7_outside/damage.log)"; misses=$((misses + 1))
     fi
@@ -132,20 +134,29 @@ if [[ " $levels " == *" top "* ]]; then
     fi
 
     # Until the top is routed, its clock-tree database with estimated wires stands in.
-    if [ -r "$top_results/6_final.odb" ] || [ ! -r "$top_results/4_cts.odb" ]; then
+    if [ -r "$top_final/6_final.odb" ] || [ ! -r "$top_results/4_cts.odb" ]; then
         clock_stage=routed
+        clock_source=$top_final
+        clock_variable=TOP_FINAL
         clock_database=6_final.odb
         clock_row="Top registers against u_partition0 boundary (SS)"
     else
         clock_stage=cts
+        clock_source=$top_results
+        clock_variable=TOP_RESULTS
         clock_database=4_cts.odb
         clock_row="Top registers against u_partition0 boundary (SS, CTS estimate)"
     fi
-    if damaged partition_clock "$top_results" $clock_database partition_clock; then
-        expect partition_clock FAIL "$clock_row" top $clock_stage clock TOP_RESULTS "$work/partition_clock/results"
+    if damaged partition_clock "$clock_source" $clock_database partition_clock; then
+        expect partition_clock FAIL "$clock_row" top $clock_stage clock $clock_variable "$work/partition_clock/results"
     else
         echo "FAIL  partition_clock: no damaged database ($(head -1 "$work/partition_clock/damage.log"))"; misses=$((misses + 1))
     fi
+
+    # The partition measured with its own driving cell on the clock port, which the top replaces with its
+    # trunk buffer: the comparison must refuse it rather than read the boundary late
+    expect clock_driven FAIL "Top registers against partition boundary (SS)" top $clock_stage clock \
+        TARGET_PARTITION_UNDRIVEN 0
 fi
 
 if [ $misses -gt 0 ]; then

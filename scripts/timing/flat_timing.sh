@@ -54,6 +54,11 @@ hold=$(sed -n 's/^worst hold slack \(-\?[0-9.]*\) ps.*/\1/p' "$FLAT_REPORT" 2>/d
 [ -n "$setup" ] && [ -n "$hold" ] || failed+=("no worst slack line in $FLAT_REPORT")
 [ "$(grep -c "slack (" "$FLAT_REPORT" 2>/dev/null || true)" -ge 2 ] || failed+=("no path with a slack line in $FLAT_REPORT")
 grep -q "The 20 worst hold paths across" "$FLAT_REPORT" 2>/dev/null || failed+=("no boundary section in $FLAT_REPORT")
+if [ "$level" = top ]; then
+    # Reported, not judged here (the target check judges the latency match); it must be there.
+    [ "$(grep -c "^clock latency difference, top minus u_partition" "$FLAT_REPORT" 2>/dev/null || true)" = 4 ] ||
+        failed+=("no clock latency for each of the four partitions in $FLAT_REPORT")
+fi
 # Sign-off wants no negative slack, and neither does the flat run.
 for check in "setup:$setup" "hold:$hold"; do
     value=${check#*:}
@@ -61,6 +66,7 @@ for check in "setup:$setup" "hold:$hold"; do
 done
 
 echo "flat $level $mode $corner: setup WNS ${setup:-?} ps, hold WNS ${hold:-?} ps, $unannotated loaded nets unannotated"
+[ "$level" = top ] && grep "^clock latency" "$FLAT_REPORT" 2>/dev/null || true
 if [ ${#failed[@]} -gt 0 ]; then
     printf 'FAIL: %s\n' "${failed[@]}"
     exit 1

@@ -74,6 +74,45 @@ puts $report "worst hold slack [format %.1f [worst_slack -min]] ps, TNS [format 
 puts $report ""
 close $report
 
+# Clock latency at the flops, flat: the top's own against each partition copy's, each register's
+# latency taken midway between its early and late rising arrival (as the target check takes it), so
+# that the derates do not show. The macros' clock pins are left out.
+if {$::env(FLAT_LEVEL) eq "top"} {
+    set groups [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[string match fakeregfile* [get_property $cell ref_name]]} continue
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late] ||
+            abs($early) > 1e6 || abs($late) > 1e6} continue
+        set name [get_full_name $cell]
+        set group top
+        if {[regexp {^(u_partition[0-3])/} $name -> partition]} { set group $partition }
+        dict lappend groups $group [expr {($early + $late) / 2.0}]
+    }
+    set report [open $::env(FLAT_REPORT) a]
+    puts $report "Clock latency at the flops, midway between early and late arrival"
+    if {![dict exists $groups top]} { puts $report "clock latency: no clocked top register" }
+    dict for {group values} $groups {
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        dict set means $group $mean
+        puts $report [format "clock latency %-13s %6d registers, mean %.1f ps" $group [llength $values] $mean]
+    }
+    if {[dict exists $groups top]} {
+        foreach partition {u_partition0 u_partition1 u_partition2 u_partition3} {
+            if {![dict exists $means $partition]} {
+                puts $report "clock latency: no clocked register in $partition"
+                continue
+            }
+            puts $report [format "clock latency difference, top minus %s %+.1f ps" $partition \
+                [expr {[dict get $means top] - [dict get $means $partition]}]]
+        }
+    }
+    puts $report ""
+    close $report
+}
+
 report_checks -path_delay max -format full_clock_expanded -digits 1 >> $::env(FLAT_REPORT)
 report_checks -path_delay min -format full_clock_expanded -digits 1 >> $::env(FLAT_REPORT)
 
