@@ -52,8 +52,13 @@ route: cts
 	$(ORFS) route
 
 # Fill, final report, 6_final.odb and the merged GDS
+# The flow's own finish target merges the GDS again on every call (its klayout check is phony), and the
+# new file differs in its header's date from the one that a sign-off run judged, so the top's levels
+# check then fails on it (T19). The GDS is merged only when it is missing or older than the final DEF.
 finish: route
-	$(ORFS) finish
+	$(ORFS) $(LOGS)/6_report.log $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc
+	if [ ! -f $(RESULTS)/6_final.gds ] || [ $(RESULTS)/6_final.def -nt $(RESULTS)/6_final.gds ]; then \
+	  $(ORFS) do-gds; fi
 
 # Hold ECO on the routed block
 # The flow repairs hold against estimated wires, and the extracted block came out a few ps short of

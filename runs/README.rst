@@ -279,6 +279,26 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - 
      - 
      - 1ce25aa
+   * - B6
+     - partition, B5's flow and configuration rebuilt from RTL on 14 threads
+     - GDS, whole sign-off run: SIGNOFF PASS, 28 checks, record within B5's figures
+     - +65.0 (extracted)
+     - 0
+     - +17.3 (FF)
+     - 0
+     - 0 (B5's route pass for pass)
+     - 34,815 / 4,449.5
+     - 82500f9's flow, run at 7be8c90
+   * - T19
+     - top, rebuilt from RTL against B6, full ECO then the flavour-swap step (T14's base, T17's ECO)
+     - GDS, whole sign-off run: SIGNOFF PASS, 29 checks, recorded (runs/top_t19.rst)
+     - +14.3 (sign-off)
+     - 0
+     - +1.8 (FF, shift)
+     - 0
+     - 0
+     - 44,026 / 6,989.5
+     - 1ce25aa's flow, run at 7be8c90
 
 Records: `B5: the partition rebuilt and signed off <partition_b5.rst>`_, `T8: the top with delay chains for hold <top_t8.rst>`_, `T9: the kit's hold buffers <top_t9.rst>`_,
 `T10: the top's straps at the partition's pitch <top_t10.rst>`_,
@@ -286,6 +306,7 @@ Records: `B5: the partition rebuilt and signed off <partition_b5.rst>`_, `T8: th
 `T12's full route, T10's slack gap and the timing ECO <top_t12.rst>`_,
 `T13: the route with a 5 ps hold margin, and a timing ECO that needs no rerouting <top_t13.rst>`_,
 `T15 to T18: the full ECO on T14's routed top <top_t15.rst>`_,
+`T19: both levels rebuilt, the top signed off <top_t19.rst>`_,
 `own checks on B5 <own_checks.rst>`_, `T5 and T6: the top's clock tree and routing <top_routed.rst>`_, `B4 hold ECO <partition_eco.rst>`_,
 `own checks on B4 <own_checks_b4.rst>`_, `B1 to B4: partition to GDS and its sign-off <partition_routed.rst>`_, `T1 to T3: first top-level placements <top_first_place.rst>`_,
 `T4: top placed against a timed view <top_place_timed.rst>`_, `P1 and P2: first partition placement and the queue depth <partition_first_place.rst>`_,

@@ -13,6 +13,7 @@ ORFS = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/top/config.mk WORK_
   $(ORFS_ARGS)
 
 RESULTS = $(WORK_HOME)/results/asap7/lompoc_dae/base
+LOGS = $(WORK_HOME)/logs/asap7/lompoc_dae/base
 
 ROUTE_IMAGE_ECO = $(WORK_HOME)/lompoc_dae_eco_routed.png
 .PHONY: synth floorplan place cts grt route finish route-image eco eco-image strip_report check image density ir-probe bumps clean
@@ -35,8 +36,11 @@ grt:
 route:
 	$(ORFS) route
 
+# The GDS is merged only when it is missing or older than the final DEF (see flow/Makefile, finish)
 finish:
-	$(ORFS) finish
+	$(ORFS) $(LOGS)/6_report.log $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc
+	if [ ! -f $(RESULTS)/6_final.gds ] || [ $(RESULTS)/6_final.def -nt $(RESULTS)/6_final.gds ]; then \
+	  $(ORFS) do-gds; fi
 
 # Picture of the routed top, partitions included
 route-image: finish

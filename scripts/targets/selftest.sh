@@ -155,6 +155,7 @@ if [[ " $levels " == *" top "* ]]; then
 
     # The partition measured with its own driving cell on the clock port, which the top replaces with its
     # trunk buffer: the comparison must refuse it rather than read the boundary late
+    mkdir -p "$work/clock_driven"
     expect clock_driven FAIL "Top registers against partition boundary (SS)" top $clock_stage clock \
         TARGET_PARTITION_UNDRIVEN 0
 fi

@@ -10,6 +10,8 @@ sustains one load request and one return a cycle.
 
 ![Routed partition](runs/lompoc_partition_routed.png)
 
+![Routed top, T19 (the top's own wiring; the partitions are drawn as their outlines)](runs/top_t19_routed.png)
+
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), integration notes in [doc/integration.rst](doc/integration.rst) and
 the design review in [doc/design_review.rst](doc/design_review.rst). Runs and their records are in
@@ -17,67 +19,58 @@ the design review in [doc/design_review.rst](doc/design_review.rst). Runs and th
 
 ## Targets and results
 
-The partition is **signed off**: `signoff run signoff/lompoc_partition.toml` gives SIGNOFF PASS on the
-routed partition (run B5, rebuilt from RTL with 20 ps of planned hold margin; 28 checks passed, record
-included). The top is **not signed off**. Its detailed route converges since T14 (0 violations in 48 min on 14
-threads, runs/top_t13.rst), and the whole `signoff run signoff/lompoc_dae.toml` on T14 with its flavour-swap
-ECO gave SIGNOFF FAIL with 26 checks passed (drc, lvs, routing, ir at 1.932% against 2.0%, power, gatesim,
-bench, coverage, mutants, levels and the rest) and four failed: slack (setup +10.8 ps met, hold -4.71 ps at
-FF on 12 endpoints), electrical (173 slew and 6 capacitance pins at SS), clocks (one register at 79.2 ps of
-clock slew against 60) and record (the run used a copy of the configuration). The full ECO, which sizes,
-buffers and reroutes, now repairs those: on T14 it gave T17, whose finish report has no setup or hold
-violation (setup +14.27 ps) and 11 slew pins, which its flavour-swap step now moves to SL
-(runs/top_t15.rst). T17's work folder was lost with the machine's build cache before its whole sign-off
-run ended; T19 rebuilds both levels from RTL with this flow.
+Both levels are **signed off**. `signoff run signoff/lompoc_partition.toml` gives SIGNOFF PASS on the
+routed partition (28 checks, record included; B5, rebuilt from RTL as B6 with the same figures), and
+`signoff run signoff/lompoc_dae.toml` gives SIGNOFF PASS on the routed top with the four partition copies
+(29 checks, levels included; T19, runs/top_t19.rst): setup +14.3 ps at SS, hold +1.8 ps at FF, IR drop
+1.932% against 2.0%, no slew, capacitance or router violation. T19 rebuilt both levels from the committed
+files: the top's flow to a converged route (T14's, pass for pass), then its final stage, the full timing
+ECO (sizing, buffers, hold repair with a 10 ps margin, a clock buffer on a far-reaching clock gate's net,
+reroute of the touched nets) and the flavour-swap step that moves slow drivers to SL without touching a
+wire. The project's own checks pass at both levels but two: the layer RC fit and the top's slack
+correlation between global route and sign-off (see below).
 Figures name the run (see [runs/](runs/README.rst)) and the commit they came from.
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
-| clk 1.176 ns at SS with 5% OCV, 35 ps setup and 10 ps hold uncertainty, partition | setup +65.0 ps (SS), hold +17.3 ps (FF), extracted, SIGNOFF PASS | B5, 82500f9 (recorded 35958ce) |
-| the same, top | whole sign-off on T14 with its flavour-swap ECO: setup +10.8 ps (SS), hold -4.71 ps (FF, 12 endpoints, **miss**); T17 (full ECO) finish report: setup +14.27 ps, no hold violation | T14 (9cf30f3), T17 (089222e) |
-| Static IR drop, 1.0% partition and 2.0% top | partition 0.78%; top 1.932% in the whole sign-off run on T14 (ir passes) | B5, T14 (9cf30f3) |
+| clk 1.176 ns at SS with 5% OCV, 35 ps setup and 10 ps hold uncertainty, partition | setup +65.0 ps (SS), hold +17.3 ps (FF), extracted, SIGNOFF PASS | B5, 82500f9 (recorded 35958ce); B6 the same |
+| the same, top | setup +14.3 ps (SS), hold +1.8 ps (FF, shift) and +2.1 ps (FF, func), extracted, SIGNOFF PASS | T19 (flow of 1ce25aa, run at 7be8c90) |
+| Static IR drop, 1.0% partition and 2.0% top | partition 0.78%; top 1.932% (13.5 mV) | B6, T19 |
 | Partition utilization 54% | 53.9% placed, 65.5% routed | B5 |
 | Outline about 2.5 to 1, channels at most 12 um | 378.432 x 162.54 um (2.33 to 1), 61,510 um2, channels 6.05 um; T8 to T11: 378.432 x 153.9 um (2.46 to 1) | T12 floorplan |
 | Reserved third of M7 | 8 bands, 1,972 of 5,913 M7 tracks (33.4%), blocked to the top's wires | T8 floorplan |
-| Clock: top registers within 30 ps of the partitions' boundary registers | extracted, SS: -37.6 and -40.0 ps against u_partition0 and 1 (**miss**), -25.0 and -24.3 ps against 2 and 3; FF within | T14 (9cf30f3) |
-| SLVT at most 35% of cells | partition 2.2%; top 6.2% placed (T6) | B5, T6 |
+| Clock: top registers within 30 ps of the partitions' boundary registers | target check -6.3 to +9.4 ps (SS), -12.5 to +1.4 ps (FF); flat timing -10.8 to +5.0 ps (SS) | T19 |
+| SLVT at most 35% of cells | partition 2.2%; top 4.9% of logic cells | B6, T19 |
 | Partition size (estimate 26,000 cells, depth 4 to 8 nearest it) | depth 8: 24,035 synthesized, 34,815 routed | B5 |
-| Top logic size (estimate 17,000 cells) | 34,468 synthesized (partitions and memories included as cells) | T8 |
+| Top logic size (estimate 17,000 cells) | 34,459 synthesized (partitions and memories included as cells), 44,026 placed | T19 |
+| Whole block (about 121,000 placed cells) | sign-off's all-levels count 118,887 (31,959 at the top, 21,732 in each partition copy); placed cells without taps, fill and decap 183,286 (44,026 at the top, 34,815 in each copy) | T19, B6 |
 | Load requests and returns a cycle, at least 0.99 | 1.000 and 1.000 | bench workload, c137047; B5 |
-| Bench, coverage, mutants (signoff) | pass at both levels, coverage 100% of lines and branches | 82500f9 (top), B5 (partition) |
-| Layer RC within 10% of extraction on 90% of nets over 20 um | partition 64.3%, top 44.1% with the fitted table (**miss**) | B5, T14 |
-| 500 worst endpoints within 25 ps of sign-off slack | partition max 23.2 ps; top 28 of 500 outside, max 83.9 ps (**miss**) | B5, T14 |
-| Setup margins at most 4% a stage, none at sign-off | partition 0, 35, 23, 0 ps; top 0, 35, 0, 0 ps, ECO 10 ps | B5, T17 |
+| Bench, coverage, mutants (signoff) | pass at both levels, coverage 100% of lines and branches, mutants 93.3% killed at the top | T19, B6 |
+| Layer RC within 10% of extraction on 90% of nets over 20 um | partition 64.3%, top 44.1% with the fitted table (**miss**) | B6, T19 |
+| 500 worst endpoints within 25 ps of sign-off slack | partition max 23.2 ps; top 19 of 500 outside, max 77.8 ps (**miss**) | B5, T19 |
+| Setup margins at most 4% a stage, none at sign-off | partition 0, 35, 23, 0 ps; top 0, 35, 23, 0 ps, ECO 10 and 10 ps | B5, T19 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (R1 to R21); the protocol and pipeline models; the
 full RTL of both levels; the self-checking testbench (12 runs, all pass); the technology set-up;
-constraints for the `func` and `shift` modes at both levels; the partition from RTL to a signed-off GDS
-with its views for the top (B5); the project's own checks on the partition (four-state and scan-shift
-simulations, flat timing, slack correlation, stage margins, target checks), each with a self-test; the
-top's constraints (`signoff run --early` passes `constrained`); the top routed to GDS with no routing
-violation and a whole sign-off run recorded (T14); the top's scan chains (shift passes at 100 MHz on T14's
-final netlist, 20 chains); the top's IR drop (1.932% in sign-off, T14); CI.
+constraints for the `func` and `shift` modes at both levels; both levels from RTL to signed-off GDS
+(B6 and T19); the partition's views for the top, each corner written in a session of its own; the
+project's own checks at both levels (four-state and scan-shift simulations, flat timing in both modes at
+SS and FF, stage margins, target checks), each with a self-test; CI.
 
 Open, with their reasons and figures in [signoff/pending](signoff/pending):
 
-- The top's hold (-4.71 ps at FF on 12 endpoints), slew (173 pins at SS) and one register's clock slew in
-  T14's whole sign-off run. The full ECO (`make -C flow/top eco`, flow/common/eco_timing.tcl) repairs
-  slew, capacitance, setup and hold with sizing and buffers, buffers clock-gate nets that reach over
-  30 um, and reroutes; its flavour-swap step (flow/common/eco_vt.tcl) then moves slow drivers to SL
-  without touching a wire. T17 (full ECO on T14) met setup and hold in the flow's finish report and left
-  11 slew pins, which the swap step clears in a trial. No whole sign-off run on the repaired top has
-  ended yet (runs/top_t15.rst).
-- Any ECO that adds or moves cells after routing costs the top a new route (about 50 minutes), since the
-  router's first pass on a routed database routes every net again (runs/top_t13.rst).
-- The top's registers sit 37.6 and 40.0 ps below the boundary registers of u_partition0 and u_partition1
-  at SS once extracted, against 30 ps (T14); the tree stage balances them at placement parasitics.
-- Flat timing of both levels on T14 fails hold at FF by the same 4.7 ps as sign-off, and passes setup
-  (+10.8 ps at SS); the top's slack correlation misses (28 of 500 endpoints outside 25 ps, max 83.9 ps).
 - The layer RC target is missed (partition 64.3%, top 44.1% against 90%), since the spread between global
   and detailed route lengths is beyond what a layer table can absorb.
-- The top logic is twice its size estimate (34,468 cells against 17,000), within the size check's 1.5 times
+- The top's slack correlation between global route and sign-off misses: 19 of the 500 worst endpoints
+  differ by more than 25 ps (max 77.8 ps, global route the more optimistic), most of them u_pipe's m1
+  and w1 registers, clocked through gated branches, and the register file copies' inputs (T19).
+- Hold at the top is met with little to spare: +1.8 ps at FF in shift and +2.1 ps in func. The ECO's
+  hold repair (10 ps margin) stopped at its buffer cap (RSZ-0060) with +5.8 ps in its own reading.
+- Any ECO that adds or moves cells after routing costs the top a new route (20 to 50 minutes), since the
+  router's first pass on a routed database routes every net again (runs/top_t13.rst).
+- The top logic is twice its size estimate (34,459 cells against 17,000), within the size check's 1.5 times
   the locked 34,000. The receive queues, store buffer and wait buffer are flops.
 - Mutants that survive: the top's receive-queue slot select (no port difference, not proved by the tool), the
   store-data read enable during a drain (only the drain order between harts moves, which the interface leaves
@@ -89,7 +82,9 @@ Open, with their reasons and figures in [signoff/pending](signoff/pending):
 - Design weaknesses found on the way: the placement step's clock-gate cloning leaves the original gate
   where it stood, so a gate whose registers all moved away drives one long wire (T14; the full ECO's clock
   buffer mends it after routing); u_pipe's m1 and w1 registers, clocked through gated branches, carry most
-  of the top's global-route-to-sign-off slack error.
+  of the top's global-route-to-sign-off slack error; until T19 the target check counted the partition's
+  own clock-port driving cell into the boundary latency and read the top's registers 28 ps too early
+  (runs/top_t19.rst).
 
 ## RTL freeze
 
