@@ -64,3 +64,9 @@ views took 45 minutes. ``signoff run signoff/lompoc_partition.toml -j 4`` (build
 
 ``record`` passed 20 of 20 items against runs/signoff.csv: B6's figures are B5's (setup +65.0 ps,
 hold +17.3 ps, cell area 4,449.5 um2, wire length 174,450 um, 17.094 mW).
+
+The project's own checks on B6 (``make -k own-partition``) give B5's figures: four-state simulation and
+its self-test pass; scan shift passes on the routed netlist; the target checks pass and so does their
+self-test; stage margins 0, 35, 23 and 0 ps pass; flat timing passes (setup +65.0 ps at func SS, hold
++17.3 ps at FF, shift likewise); the slack correlation passes (500 worst endpoints, max 23.2 ps, none
+outside 25 ps); the layer RC check fails as before (64.3% of 2,742 nets within 10%, against 90%).
