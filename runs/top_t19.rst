@@ -119,3 +119,15 @@ the check within 5 ps (the check's undriven port gives the partition's first buf
 than the trunk does). On T19's routed base, which is T14 again, the corrected check reads -4.4, -6.8,
 +8.2 and +9.0 ps and flat timing -8.8, -11.3, +3.8 and +4.6 ps: T14's latency was within the
 specification's 30 ps (Clock tree section), and the rows failed on the check's error.
+
+Where the slack correlation misses
+----------------------------------
+
+The worst endpoint, u_pipe.m1_size_q[1], reads +137.6 ps at global route (5_1_grt.odb with the fitted
+layer RC) and +53.7 ps on the base's own extraction, before the ECO (+59.8 ps after it), so the ECO is
+not the cause. The extracted worst path runs through place8624, a BUFx5 with 24 loads: its net has
+26.0 fF of wire at global route and 29.8 fF extracted, and the OA22 that it drives 32 um away
+(_41405_) takes 106.4 ps against 140.1 ps. That is the spread between global and detailed route
+wires that the layer RC check also shows (44.1% of nets within 10%); no change was made for it.
+Over the 500 worst endpoints, 23 differ by more than 25 ps between global route and the base's
+extraction, and 19 between global route and the final extraction.
