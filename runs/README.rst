@@ -260,7 +260,7 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - d7b938c's parent
    * - T17
      - top, full ECO on T14 with the flow's barred cells and one clock-gate buffer
-     - ECO route 13,802, 371, 2, 0; finish; whole sign-off stopped when the machine's session ended
+     - ECO route 13,802, 371, 2, 0; finish; whole sign-off stopped when the machine was shut down
        (slack passed, electrical failed on 11 slew pins)
      - +14.27 (finish report)
      - 0

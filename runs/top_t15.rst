@@ -67,8 +67,8 @@ flow's finish step on it: setup +14.27 ps at SS, no setup or hold violation, no 
 and 11 pins over the slew limit at SS (worst _37196_/Y at 350 ps against 320): the inverters (INVx3 and
 INVx4) that drive the return data bus to the partitions, and two BUFx2 placement buffers
 (place9354, place9356). The target checks: the same two clock-latency rows fail as on T14 (-37.2 and
--39.5 ps at SS for u_partition0 and u_partition1). A whole sign-off run on it was stopped by the end
-of the machine's session; before that its slack check had passed (36 of 36 items) and electrical had
+-39.5 ps at SS for u_partition0 and u_partition1; T19 later showed these rows to be the check's own
+error, runs/top_t19.rst). A whole sign-off run on it was stopped when the machine was shut down; before that its slack check had passed (36 of 36 items) and electrical had
 failed on the same 11 slew pins.
 
 A trial on T17's final database showed that moving those 11 drivers to their SL flavour, which shares
