@@ -79,7 +79,11 @@ Mutants                         93.3% killed (the survivors listed in the README
                                 branches 100%
 ==============================  ================================================================
 
-The recording run wrote the top's rows of runs/signoff.csv (18 figures).
+The recording run wrote the top's rows of runs/signoff.csv (18 figures). A plain run on the same GDS
+afterwards (``signoff run signoff/lompoc_dae.toml -j 12 --out build/signoff/top_plain``) gave::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lompoc_dae: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Own checks on T19
 -----------------

@@ -22,7 +22,7 @@ the design review in [doc/design_review.rst](doc/design_review.rst). Runs and th
 Both levels are **signed off**. `signoff run signoff/lompoc_partition.toml` gives SIGNOFF PASS on the
 routed partition (28 checks, record included; B5, rebuilt from RTL as B6 with the same figures), and
 `signoff run signoff/lompoc_dae.toml` gives SIGNOFF PASS on the routed top with the four partition copies
-(29 checks, levels included; T19, runs/top_t19.rst): setup +14.3 ps at SS, hold +1.8 ps at FF, IR drop
+(29 checks with levels in the recording run, 30 with record in a plain run after it; T19, runs/top_t19.rst): setup +14.3 ps at SS, hold +1.8 ps at FF, IR drop
 1.932% against 2.0%, no slew, capacitance or router violation. T19 rebuilt both levels from the committed
 files: the top's flow to a converged route (T14's, pass for pass), then its final stage, the full timing
 ECO (sizing, buffers, hold repair with a 10 ps margin, a clock buffer on a far-reaching clock gate's net,
