@@ -107,12 +107,13 @@ own-partition: partition-gds
 	scripts/targets/check_targets.sh partition
 	python3 scripts/check_stage_margins.py $(PART_LOGS) $(PART_FLOW)/results/asap7/lompoc_partition/base
 	scripts/check_stage_margins_selftest.sh
-	scripts/targets/selftest.sh
+	scripts/targets/selftest.sh partition
 	$(MAKE) -f scripts/timing/Makefile check-rc-partition correlate-partition flat-partition selftest
 
 own-top: top-gds
 	$(MAKE) -C scripts/sim scan-top
 	scripts/targets/check_targets.sh top
+	scripts/targets/selftest.sh top
 	python3 scripts/check_stage_margins.py $(TOP_LOGS) $(TOP_RESULTS) $(TOP_ECO_LOGS)
 	$(MAKE) -f scripts/timing/Makefile check-rc-top correlate-top flat
 
