@@ -4,7 +4,10 @@ T19: both levels rebuilt from RTL, the top with the full ECO and the flavour-swa
 The machine's build cache was empty, so both levels were rebuilt from the committed files: the partition
 as B6 (runs/partition_b5.rst: B5's route and figures exactly, SIGNOFF PASS), then the top against B6's
 views, with the flow of 1ce25aa (base stages unchanged since 9cf30f3, T14's) and its final stage "full vt"
-(``make -C flow/top NUM_CORES=14 finish route-image``, then ``eco eco-image``). 14 threads.
+(``make -C flow/top NUM_CORES=14 finish route-image``, then ``eco eco-image``). 14 threads. While the
+full ECO ran, the working tree also held a trial step that would move the register tree's latency
+(switched on only by ECO_LATENCY_MATCH=1, off here); it was dropped once the latency miss turned out to
+be the target check's error (below), and is in no commit.
 
 .. image:: top_t19_routed.png
 
