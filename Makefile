@@ -100,8 +100,10 @@ partition-gds: mtimes
 signoff-partition: partition-gds
 	signoff run signoff/lompoc_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff/lompoc_partition
 
+# The ECO first: under make -j the pictures would otherwise start before its GDS exists
 top-gds: partition-gds
-	$(MAKE) -C flow/top eco route-image eco-image
+	$(MAKE) -C flow/top eco
+	$(MAKE) -C flow/top route-image eco-image
 
 signoff-top: top-gds signoff-partition
 	signoff run signoff/lompoc_dae.toml -j $(SIGNOFF_JOBS) --out build/signoff/lompoc_dae
