@@ -409,7 +409,12 @@ names the variant that the first one reads.
 ``flow/common/eco_timing.tcl`` (step ``full``) times the design with its own
 extraction at every corner. It repairs slew
 and capacitance with ``ECO_SLEW_MARGIN`` and ``ECO_CAP_MARGIN`` percent in
-hand, then setup and hold, and legalizes only the new and resized cells. It
+hand. The resizer's repair has no wires on a routed database (it does not
+read the extracted SPEF, EST-0027), so a long net with an already strong
+driver escapes it: every input pin that is over its slew limit at any corner in
+the extraction is then moved onto a new ``ECO_SLEW_BUFFER`` placed at the centre
+of its net's over-limit loads (``slew_split``). The step then repairs setup and
+hold, and legalizes only the new and resized cells. It
 finds the changed cells by comparing every cell's master and location with
 those before the repair, reroutes the nets on them and on every cell that
 abuts one, and writes the globally routed database. ``flow/common/eco_route.tcl``
@@ -549,6 +554,11 @@ Settings
      -
      -
      - 10%, 10%
+   * - ``ECO_SLEW_BUFFER``
+     - ECO
+     -
+     -
+     - BUFx8 (LVT)
 
 A next block
 ------------

@@ -2,7 +2,8 @@
 #
 # Reads 5_eco_in.odb (a copy of 6_final.odb) with its extracted SPEF at every corner, repairs slew and
 # capacitance with ECO_SLEW_MARGIN and ECO_CAP_MARGIN percent in hand (the new buffers' own wires are
-# only estimated until they are routed), then setup at ECO_SETUP_MARGIN ps and hold at ECO_HOLD_MARGIN ps, places only the new
+# only estimated until they are routed), splits each net whose loads are over the slew limit in the
+# extraction (slew_split), then setup at ECO_SETUP_MARGIN ps and hold at ECO_HOLD_MARGIN ps, places only the new
 # and resized cells, and reroutes the nets whose pins changed or moved. Nets of cells that abut a
 # changed cell are rerouted too, since a new neighbour can take a pin's only access point (DRT-1231);
 # writes 5_eco_grt.odb, from which eco_route.tcl routes in detail (where the router stops on DRT-1231,
@@ -50,6 +51,59 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+
+# repair_design has no wires here (EST-0027: it does not use the extracted SPEF), so a long net whose
+# driver is already strong is not seen: T23's routed top kept 17 scan-enable pins of clock gates 2 to
+# 22 ps over the 320 ps slew limit at FF on one net of 53 loads. Every input pin over its slew limit at
+# any corner in the extracted reading is moved to a new ECO_SLEW_BUFFER placed at the centre of the
+# over-limit loads of its net, which leaves the old net one load for many and the new one short.
+proc slew_split {} {
+    upvar report report
+    set file $::env(REPORTS_DIR)/5_eco_slew.rpt
+    report_check_types -max_slew -violators > $file
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    set names {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} { lappend names $pin }
+    }
+    set names [lsort -unique $names]
+    if {[sta::max_slew_violation_count] > 0 && [llength $names] == 0} {
+        error "eco_timing: [sta::max_slew_violation_count] slew violations but no line of $file was read"
+    }
+    eco_line "pins over the slew limit, extracted" [llength $names]
+    set loads [dict create]
+    foreach name $names {
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+        set net [get_nets -of_objects $pin]
+        set dbnet [sta::sta_to_db_net $net]
+        if {[$dbnet getSigType] eq "CLOCK"} continue
+        dict lappend loads [get_full_name $net] $pin
+    }
+    # One lib cell: each corner's library holds a copy
+    set buffer [lindex [get_lib_cells $::env(ECO_SLEW_BUFFER)] 0]
+    if {$buffer eq ""} { error "eco_timing: no lib cell $::env(ECO_SLEW_BUFFER)" }
+    set count 0
+    dict for {net pins} $loads {
+        set x 0.0
+        set y 0.0
+        foreach pin $pins {
+            set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        set n [llength $pins]
+        set location [list [ord::dbu_to_microns [expr {round($x / $n)}]] [ord::dbu_to_microns [expr {round($y / $n)}]]]
+        insert_buffer -buffer_cell $buffer -net [get_nets $net] -load_pins $pins -location $location \
+            -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+        eco_line "slew split $count" "$n loads of $net to eco_slew_$count at $location"
+        incr count
+    }
+    eco_line "nets split for slew" $count
+}
+slew_split
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_buffer_percent 2 -verbose
 if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
     unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]

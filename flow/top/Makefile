@@ -71,12 +71,15 @@ ECO_SLEW_MARGIN ?= 10
 ECO_CAP_MARGIN ?= 10
 ECO_NEIGHBOUR_HALO ?= 0.3
 ECO_ROUTE_TRIES ?= 4
+# The buffer that takes a net's loads over the slew limit (eco_timing.tcl, slew_split)
+ECO_SLEW_BUFFER ?= BUFx8_ASAP7_75t_L
 ECO_FROM_DIR = $(WORK_HOME)/results/asap7/lompoc_dae/$(ECO_FROM)
 # Written by eco_route.tcl when a try stopped on DRT-1231 and the next one is to start
 ECO_RETRY = $(ECO_RESULTS)/5_eco_route.retry
 ECO_ARGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
-	ECO_NEIGHBOUR_HALO=$(ECO_NEIGHBOUR_HALO) ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES)
+	ECO_NEIGHBOUR_HALO=$(ECO_NEIGHBOUR_HALO) ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES) \
+	ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER)
 eco: finish
 	for mode in $(ECO_MODE); do \
 	  case $$mode in vt|full) ;; *) echo "eco: ECO_MODE lists vt and full, not $$mode"; exit 1 ;; esac; done
@@ -114,6 +117,7 @@ final-image:
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/top/image.tcl RUN_LOG_NAME_STEM=image IMAGE_STAGE=6_final IMAGE_STRAPS=0 \
 	  IMAGE_RECTS=$(WORK_HOME)/lompoc_dae_final.txt
 	$(PYTHON_EXE) $(FLOW_DIR)/top/image.py $(WORK_HOME)/lompoc_dae_final.txt $(WORK_HOME)/lompoc_dae_final.png
+	$(PYTHON_EXE) $(FLOW_DIR)/top/image.py $(WORK_HOME)/lompoc_dae_final.txt $(WORK_HOME)/lompoc_dae_final_small.png 800
 
 # Cell area and pins by 10 um square of the global-routed database (where detailed routing will crowd)
 density:

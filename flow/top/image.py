@@ -1,4 +1,6 @@
-"""Small picture of the placed top from image.tcl's rectangles: python3 image.py RECTS OUTPUT.png"""
+"""Small picture of the top from image.tcl's rectangles: python3 image.py RECTS OUTPUT.png [WIDTH]
+
+WIDTH is in pixels (1600 by default); the height keeps the outline's 2.35 to 1 frame."""
 
 import sys
 
@@ -6,6 +8,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 rects_path, png_path = sys.argv[1:3]
+width = int(sys.argv[3]) if len(sys.argv) > 3 else 1600
 
 # Classes, drawn bottom to top: fill, frame, dither pattern
 styles = {
@@ -52,4 +55,4 @@ for number, (name, (fill, frame, dither)) in enumerate(styles.items()):
 
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_path, 1600, 680)
+view.save_image(png_path, width, round(width * 680 / 1600))
