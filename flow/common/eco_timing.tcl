@@ -54,29 +54,33 @@ log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(EC
 
 # repair_design has no wires here (EST-0027: it does not use the extracted SPEF), so a long net whose
 # driver is already strong is not seen: T23's routed top kept 17 scan-enable pins of clock gates 2 to
-# 22 ps over the 320 ps slew limit at FF on one net of 53 loads. Every input pin over its slew limit at
-# any corner in the extracted reading is moved to a new ECO_SLEW_BUFFER placed at the centre of the
-# over-limit loads of its net, which leaves the old net one load for many and the new one short.
+# 22 ps over the 320 ps slew limit at FF on one net of 53 loads. Every input pin whose slew at any
+# corner in the extracted reading is within ECO_SLEW_MARGIN percent of the limit (or over it) is moved
+# to a new ECO_SLEW_BUFFER placed at the centre of those loads of its net, which leaves the old net one
+# load for many and the new one short. The margin covers the reroute: with over-limit pins alone, a
+# net at 291 ps before the ECO came out of its new route at 323 ps (T23, second ECO). The limit is the
+# worst pin's in sta's report; the kit gives every pin the same 320 ps.
 proc slew_split {} {
     upvar report report
     set file $::env(REPORTS_DIR)/5_eco_slew.rpt
-    report_check_types -max_slew -violators > $file
+    report_check_types -max_slew > $file
     set stream [open $file]
     set text [read $stream]
     close $stream
-    set names {}
+    set limit ""
     foreach line [split $text "\n"] {
-        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} { lappend names $pin }
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> pin limit]} break
     }
-    set names [lsort -unique $names]
-    if {[sta::max_slew_violation_count] > 0 && [llength $names] == 0} {
-        error "eco_timing: [sta::max_slew_violation_count] slew violations but no line of $file was read"
+    if {$limit eq "" || $limit <= 0} { error "eco_timing: no slew limit read from $file" }
+    set threshold [expr {$limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+    set pins {}
+    foreach pin [get_pins -hierarchical -filter "direction==input" *] {
+        if {[get_property $pin slew_max] > $threshold} { lappend pins $pin }
     }
-    eco_line "pins over the slew limit, extracted" [llength $names]
+    eco_line "slew limit, split above" [format "%.1f, %.1f" $limit $threshold]
+    eco_line "pins near or over the slew limit, extracted" [llength $pins]
     set loads [dict create]
-    foreach name $names {
-        set pin [get_pins -quiet $name]
-        if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    foreach pin $pins {
         set net [get_nets -of_objects $pin]
         set dbnet [sta::sta_to_db_net $net]
         if {[$dbnet getSigType] eq "CLOCK"} continue
