@@ -5,18 +5,18 @@ lompoc_dae,bench_load_requests_per_cycle,1
 lompoc_dae,bench_returns_per_cycle,1
 lompoc_dae,bench_steady_end_ns,1776.9
 lompoc_dae,bench_steady_start_ns,365.7
-lompoc_dae,cell_area_um2,6989.49
+lompoc_dae,cell_area_um2,7322.89
 lompoc_dae,core_area_um2,60927.3
 lompoc_dae,die_area_um2,61510.3
 lompoc_dae,excepted_endpoints,0
 lompoc_dae,exceptions,4
-lompoc_dae,hold_slack_ns,0.001763
+lompoc_dae,hold_slack_ns,0.005229
 lompoc_dae,period_ns,1.176
-lompoc_dae,power_mw,110.372
-lompoc_dae,setup_slack_ns,0.014267
+lompoc_dae,power_mw,110.857
+lompoc_dae,setup_slack_ns,0.011664
 lompoc_dae,synth_cells,34459
-lompoc_dae,timed_endpoints,42256
-lompoc_dae,wire_length_um,481830
+lompoc_dae,timed_endpoints,42290
+lompoc_dae,wire_length_um,487712
 lompoc_partition,bench_cycles,2624
 lompoc_partition,bench_exec_ops_per_cycle_hart0,1
 lompoc_partition,bench_load_requests_per_cycle,1

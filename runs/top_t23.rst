@@ -46,11 +46,44 @@ The own checks were stopped after the target check (TARGETS PASS; top registers 
 against the partitions' boundaries at SS, -10.5 to -16.9 ps at FF), since the database was to be
 replaced.
 
-The fix (af03375)
------------------
+The fix, in two steps
+---------------------
 
-eco_timing.tcl now splits such nets after repair_design: every input pin over its slew limit at any
-corner in the extracted reading moves onto a new buffer (``ECO_SLEW_BUFFER``, BUFx8 in LVT) placed
-at the centre of its net's over-limit loads. On T23's base it found the same 17 pins and moved them
-off net13847 in one split (eco_slew_0 at 232.0, 38.9 um); the rest of the ECO is unchanged (492
-cells added, 6,597 nets rerouted, setup +11.5 ps and hold +6.1 ps with new nets estimated).
+af03375 added a split to eco_timing.tcl after repair_design: input pins over their slew limit at any
+corner in the extracted reading move onto a new buffer (``ECO_SLEW_BUFFER``, BUFx8 in LVT) placed at
+the centre of those loads of their net. The ECO rerun on T23's base (second ECO) split net13847 (17
+loads) and routed on its second try (13,970, 831, 468, 5, 0 violations), but the flavour swap then
+read 3 other scan-enable pins over the limit at FF (u_store_buffer's third receive gate, up to 323.4
+ps): that net was at 290.8 ps before the ECO and came out of its new route longer. Setup +11.6 ps,
+hold +4.5 ps in the flow's reading. It was not signed off.
+
+58a4ae2 therefore splits every input pin within ``ECO_SLEW_MARGIN`` (10%) of the limit, 288 ps, which
+is what that margin was for. The third ECO on T23's base found 29 such pins on 3 nets and split them
+(4 loads of u_store_buffer's third receive gate's enable, 23 of net13847, 2 of net14175); the rest of
+the repair repeated the first (494 cells added, 19 resized, 6,617 nets rerouted, hold repair at its
+cap, RSZ-0060). Its detailed route stopped on try 1 at the same scan input (DRT-1231) and routed on
+try 2 in 18 min 35 s (868, 418, 3, 0 violations in its last passes). The flavour swap found no pin
+over the slew limit and nothing to swap: setup +11.7 ps (SS), hold +5.2 ps (FF), cells 95.2% LVT and
+4.8% SLVT.
+
+Sign-off of T23 (third ECO)
+---------------------------
+
+``signoff run signoff/lompoc_dae.toml -j 8 --record``, at 58a4ae2 on the database that the third ECO
+wrote: **SIGNOFF PASS lompoc_dae**, 29 passed (lock, placement, size, structure, grid, design,
+parasitics, electrical, corners, slack, equiv, crossings, coverage, bench, rtl, lvs, macros, power,
+gatesim, ir, routing, drc, exceptions, clocks, constrained, sdc, mutants, levels, goals); frozen,
+antenna, rebuilt and faults not applicable, and record not compared, since this run wrote it
+(runs/signoff.csv, 18 figures). This is the top's first sign-off on the current flow (T19 was the
+last before it).
+
+==========================================  ==================================================
+Setup WNS, func SS                           +11.7 ps (the flow's reading +11.7 ps)
+Hold WNS, FF (func and shift)                +5.2 ps (the flow's reading +5.2 ps)
+Slew, capacitance, router and deck           no violation (drc on 130 of the die's 646 windows)
+Static IR drop                               1.857% (13.0 mV) against 2.0%
+Power (workload bench, TT)                   110.86 mW
+Cells at the top                             45,887 placed, 7,322.9 um2; all levels 118,887
+Wire length                                  487,712 um
+Mutants at the top                           96.7% killed (2 survivors, written reasons kept)
+==========================================  ==================================================
