@@ -339,6 +339,26 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - 0 (17,119 ... 0, as T21)
      - 
      - d13c337
+   * - B9
+     - partition rebuilt from RTL on an empty build folder (8 threads)
+     - GDS, whole sign-off run: SIGNOFF PASS, 29 checks; repeats B7 and B8 (runs/top_t23.rst)
+     - +46.6 (sign-off)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 29,979 / 4,097.0
+     - dee4038
+   * - T23
+     - top rebuilt from RTL against B9 (12 threads); ECO run again with the slew split
+     - GDS, whole sign-off run: SIGNOFF PASS, 29 checks (first ECO: FAIL, 17 pins over the slew limit)
+     - +11.7 (sign-off)
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0 (17,119 ... 0; ECO 868, 418, 3, 0)
+     - 45,887 / 7,322.9
+     - dee4038, ECO at 58a4ae2
 
 Records: `B5: the partition rebuilt and signed off <partition_b5.rst>`_, `T8: the top with delay chains for hold <top_t8.rst>`_, `T9: the kit's hold buffers <top_t9.rst>`_,
 `T10: the top's straps at the partition's pitch <top_t10.rst>`_,
@@ -349,6 +369,7 @@ Records: `B5: the partition rebuilt and signed off <partition_b5.rst>`_, `T8: th
 `T19: both levels rebuilt, the top signed off <top_t19.rst>`_,
 `T20: one clock routing rule in both routes <top_t20.rst>`_, `B7: the partition's hold margin by class of path <partition_b7.rst>`_,
 `B8 and T22: both levels rebuilt on a new machine <top_t22.rst>`_,
+`B9 and T23: both levels from a clean checkout, and the ECO's slew split <top_t23.rst>`_,
 `C1: hold cells by cause <hold_buffers.rst>`_, `CS1: the top's correlation misses by net <top_correlation.rst>`_,
 `RS1: the layer RC error by cause, and three attempts <layer_rc.rst>`_, `V1: the hand-off views <views.rst>`_,
 `own checks on B5 <own_checks.rst>`_, `T5 and T6: the top's clock tree and routing <top_routed.rst>`_, `B4 hold ECO <partition_eco.rst>`_,

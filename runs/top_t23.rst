@@ -87,3 +87,28 @@ Cells at the top                             45,887 placed, 7,322.9 um2; all lev
 Wire length                                  487,712 um
 Mutants at the top                           96.7% killed (2 survivors, written reasons kept)
 ==========================================  ==================================================
+
+Own checks on T23
+-----------------
+
+Run at 58a4ae2 and after, on the third ECO's database, each as ``make own-top`` runs it:
+
+==========================================  ==================================================
+Scan shift (Icarus, every chain)             SCAN PASS: top, chain trace PASS (28,721 flops)
+Targets                                      TARGETS PASS: SLVT 4.83% (2,216 of 45,887), M7 bands
+                                             clear, channels 6.05 um, top registers -6.8 to -13.1
+                                             ps (SS) and -10.6 to -17.5 ps (FF) from the
+                                             partitions' boundary registers
+Stage margins                                0, 35, 23, 0 ps; ECO 10 and 10 ps: PASS
+Slack correlation (500 worst endpoints)      FAIL: 50 outside 25 ps, max 54.5 ps, mean 15.5 ps,
+                                             mean signed +14.5 ps (global route the more
+                                             optimistic); worst slack global route 23.7 ps,
+                                             extracted 11.7 ps
+Layer RC fit (base route against its         FAIL: partition's table 37.1% of 7,447 nets within
+extraction)                                  10%, platform's 46.7%
+==========================================  ==================================================
+
+The worst correlation endpoints are u_pipe's w1 payload registers and u_l2_interface's output
+registers (+46 to +54.5 ps). The 500 worst endpoints span 11.7 to 50.5 ps of slack, so a small
+optimism of global route moves many of them across the line; the split of these 50 endpoints by
+net, as CS1 did for T19, has not been made.

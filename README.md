@@ -8,96 +8,92 @@ lanes. The top level holds the shared access unit: it runs the sixteen access st
 registers, checks every load against the older stores of its hart, and owns the 128-bit L2 port. The block
 sustains one load request and one return a cycle.
 
-![Routed partition](runs/lompoc_partition_routed.png)
-
-![Routed top, T19 (the top's own wiring; the partitions are drawn as their outlines)](runs/top_t19_routed.png)
+![Routed block, T23: the four partitions (blue) on the north edge, the five register-file and store-data macros (orange) in the strip, the strip's cells (grey) and the cluster's eight M7 bands (hatched)](runs/top_t23_final.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
-[doc/interface.rst](doc/interface.rst), integration notes in [doc/integration.rst](doc/integration.rst) and
-the design review in [doc/design_review.rst](doc/design_review.rst). Runs and their records are in
-[runs/](runs/README.rst).
+[doc/interface.rst](doc/interface.rst), integration notes in [doc/integration.rst](doc/integration.rst), the
+flow in [doc/flow.rst](doc/flow.rst) and the design review in [doc/design_review.rst](doc/design_review.rst).
+Runs and their records are in [runs/](runs/README.rst).
 
 ## Targets and results
 
-State of the current flow: the partition is signed off on it (B7, and B8 rebuilt from RTL on an empty
-build folder at d13c337 with the same figures: SIGNOFF PASS, 29 checks, setup +46.6 ps at SS, hold +5.4 ps
-at FF, 29,979 cells, 4,097.0 um2; runs/partition_b7.rst, runs/top_t22.rst). The top is **not yet signed
-off on the current flow**: T21 and T22 (T22 repeats T21 exactly up to the ECO) stopped in the full ECO's
-detailed route, T21 on DRT-1231 and T22 because its recipe predated the ECO's split into a routing session
-of its own (flow/common/eco_route.tcl). The top's figures below are from T19, the last top that passed
-sign-off, on the flow of 1ce25aa. Release 1.0 has not been made.
+All figures in this section come from one build on an empty build folder: `make -k -j3 signoff` from a
+clean checkout at dee4038 (partition B9, and the top T23 up to its routed base), then the top's timing ECO
+run again on T23's base at 58a4ae2, after two fixes to its slew repair (af03375, 58a4ae2; the first ECO
+left 17 pins over the slew limit). The fixes change only the ECO script, which no earlier stage reads.
+Both levels give **SIGNOFF PASS**: `signoff run signoff/lompoc_partition.toml` on B9 (29 checks) and
+`signoff run signoff/lompoc_dae.toml` on T23 (29 checks, the recording run at 58a4ae2; record in
+runs/signoff.csv from afb6761). Two of the specification's flow targets are missed and listed in
+[signoff/pending](signoff/pending): the layer RC fit and the top's slack correlation. Release 1.0 has not
+been made (see below). Records: [runs/top_t23.rst](runs/top_t23.rst).
 
-Up to T19 both levels were **signed off**. `signoff run signoff/lompoc_partition.toml` gives SIGNOFF PASS on the
-routed partition (28 checks, record included; B5, rebuilt from RTL as B6 with the same figures), and
-`signoff run signoff/lompoc_dae.toml` gives SIGNOFF PASS on the routed top with the four partition copies
-(29 checks with levels in the recording run, 30 with record in a plain run after it; T19, runs/top_t19.rst): setup +14.3 ps at SS, hold +1.8 ps at FF, IR drop
-1.932% against 2.0%, no slew, capacitance or router violation. T19 rebuilt both levels from the committed
-files: the top's flow to a converged route (T14's, pass for pass), then its final stage, the full timing
-ECO (sizing, buffers, hold repair with a 10 ps margin, a clock buffer on a far-reaching clock gate's net,
-reroute of the touched nets) and the flavour-swap step that moves slow drivers to SL without touching a
-wire. The project's own checks pass at both levels but two: the layer RC fit and the top's slack
-correlation between global route and sign-off (see below).
-Figures name the run (see [runs/](runs/README.rst)) and the commit they came from.
-
-| Target (the specification's) | Measured | Run, commit |
+| Target (the specification's) | Measured | Run |
 |---|---|---|
-| clk 1.176 ns at SS with 5% OCV, 35 ps setup and 10 ps hold uncertainty, partition | setup +65.0 ps (SS), hold +17.3 ps (FF), extracted, SIGNOFF PASS | B5, 82500f9 (recorded 35958ce); B6 the same |
-| the same, top | setup +14.3 ps (SS), hold +1.8 ps (FF, shift) and +2.1 ps (FF, func), extracted, SIGNOFF PASS | T19 (flow of 1ce25aa, run at 7be8c90) |
-| Static IR drop, 1.0% partition and 2.0% top | partition 0.78%; top 1.932% (13.5 mV) | B6, T19 |
-| Partition utilization 54% | 53.9% placed, 65.5% routed | B5 |
-| Outline about 2.5 to 1, channels at most 12 um | 378.432 x 162.54 um (2.33 to 1), 61,510 um2, channels 6.05 um; T8 to T11: 378.432 x 153.9 um (2.46 to 1) | T12 floorplan |
-| Reserved third of M7 | 8 bands, 1,972 of 5,913 M7 tracks (33.4%), blocked to the top's wires | T8 floorplan |
-| Clock: top registers within 30 ps of the partitions' boundary registers | target check -6.3 to +9.4 ps (SS), -12.5 to +1.4 ps (FF); flat timing -10.8 to +5.0 ps (SS) | T19 |
-| SLVT at most 35% of cells | partition 2.2%; top 4.9% of logic cells | B6, T19 |
-| Partition size (estimate 26,000 cells, depth 4 to 8 nearest it) | depth 8: 24,035 synthesized, 34,815 routed | B5 |
-| Top logic size (estimate 17,000 cells) | 34,459 synthesized (partitions and memories included as cells), 44,026 placed | T19 |
-| Whole block (about 121,000 placed cells) | sign-off's all-levels count 118,887 (31,959 at the top, 21,732 in each partition copy); placed cells without taps, fill and decap 183,286 (44,026 at the top, 34,815 in each copy) | T19, B6 |
-| Load requests and returns a cycle, at least 0.99 | 1.000 and 1.000 | bench workload, c137047; B5 |
-| Bench, coverage, mutants (signoff) | pass at both levels, coverage 100% of lines and branches, mutants 93.3% killed at the top | T19, B6 |
-| Layer RC within 10% of extraction on 90% of nets over 20 um | partition 64.3%, top 44.1% with the fitted table (**miss**) | B6, T19 |
-| 500 worst endpoints within 25 ps of sign-off slack | partition max 23.2 ps; top 19 of 500 outside, max 77.8 ps (**miss**) | B5, T19 |
-| Setup margins at most 4% a stage, none at sign-off | partition 0, 35, 23, 0 ps; top 0, 35, 23, 0 ps, ECO 10 and 10 ps | B5, T19 |
+| clk 1.176 ns at SS with 5% OCV, 35 ps setup and 10 ps hold uncertainty, partition | setup +46.6 ps (SS), hold +5.4 ps (FF), extracted, SIGNOFF PASS (29 checks) | B9 |
+| the same, top, with the four partition copies | setup +11.7 ps (SS), hold +5.2 ps (FF, func and shift), extracted, SIGNOFF PASS (29 checks) | T23 |
+| Static IR drop, 1.0% partition and 2.0% top | partition 0.78% (5.46 mV); top 1.857% (13.0 mV) | B9, T23 |
+| Partition utilization 54% | 53.9% placed, 60.9% routed (fill and decap left out) | B9 |
+| Outline about 2.5 to 1, channels at most 12 um | 378.432 x 162.54 um (2.33 to 1), 61,510 um2, channels 6.05 um; sign-off's die-area goal met at both levels | T23 |
+| Reserved third of M7 | 8 bands, 1,972 of 5,913 M7 tracks (33.4%), blocked to the top's wires | T23 |
+| Clock: top registers within 30 ps of the partitions' boundary registers | target check -6.8 to -13.1 ps (SS), -10.6 to -17.5 ps (FF) | T23 |
+| SLVT at most 35% of cells | partition 2.58%; top 4.83% (2,216 of 45,887) of logic cells | B9, T23 |
+| Partition size (estimate 26,000 cells, depth 4 to 8 nearest it) | depth 8: 24,035 synthesized, 29,979 routed | B9 |
+| Top logic size (estimate 17,000 cells) | 34,459 synthesized (partitions and memories included as cells), 45,887 routed | T23 |
+| Whole block (about 121,000 placed cells) | sign-off's all-levels count 118,887 (31,959 at the top, 21,732 in each partition copy); placed cells without taps, fill and decap 165,803 (45,887 at the top, 29,979 in each copy) | T23, B9 |
+| Load requests and returns a cycle, at least 0.99 | 1.000 and 1.000 (bench workload, through sign-off) | B9, T23 |
+| Bench, coverage, mutants (signoff) | pass at both levels, coverage 100% of lines and branches, mutants 96.7% killed at the top and 96.7% in the partition | T23, B9 |
+| Layer RC within 10% of extraction on 90% of nets over 20 um | partition 63.6%, top 37.1% with the partition's fitted table, 46.7% with the platform's with the fitted table (**miss**) | B9, T23 |
+| 500 worst endpoints within 25 ps of sign-off slack | partition max 21.1 ps, 0 outside; top 50 of 500 outside, max 54.5 ps, mean 15.5 ps, global route the more optimistic (**miss**) | B9, T23 |
+| Setup margins at most 4% a stage, none at sign-off | partition 0, 35, 23, 0 ps; top 0, 35, 23, 0 ps, ECO 10 and 10 ps | B9, T23 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (R1 to R21); the protocol and pipeline models; the
 full RTL of both levels; the self-checking testbench (12 runs, all pass); the technology set-up;
-constraints for the `func` and `shift` modes at both levels; both levels from RTL to signed-off GDS
-(B6 and T19); the partition's views for the top, each corner written in a session of its own; the
-project's own checks at both levels (four-state and scan-shift simulations, flat timing in both modes at
-SS and FF, stage margins, target checks), each with a self-test; CI.
+constraints for the `func` and `shift` modes at both levels; both levels from RTL to signed-off GDS on the
+current flow (B9 and T23), with the outline goal; the partition's views for the top, each corner written in
+a session of its own; the hand-off views and integration notes; the project's own checks at both levels
+(four-state and scan-shift simulations, flat timing in both modes at SS and FF, stage margins, target
+checks), each with a self-test; CI.
 
 Open, with their reasons and figures in [signoff/pending](signoff/pending):
 
-- The layer RC target is missed (partition 63.6%, B7 and B8; top 44.1%, T19, against 90%). The split by
-  cause (runs/layer_rc.rst) puts the largest part in capacitance per micron at equal length (neighbour
-  density and coupling), which a per-layer table cannot carry; three attempts did not reach 90%.
-- The top has not passed sign-off on the current flow (see above): the full ECO's detailed route now runs
-  in a session of its own, a new one for each DRT-1231 retry, and has not yet completed on a full run.
-- The top's slack correlation between global route and sign-off misses: 19 of the 500 worst endpoints
-  differ by more than 25 ps (max 77.8 ps, global route the more optimistic), most of them u_pipe's m1
-  and w1 registers, clocked through gated branches, and the register file copies' inputs (T19).
-- Hold at the top is met with little to spare: +1.8 ps at FF in shift and +2.1 ps in func. The ECO's
-  hold repair (10 ps margin) stopped at its buffer cap (RSZ-0060) with +5.8 ps in its own reading.
-- Any ECO that adds or moves cells after routing costs the top a new route (20 to 50 minutes), since the
-  router's first pass on a routed database routes every net again (runs/top_t13.rst).
+- The layer RC target is missed (partition 63.6%, B9; top 37.1% with the partition's table and 46.7% with
+  the platform's, T23, against 90%). The split by cause (runs/layer_rc.rst) puts the largest part in
+  capacitance per micron at equal length (neighbour density and coupling), which a per-layer table cannot
+  carry; three attempts did not reach 90%. The top still runs on the partition's table, although at the
+  top it reads worse than the platform's (37.1% against 46.7%); changing it changes every stage of the
+  top and has not been run.
+- The top's slack correlation between global route and sign-off misses on T23: 50 of the 500 worst
+  endpoints differ by more than 25 ps (max 54.5 ps, mean 15.5 ps, global route the more optimistic by
+  14.5 ps on average), most of them u_pipe's w1 payload registers and u_l2_interface's output registers.
+  The 500 worst endpoints are close together (11.7 to 50.5 ps of slack, a spread of 38.8 ps). On T19 it was 19
+  outside with a maximum of 77.8 ps; T20's and T21's changes (one clock rule in both routes, an 80 um wire
+  limit, the clock-gate move) lowered the maximum and raised the count. The split of these 50 by net has
+  not been made.
+- The hand-off Liberty views read output hold 10.7 to 20.1 ps more optimistic at FF than flat timing (V1,
+  runs/views.rst), since write_timing_model keeps one clock-to-output table.
+- Hold at the top is met with little to spare: +5.2 ps at FF. The ECO's hold repair (10 ps margin) stops at
+  its buffer cap (RSZ-0060).
+- Release 1.0 has not been made (below).
+- Any ECO that adds or moves cells after routing costs the top a new detailed route (about 18 minutes on
+  this machine at 12 threads), and each ECO so far stopped once on DRT-1231 at the same scan input of
+  u_receive0 before routing on its second try.
 - The top logic is twice its size estimate (34,459 cells against 17,000), within the size check's 1.5 times
   the locked 34,000. The receive queues, store buffer and wait buffer are flops.
 - Mutants that survive: the top's receive-queue slot select (no port difference, not proved by the tool), the
   store-data read enable during a drain (only the drain order between harts moves, which the interface leaves
   free), and the partition's branch hart field while valid is low (undefined by the interface). The per-hart
-  credit count that no run reached is now killed by the `credit_backlog` phase of the `exec_rate` run (TB1:
-  29 of 30 mutants at the top). That phase depends on exact cycle timing, so a later RTL change could stop it
-  from reaching a count of 4 without any failure, since the counts are not visible at the ports.
+  credit count is killed by the `credit_backlog` phase of the `exec_rate` run, which depends on exact cycle
+  timing, so a later RTL change could stop it from reaching a count of 4 without any failure.
 - The guarantee of deadlock freedom holds for programs that follow the program and slot rules in the
   specification; the models show programs outside them that deadlock.
 - Timing figures that involve the fakeregfile macros rest on their typical-only view and are estimates.
-- Design weaknesses found on the way: until T20 the placement step's clock-gate cloning left the original
-  gate where it stood (63.6 um from its only register on T19); it now moves each gate to the centre of the
-  registers it keeps (T21: 60 gates moved) and the ECO's clock buffer is gone; u_pipe's m1 and w1 registers, clocked through gated branches, carry most
-  of the top's global-route-to-sign-off slack error; until T19 the target check counted the partition's
-  own clock-port driving cell into the boundary latency and read the top's registers 28 ps too early
-  (runs/top_t19.rst).
+- Design weaknesses found on the way: the resizer's repair on a routed database has no wires, so a long
+  scan-enable net to the clock gates stayed over the slew limit until the ECO's split from the extraction
+  (T23); until T20 the placement step's clock-gate cloning left the original gate where it stood (63.6 um
+  from its only register on T19); until T19 the target check counted the partition's own clock-port
+  driving cell into the boundary latency.
 
 ## RTL freeze
 
@@ -116,6 +112,16 @@ stands, because the extra height is what the strip's tracks needed and a wider d
 the partitions' buses. The four partitions of 88.56 x 91.26 um at 53.9% placed utilization along the north edge are
 unchanged. The limits carry this outline as a goal on die area, checked by sign-off at each level: at most
 8,082.0 um2 for `lompoc_partition` and 61,511.0 um2 for `lompoc_dae`.
+
+## Release 1.0
+
+Not made. The release run, `make signoff` from a clean checkout (af03375, brought to 58a4ae2 before its
+ECO, which changes only the ECO script) with an empty build folder, signed off its partition (SIGNOFF
+PASS, 29 checks), but its top's detailed route was killed by the kernel for memory, since it ran beside
+the third ECO's route (two routes of about 24 GB on a 47 GB machine). The figures above therefore come
+from the first build with its ECO rerun, not from one clean-checkout run, and `signoff run --release`
+has not been run. The release needs that run alone on the machine (about three hours here: partition 55
+minutes, top 1 hour 15 minutes, ECO 35 minutes, both sign-offs, own checks and views).
 
 ## Tests
 
@@ -150,7 +156,11 @@ step alone on an existing variant, and `ECO_DRY_RUN=1` stops the full ECO before
 `make signoff` (outside CI, several hours) builds the partition from RTL to GDS and writes its views, runs
 `signoff` on it, builds the top against those views to GDS with its timing ECO, runs `signoff` on the
 top, and runs the project's own checks at both levels: `make -k signoff` carries on past a failing
-check. The own checks can be run alone:
+check. `make views` (part of `make signoff`, through `make -f scripts/views/Makefile views views-check
+views-selftest`) writes the hand-off views from the signed-off databases into build/views (GDS with the
+partitions merged, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC per mode, scan
+chains) and reads them back as the cluster would; doc/integration.rst describes them. The own checks can be
+run alone:
 
 | Check | Command | Self-test |
 |---|---|---|
