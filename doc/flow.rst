@@ -96,9 +96,9 @@ The flow offers SLVT cells freely and does not hold the cap while it
 repairs, so the cap is checked afterwards. ``make -C flow check-vt`` runs
 ``scripts/techsetup/check_vt.tcl`` on the placed partition, which also fails
 on any flop, clock gate or clock-net driver that is not LVT, and
-``scripts/targets/check_targets.sh`` counts the final netlists. At 97fa362
-SLVT cells are 2.2% of the partition's logic cells on B6 and 4.9% of the
-top's on T19.
+``scripts/targets/check_targets.sh`` counts the final netlists. SLVT cells
+are 2.58% of the partition's logic cells on B9 (dee4038) and 4.83% of the
+top's on T23 (ECO at 58a4ae2).
 
 Layer RC
 --------
@@ -121,7 +121,7 @@ and ``check-rc-top`` measure it against extraction, and
 ``selftest-layer-rc`` is its self-test. The target is 90% of the nets longer
 than 20 um within 10% of extraction at both levels.
 
-.. list-table:: Nets over 20 um whose global-route wire capacitance is within 10% of extraction (97fa362)
+.. list-table:: Nets over 20 um whose global-route wire capacitance is within 10% of extraction (B9 at dee4038, T23 at 58a4ae2)
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -132,16 +132,16 @@ than 20 um within 10% of extraction at both levels.
      - Fitted table
      - Target
    * - partition
-     - B6
-     - 2,742
-     - 56.7%
-     - 64.3%
+     - B9
+     - 2,690
+     - 56.3%
+     - 63.6%
      - 90%
    * - top
-     - T19
-     - 6,051
-     - 51.7%
-     - 44.1%
+     - T23
+     - 7,447
+     - 46.7%
+     - 37.1%
      - 90%
 
 Stage margins
@@ -205,13 +205,13 @@ margin after global routing other than the timing ECO's. Its self-test is
 that reach the log, so a hook that runs ``repair_timing`` itself must run it
 through ``log_cmd``, as ``post_global_route.tcl`` and both ECO steps do.
 
-.. list-table:: Setup margins planned by the final runs, read at 97fa362
+.. list-table:: Setup margins planned by the final runs, B9 (dee4038) and T23 (ECO at 58a4ae2)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Stage
-     - B6
-     - T19
+     - B9
+     - T23
    * - Floorplan repair
      - 0
      - 0

@@ -639,20 +639,20 @@ Size and threshold voltages
      - Locked cell count
    * - partition
      - 26,000 cells
-     - 24,035 cells (B6)
-     - 34,815 cells (B6)
+     - 24,035 cells (B9)
+     - 29,979 cells (B9)
      - 2 x 128x64
      - 52,000
    * - top logic
      - 34,500 cells (first 17,000)
-     - 34,459 cells (T19)
-     - 44,026 cells (T19)
+     - 34,459 cells (T23)
+     - 45,887 cells (T23)
      - 2 x 128x64, 3 x 32x46
      - 34,000
    * - block
      - 121,000 cells
      - 130,599 cells
-     - 183,286 cells
+     - 165,803 cells
      - 13
      -
 
@@ -665,10 +665,12 @@ nearest its estimate (see Levels).
 Cells by kind
 ~~~~~~~~~~~~~
 
-We counted every instance of the synthesized netlist (1_2_yosys.v) and the
+The census counts every instance of the synthesized netlist (1_2_yosys.v) and the
 routed database (6_final.odb) of each level with ``make -f
-scripts/census/Makefile census`` (census C1 at 7a071d6). Each entry gives
-cells and, in parentheses, their area in um\ :sup:`2`.
+scripts/census/Makefile census`` (on B9 and T23, at 9af97e4). Each entry gives
+cells and, in parentheses, their area in um\ :sup:`2`. B7 and later runs repair the
+partition's hold to a margin by class of path, which took 4,836 hold buffers
+out of the routed partition against B6 (runs/partition_b7.rst).
 
 .. list-table::
    :header-rows: 1
@@ -676,14 +678,14 @@ cells and, in parentheses, their area in um\ :sup:`2`.
 
    * - Kind
      - Partition, synthesized
-     - Partition, routed (B6)
+     - Partition, routed (B9)
      - Top, synthesized
-     - Top, routed (T19)
+     - Top, routed (T23)
    * - Logic
      - 18,943 (1,715.3)
      - 16,642 (1,547.3)
      - 25,728 (2,544.9)
-     - 23,230 (2,368.4)
+     - 23,230 (2,367.2)
    * - Flops, scan
      - 0
      - 5,018 (1,829.1)
@@ -698,22 +700,22 @@ cells and, in parentheses, their area in um\ :sup:`2`.
      - 72 (18.9)
      - 72 (18.9)
      - 80 (21.0)
-     - 721 (189.2)
+     - 738 (193.7)
    * - Clock tree buffers and inverters
      - 0
      - 1,012 (160.1)
      - 0
-     - 3,184 (520.2)
+     - 3,348 (548.4)
    * - Timing repair buffers and cloned gates
      - 0
      - 965 (88.1)
      - 0
-     - 2,345 (241.1)
+     - 3,978 (538.3)
    * - Hold buffers and delay cells
      - 0
-     - 10,110 (737.0)
+     - 5,274 (384.5)
      - 0
-     - 3,296 (336.4)
+     - 3,343 (341.2)
    * - Tie cells
      - 2 (0.1)
      - 129 (5.6)
@@ -726,9 +728,9 @@ cells and, in parentheses, their area in um\ :sup:`2`.
      - 2,321 (169.3)
    * - Standard cells
      - 24,035 (3,197.6)
-     - 34,815 (4,449.5)
+     - 29,979 (4,097.0)
      - 34,459 (5,088.0)
-     - 44,026 (6,989.5)
+     - 45,887 (7,322.9)
    * - Macros
      - 2 (561.8)
      - 2 (561.8)
@@ -741,24 +743,24 @@ cells and, in parentheses, their area in um\ :sup:`2`.
      - 3,121 (91.0)
    * - Fill
      - 0
-     - 16,995 (355.4)
+     - 16,057 (335.3)
      - 0
-     - 29,955 (623.8)
+     - 30,486 (633.9)
    * - Decap
      - 0
-     - 13,805 (2,182.8)
+     - 15,260 (2,555.4)
      - 0
-     - 69,433 (16,788.8)
+     - 68,539 (16,445.4)
 
 Synthesis writes plain flops, and the scan step swaps every one of them for
 a scan flop after global placement. Placement first takes out synthesis's
-buffers (2,301 in the partition, 2,501 at the top) and then repairs with
-its own, which is why routed logic is below synthesized logic. Of the routed logic cells
-that synthesis wrote, 42 in the partition and 274 at the top have another
-master (24 of the top's only another threshold voltage). The clock tree rows
-include the builder's dummy loads (370 and 627). The top's 80 clock gates
+buffers (2,303 synthesized cells are gone from the partition, 2,500 from the top) and then
+repairs with its own, which is why routed logic is below synthesized logic. Of the routed logic cells
+that synthesis wrote, 42 in the partition and 329 at the top have another
+master (67 of the top's only another threshold voltage). The clock tree rows
+include the builder's dummy loads (370 and 648). The top's 80 clock gates
 are cloned into every 20 um square that holds their registers, which gives
-721.
+738 on T23.
 
 Hold cells are 29% of the partition's placed cells and 7.5% of the top's.
 Four fifths of the partition's sit on scan links and other paths inside it,
@@ -848,7 +850,7 @@ area (2,522.0 of 5,088.0 um\ :sup:`2`).
 
 SLVT cells stay at or under 35% of each level's cells. LVT is unrestricted,
 and flip-flops and clock buffers are LVT. Synthesis uses LVT first and SLVT
-where it must. The routed partition has 2.2% SLVT cells (B6).
+where it must. The routed partition has 2.58% SLVT cells (B9).
 
 Port budgets
 ------------
