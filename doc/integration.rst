@@ -146,8 +146,8 @@ registers at both ends of every bus between the levels see the clock within
 The port budgets assume that the cluster's registers at the other end of
 each port are clocked at the block's mean register arrival. The cluster's
 tree must therefore reach the ``clk`` pin earlier than its own registers by
-the block's insertion delay, which the Liberty views carry. On T19, read at
-97fa362, sign-off measured it as follows.
+the block's insertion delay, which the Liberty views carry. On T23 (ECO at
+58a4ae2), sign-off measured it as follows.
 
 .. list-table::
    :header-rows: 1
@@ -158,16 +158,17 @@ the block's insertion delay, which the Liberty views carry. On T19, read at
      - TT
      - FF
    * - ``clk``, mode ``func``
-     - 460.3 ps
-     - 338.1 ps
-     - 267.6 ps
+     - 453.2 ps
+     - 333.4 ps
+     - 264.1 ps
    * - ``scan_clk``, mode ``shift``
-     - 475.6 ps
-     - 349.0 ps
-     - 275.7 ps
+     - 468.9 ps
+     - 344.6 ps
+     - 272.4 ps
 
-The same run reads a global skew of 48.4 ps at SS, 20.6 ps of skew between
-the registers at the ports, and a worst clock edge of 51.3 ps.
+The same run reads a clock skew of 59.8 ps and 20.7 ps of skew between the
+registers at the ports (at most 20.7 ps over 341 port registers at every
+corner).
 
 Reset
 -----
@@ -199,7 +200,7 @@ inverted, and the chain list handed over gives each chain's cells in order.
 In the functional mode ``scan_out`` carries the last flop of each chain and
 has no meaning.
 
-.. list-table:: Chain lengths of B6 and T19, read at 97fa362
+.. list-table:: Chain lengths of B9 and T23 (scan trace of the top's own checks)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -246,7 +247,7 @@ measured from their M6 pins, and the top 2.0%, from the feed points to the
 partitions' pins and the strip's cells. The figures stop at the feed points,
 so any drop in the cluster's grid and bumps above them comes on top.
 
-.. list-table:: Static drop at 0.7 V, read at 97fa362
+.. list-table:: Static drop at 0.7 V, sign-off of B9 (dee4038) and T23 (ECO at 58a4ae2)
    :header-rows: 1
    :widths: 25 15 20 20 20
 
@@ -256,18 +257,18 @@ so any drop in the cluster's grid and bumps above them comes on top.
      - VSS
      - Share
    * - partition
-     - B6
+     - B9
      - 0.75% (5.2 mV)
      - 0.78% (5.5 mV)
      - 1.0%
    * - top
-     - T19
-     - 1.58% (11.0 mV)
-     - 1.93% (13.5 mV)
+     - T23
+     - 1.36% (9.5 mV)
+     - 1.86% (13.0 mV)
      - 2.0%
 
-The analysis draws the power of the workload bench run, 110.4 mW for the
-whole block on T19 (17.1 mW in each partition), with each
+The analysis draws the power of the workload bench run, 110.9 mW for the
+whole block on T23 (17.1 mW in each partition), with each
 ``fakeregfile_128x64`` at 2.0 mW and each ``fakeregfile_32x46`` at 1.0 mW on
 top of their Liberty power.
 
@@ -356,13 +357,15 @@ Known limits
 
 The register files are the kit's ``fakeregfile_128x64`` and
 ``fakeregfile_32x46``, which have only a typical timing view and an abstract
-layout. We derate them by 10% in timing, and any figure that rests on them
+layout. Timing derates them by 10%, and any figure that rests on them
 is an estimate.
 
-Two of the project's own targets are still open (``signoff/pending``), and
-neither changes the signed-off timing, which is read on extracted wires. The
-flow's layer RC table misses its 90% target (64.3% of nets on B6 and 44.1%
-on T19), and on T19 19 of the 500 worst endpoints differ by more than 25 ps
-between global route and sign-off (77.8 ps at worst). Hold at the top is met
-with little in hand, +1.8 ps at FF in ``shift`` and +2.1 ps in ``func``
-(T19).
+Three of the project's own targets are still open (``signoff/pending``), and
+none changes the signed-off timing, which is read on extracted wires. The
+flow's layer RC table misses its 90% target (63.6% of nets on B9, 37.1% on
+T23); on T23 50 of the 500 worst endpoints differ by more than 25 ps between
+global route and sign-off (54.5 ps at worst); and the top's Liberty views
+read output hold 10.7 to 20.1 ps more optimistic at FF than flat timing (V1,
+on T19 and B6; the views have not been compared again on T23). Hold at the
+top is met with little in hand, +5.2 ps at FF in ``func`` and ``shift``
+(T23).
