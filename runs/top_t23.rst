@@ -112,3 +112,21 @@ The worst correlation endpoints are u_pipe's w1 payload registers and u_l2_inter
 registers (+46 to +54.5 ps). The 500 worst endpoints span 11.7 to 50.5 ps of slack, so a small
 optimism of global route moves many of them across the line; the split of these 50 endpoints by
 net, as CS1 did for T19, has not been made.
+
+Flat timing on T23 (``make -f scripts/timing/Makefile flat``, both netlists and SPEFs): func SS setup
++4.4 ps, hold +19.1 ps; func FF hold +5.2 ps; shift SS hold +19.1 ps; all PASS. Flat setup reads 7.3 ps
+worse than sign-off's +11.7 ps, which times the partitions through their Liberty views. The top's
+registers arrive 11.5 to 18.0 ps before the partitions' at SS. Each corner reads 10 loaded nets without
+parasitics, all driven by u_store_buffer.u_data_high's macro outputs rdata_out[36] to [45]; they have
+not been examined, and the check does not fail on them.
+
+The correlation misses by net (CS1's method, ``make -f scripts/timing/Makefile correlate-split-top``
+at 22ef120 on T23's databases): the 50 endpoints outside 25 ps differ by 2,102.9 ps summed. Data nets
+that are long or of high fanout carry 2,245.5 ps of it, the clock 86.2 ps (the same rule in both
+routes, as T20 made it), short data nets -241.3 ps, the ECO's netlist change -6.5 ps. The largest
+single nets are 44 to 89 um long with the same length and the same layers in both routes, but with
+20 to 35% less capacitance per micron in the global-route estimate (for example _12563_, an OR4x1 in
+SL driving one load over 49.7 um of M6: 0.149 against 0.203 fF/um, 200.9 ps summed over 13
+endpoints; net11096, 61.2 um on M4 and M6: 0.166 against 0.225 fF/um). The cause is the one RS1 found
+for the layer RC fit, capacitance per micron at equal length, which the partition's table, used at
+the top, reads low; these nets lie under the 80 um wire limit of T21.
