@@ -69,8 +69,11 @@ Open, with their reasons and figures in [signoff/pending](signoff/pending):
   14.5 ps on average), most of them u_pipe's w1 payload registers and u_l2_interface's output registers.
   The 500 worst endpoints are close together (11.7 to 50.5 ps of slack, a spread of 38.8 ps). On T19 it was 19
   outside with a maximum of 77.8 ps; T20's and T21's changes (one clock rule in both routes, an 80 um wire
-  limit, the clock-gate move) lowered the maximum and raised the count. The split of these 50 by net has
-  not been made.
+  limit, the clock-gate move) lowered the maximum and raised the count. Split by net (runs/top_t23.rst),
+  long data nets of 44 to 89 um carry the difference: same length and layers in both routes, 20 to 35%
+  less capacitance per micron in the global-route estimate, the cause that also holds the layer RC fit
+  down. Flat timing of the top reads 10 loaded nets without parasitics (u_store_buffer's data macro
+  outputs), not yet examined.
 - The hand-off Liberty views read output hold 10.7 to 20.1 ps more optimistic at FF than flat timing (V1,
   runs/views.rst), since write_timing_model keeps one clock-to-output table.
 - Hold at the top is met with little to spare: +5.2 ps at FF. The ECO's hold repair (10 ps margin) stops at
