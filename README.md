@@ -27,24 +27,24 @@ runs/signoff.csv from afb6761). Two of the specification's flow targets are miss
 [signoff/pending](signoff/pending): the layer RC fit and the top's slack correlation. Release 1.0 has not
 been made (see below). Records: [runs/top_t23.rst](runs/top_t23.rst).
 
-| Target (the specification's) | Measured | Run |
+| Target (the specification's) | Measured | Run, commit |
 |---|---|---|
-| clk 1.176 ns at SS with 5% OCV, 35 ps setup and 10 ps hold uncertainty, partition | setup +46.6 ps (SS), hold +5.4 ps (FF), extracted, SIGNOFF PASS (29 checks) | B9 |
-| the same, top, with the four partition copies | setup +11.7 ps (SS), hold +5.2 ps (FF, func and shift), extracted, SIGNOFF PASS (29 checks) | T23 |
-| Static IR drop, 1.0% partition and 2.0% top | partition 0.78% (5.46 mV); top 1.857% (13.0 mV) | B9, T23 |
-| Partition utilization 54% | 53.9% placed, 60.9% routed (fill and decap left out) | B9 |
-| Outline about 2.5 to 1, channels at most 12 um | 378.432 x 162.54 um (2.33 to 1), 61,510 um2, channels 6.05 um; sign-off's die-area goal met at both levels | T23 |
-| Reserved third of M7 | 8 bands, 1,972 of 5,913 M7 tracks (33.4%), blocked to the top's wires | T23 |
-| Clock: top registers within 30 ps of the partitions' boundary registers | target check -6.8 to -13.1 ps (SS), -10.6 to -17.5 ps (FF) | T23 |
-| SLVT at most 35% of cells | partition 2.58%; top 4.83% (2,216 of 45,887) of logic cells | B9, T23 |
-| Partition size (estimate 26,000 cells, depth 4 to 8 nearest it) | depth 8: 24,035 synthesized, 29,979 routed | B9 |
-| Top logic size (estimate 17,000 cells) | 34,459 synthesized (partitions and memories included as cells), 45,887 routed | T23 |
-| Whole block (about 121,000 placed cells) | sign-off's all-levels count 118,887 (31,959 at the top, 21,732 in each partition copy); placed cells without taps, fill and decap 165,803 (45,887 at the top, 29,979 in each copy) | T23, B9 |
-| Load requests and returns a cycle, at least 0.99 | 1.000 and 1.000 (bench workload, through sign-off) | B9, T23 |
-| Bench, coverage, mutants (signoff) | pass at both levels, coverage 100% of lines and branches, mutants 96.7% killed at the top and 96.7% in the partition | T23, B9 |
-| Layer RC within 10% of extraction on 90% of nets over 20 um | partition 63.6%, top 37.1% with the partition's fitted table, 46.7% with the platform's with the fitted table (**miss**) | B9, T23 |
-| 500 worst endpoints within 25 ps of sign-off slack | partition max 21.1 ps, 0 outside; top 50 of 500 outside, max 54.5 ps, mean 15.5 ps, global route the more optimistic (**miss**) | B9, T23 |
-| Setup margins at most 4% a stage, none at sign-off | partition 0, 35, 23, 0 ps; top 0, 35, 23, 0 ps, ECO 10 and 10 ps | B9, T23 |
+| clk 1.176 ns at SS with 5% OCV, 35 ps setup and 10 ps hold uncertainty, partition | setup +46.6 ps (SS), hold +5.4 ps (FF), extracted, SIGNOFF PASS (29 checks) | B9 (dee4038) |
+| the same, top, with the four partition copies | setup +11.7 ps (SS), hold +5.2 ps (FF, func and shift), extracted, SIGNOFF PASS (29 checks) | T23 (dee4038, ECO at 58a4ae2) |
+| Static IR drop, 1.0% partition and 2.0% top | partition 0.78% (5.46 mV); top 1.857% (13.0 mV) | B9 (dee4038), T23 (dee4038, ECO at 58a4ae2) |
+| Partition utilization 54% | 53.9% placed, 60.9% routed (fill and decap left out) | B9 (dee4038) |
+| Outline about 2.5 to 1, channels at most 12 um | 378.432 x 162.54 um (2.33 to 1), 61,510 um2, channels 6.05 um; sign-off's die-area goal met at both levels | T23 (dee4038, ECO at 58a4ae2) |
+| Reserved third of M7 | 8 bands, 1,970 of 5,913 M7 tracks, blockages over 33.4% of the width, no top wire inside | T23 (dee4038, ECO at 58a4ae2) |
+| Clock: top registers within 30 ps of the partitions' boundary registers | target check -6.8 to -13.1 ps (SS), -10.6 to -17.5 ps (FF) | T23 (dee4038, ECO at 58a4ae2) |
+| SLVT at most 35% of cells | partition 2.58%; top 4.83% (2,216 of 45,887) of logic cells | B9 (dee4038), T23 (dee4038, ECO at 58a4ae2) |
+| Partition size (estimate 26,000 cells, depth 4 to 8 nearest it) | depth 8: 24,035 synthesized, 29,979 routed | B9 (dee4038) |
+| Top logic size (estimate 17,000 cells) | 34,459 synthesized (partitions and memories included as cells), 45,887 routed | T23 (dee4038, ECO at 58a4ae2) |
+| Whole block (about 121,000 placed cells) | sign-off's all-levels count 118,887 (31,959 at the top, 21,732 in each partition copy); placed cells without taps, fill and decap 165,803 (45,887 at the top, 29,979 in each copy) | T23 (dee4038, ECO at 58a4ae2), B9 (dee4038) |
+| Load requests and returns a cycle, at least 0.99 | 1.000 and 1.000 (bench workload, through sign-off) | B9 (dee4038), T23 (dee4038, ECO at 58a4ae2) |
+| Bench, coverage, mutants (signoff) | pass at both levels, coverage 100% of lines and branches, mutants 96.7% killed at the top and 96.7% in the partition | T23 (dee4038, ECO at 58a4ae2), B9 (dee4038) |
+| Layer RC within 10% of extraction on 90% of nets over 20 um | partition 63.6%, top 37.1% with the partition's fitted table, 46.7% with the platform's (**miss**) | B9 (dee4038), T23 (dee4038, ECO at 58a4ae2) |
+| 500 worst endpoints within 25 ps of sign-off slack | partition max 21.1 ps, 0 outside; top 50 of 500 outside, max 54.5 ps, mean 15.5 ps, global route the more optimistic (**miss**) | B9 (dee4038), T23 (dee4038, ECO at 58a4ae2) |
+| Setup margins at most 4% a stage, none at sign-off | partition 0, 35, 23, 0 ps; top 0, 35, 23, 0 ps, ECO 10 and 10 ps | B9 (dee4038), T23 (dee4038, ECO at 58a4ae2) |
 
 ## What is closed and what is open
 
