@@ -130,3 +130,9 @@ SL driving one load over 49.7 um of M6: 0.149 against 0.203 fF/um, 200.9 ps summ
 endpoints; net11096, 61.2 um on M4 and M6: 0.166 against 0.225 fF/um). The cause is the one RS1 found
 for the layer RC fit, capacitance per micron at equal length, which the partition's table, used at
 the top, reads low; these nets lie under the 80 um wire limit of T21.
+
+Hand-off views of B9 and T23 (``make views``, after the own checks): GDS merge, LEF abstract (pins,
+M7 band openings), link of the top netlist with the LEF and Liberty views, and read-back of every
+SPEF (0 unannotated nets at both levels) pass; the self-test catches each damaged view. The port
+comparison fails as listed in signoff/pending: the view reads output hold 12.0 to 19.7 ps more
+optimistic than flat timing at FF and 13.7 to 33.8 ps at SS, and scan inputs' setup up to 12.3 ps at SS.
