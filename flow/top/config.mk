@@ -4,6 +4,9 @@ export DESIGN_NAME = lompoc_dae
 export DESIGN_NICKNAME = lompoc_dae
 include $(FLOW_DIR)/common/settings.mk
 
+# Wire RC: the platform's table (flow/top/wire_rc.tcl says why)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/top/wire_rc.tcl
+
 # Partition views, as the partition's flow writes them: the abstract, and
 # Liberty for each corner, each written in a session of its own
 PARTITION_VIEWS ?= $(REPO_DIR)/build/flow/lompoc_partition/results/asap7/lompoc_partition/base

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Setup slack at global route (fitted layer RC) against extracted sign-off slack, SS, func
+# Setup slack at global route (the level's layer RC) against extracted sign-off slack, SS, func
 # Usage: correlate.sh LEVEL [SIGNOFF_TABLE]
 set -euo pipefail
 
@@ -10,17 +10,20 @@ case $level in
         base=$root/build/flow/lompoc_partition/results/asap7/lompoc_partition/base
         sdc=$root/constraints/lompoc_partition.sdc
         final=$base
+        flow_table=$root/flow/common/layer_rc/asap7_layer_rc.tcl
         signoff_run=lompoc_partition ;;
     top)
         base=$root/build/flowtop/results/asap7/lompoc_dae/base
         # The routed design that sign-off reads is the timing ECO's variant (same wires)
         final=$root/build/flowtop/results/asap7/lompoc_dae/eco
         sdc=$root/constraints/lompoc_dae.sdc
+        # The top's flow estimates with the platform's table alone (flow/top/wire_rc.tcl)
+        flow_table=$FLOW_HOME/platforms/asap7/setRC.tcl
         signoff_run=lompoc_dae ;;
     *) echo "correlate: unknown level $level" >&2; exit 1 ;;
 esac
 signoff_table=${2:-$root/build/signoff/$signoff_run/timing/func/SS/sta.tsv}
-table=${RC_TABLE:-$root/flow/common/layer_rc/asap7_layer_rc.tcl}
+table=${RC_TABLE:-$flow_table}
 platform=$FLOW_HOME/platforms/asap7/setRC.tcl
 for file in "$base/5_1_grt.odb" "$final/6_final.odb" "$final/6_final.spef" "$sdc" "$table" "$platform"; do
     [ -f "$file" ] || { echo "correlate: missing $file" >&2; exit 1; }
@@ -38,7 +41,7 @@ if [ "$level" = top ]; then
 fi
 export SLACK_SDC=$sdc
 
-# Global route, fitted layer RC, beside the extracted session (two threads each)
+# Global route, the level's layer RC, beside the extracted session (two threads each)
 SLACK_ODB=$base/5_1_grt.odb SLACK_RC_TABLES="$platform $table" SLACK_SPEF= SLACK_OUT=$work/global_route.tsv \
     openroad -exit -no_init -no_splash -threads 2 "$root/scripts/timing/endpoint_slack.tcl" \
     >"$work/global_route.log" 2>&1 &
