@@ -47,7 +47,7 @@ fi
 grep -q "^Found [0-9]* unannotated drivers" "$FLAT_UNANNOTATED.all" 2>/dev/null ||
     failed+=("no parasitic annotation report")
 unannotated=$(wc -l <"$FLAT_UNANNOTATED" 2>/dev/null || echo missing)
-[ "$unannotated" != missing ] && [ "$unannotated" -le "${FLAT_UNANNOTATED_LIMIT:-10}" ] ||
+[ "$unannotated" != missing ] && [ "$unannotated" -eq 0 ] ||
     failed+=("$unannotated loaded nets without parasitics (see $FLAT_UNANNOTATED)")
 setup=$(sed -n 's/^worst setup slack \(-\?[0-9.]*\) ps.*/\1/p' "$FLAT_REPORT" 2>/dev/null)
 hold=$(sed -n 's/^worst hold slack \(-\?[0-9.]*\) ps.*/\1/p' "$FLAT_REPORT" 2>/dev/null)

@@ -49,15 +49,18 @@ set source [open $::env(FLAT_UNANNOTATED).all]
 set listing [open $::env(FLAT_UNANNOTATED) w]
 foreach line [split [read $source] \n] {
     if {![regexp {^\s+(\S+)$} $line -> name]} continue
-    # Pins come escaped and ports plain; a driver that cannot be found is counted.
-    set pattern [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]
+    # Pins of escaped instance names come with their brackets escaped, a bus bit of a cell pin
+    # plain (rdata_out[36]), and ports plain; a driver that cannot be found is counted.
+    set plain [string map {\\ {}} $name]
+    set pattern [string map {[ \\[ ] \\]} $plain]
     set driver [get_pins -quiet $pattern]
+    if {![llength $driver]} { set driver [get_pins -quiet $plain] }
     if {[llength $driver]} {
         set net [get_nets -quiet -of_objects $driver]
     } elseif {[llength [get_ports -quiet $pattern]]} {
         set net [get_nets -quiet $pattern]
     } else {
-        puts $listing $name
+        puts $listing "$name (driver not found)"
         continue
     }
     if {![llength $net] || $net eq "NULL"} continue

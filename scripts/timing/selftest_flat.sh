@@ -43,6 +43,13 @@ awk '/^\*D_NET/ { dropped = (++count % 200 == 0 && count <= 10000) } !dropped { 
     "$base/6_final.spef" >"$work/short_spef/6_final.spef"
 expect fail unannotated_nets flat unannotated_nets "$work/short_spef"
 
+# One loaded net dropped from the SPEF: the bar is none
+mkdir -p "$work/one_net"
+ln -s "$base/6_final.v" "$work/one_net/6_final.v"
+awk '/^\*D_NET/ { dropped = (++count == 1000) } !dropped { print } /^\*END/ { dropped = 0 }' \
+    "$base/6_final.spef" >"$work/one_net/6_final.spef"
+expect fail one_unannotated_net flat one_unannotated_net "$work/one_net"
+
 # Constraints without a clock, so that no path has a slack
 printf 'set_load 5 [all_outputs]\n' >"$work/no_clock.sdc"
 expect fail no_slack env FLAT_SDC=$work/no_clock.sdc FLAT_OUT=$work/no_slack FLAT_PARTITION_DIR=$base \
