@@ -114,6 +114,16 @@ change after global routing, and fits each layer's resistance and
 capacitance to them. A layer that carries too little of that wire keeps the
 platform's value. The committed table was fitted on the partition's nets
 (B4), so M7, which the partition does not use, keeps the platform's value.
+The partition uses this table. The top does not: at the top it reads worse
+than the platform's own (T23: 37.1% of the nets over 20 um within 10% of
+extraction, against 46.7% with the platform's table), and a level does not
+use a table that makes it worse than the platform's. ``flow/top/config.mk``
+therefore sets ``LAYER_PARASITICS_FILE`` to ``flow/top/wire_rc.tcl``, which
+loads the platform's ``setRC.tcl`` alone (from 419e97d; T23 and earlier tops
+ran on the partition's table). ``check-rc-top`` and ``correlate-top`` judge
+the top on the table its flow uses. A table fitted to the top itself reads
+57.4% on T23, but on T19 it took the slack correlation from 19 to 300
+endpoints outside 25 ps (runs/layer_rc.rst), so it is not used.
 
 ``make -f scripts/timing/Makefile fit`` writes the table and a report
 (``LEVELS="partition top"`` fits both levels at once), ``check-rc-partition``

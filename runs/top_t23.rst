@@ -117,8 +117,13 @@ Flat timing on T23 (``make -f scripts/timing/Makefile flat``, both netlists and 
 +4.4 ps, hold +19.1 ps; func FF hold +5.2 ps; shift SS hold +19.1 ps; all PASS. Flat setup reads 7.3 ps
 worse than sign-off's +11.7 ps, which times the partitions through their Liberty views. The top's
 registers arrive 11.5 to 18.0 ps before the partitions' at SS. Each corner reads 10 loaded nets without
-parasitics, all driven by u_store_buffer.u_data_high's macro outputs rdata_out[36] to [45]; they have
-not been examined, and the check does not fail on them.
+parasitics, all driven by u_store_buffer.u_data_high's macro outputs rdata_out[36] to [45]. Examined
+after the run (sta on T23's ECO netlist): the nets u_store_buffer.data_high[36] to [45] have no load,
+since the store buffer uses 36 bits of that macro's 46, and no wire, so the SPEF has no entry for them.
+The check listed them because its lookup escaped the brackets of a macro's bus pin and did not find
+the driver, and it allowed up to 10. At 650a6ca the lookup also tries the plain name and the bar is
+none; on T23's databases flat func SS then reads 0 loaded nets unannotated (setup +4.4 ps, PASS), and
+the self-test fails on a SPEF with one loaded net dropped.
 
 The correlation misses by net (CS1's method, ``make -f scripts/timing/Makefile correlate-split-top``
 at 22ef120 on T23's databases): the 50 endpoints outside 25 ps differ by 2,102.9 ps summed. Data nets
@@ -136,3 +141,29 @@ M7 band openings), link of the top netlist with the LEF and Liberty views, and r
 SPEF (0 unannotated nets at both levels) pass; the self-test catches each damaged view. The port
 comparison fails as listed in signoff/pending: the view reads output hold 12.0 to 19.7 ps more
 optimistic than flat timing at FF and 13.7 to 33.8 ps at SS, and scan inputs' setup up to 12.3 ps at SS.
+
+Platform table at the top, judged on T23
+----------------------------------------
+
+Before the top's flow was moved to the platform's table (419e97d), ``correlate.sh top`` was run on T23's
+databases with ``RC_TABLE`` set to the platform's ``setRC.tcl``, that is the same global route
+estimated with the table the top now uses, against sign-off's slack table (T23's recording run):
+
+==============================  ===============  ===============
+T23, global route estimated      partition table  platform table
+with                             (the flow's)     (offline)
+==============================  ===============  ===============
+max difference                   54.5 ps          47.4 ps
+mean difference                  15.5 ps          13.9 ps
+mean signed (global less         +14.5 ps         -11.8 ps
+sign-off)
+outside 25 ps                    50               88
+global route worst slack         23.7 ps          -4.0 ps
+==============================  ===============  ===============
+
+With the platform's table the estimate turns pessimistic on average; the maximum and the mean fall,
+the count outside 25 ps rises (the worst are u_store_buffer's clock-gate enables, u_pipe's immediate
+and register-file write data, and u_l2_interface's outstanding registers, all read slower at global
+route). This judges a route that was built and repaired against the other table; the release run at
+650a6ca builds the top on the platform's table from the start, and its own figures are the ones that
+count.
