@@ -88,7 +88,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/post_global_place.tcl
 # and hangs the memories on the register tree.
 export FLOW_SDC_FILE = $(SDC_FILE)
 export CTS_BUF_LIST := $(filter BUFx4_% BUFx8_% BUFx12_%,$(CTS_BUF_LIST))
-export PRE_CTS_TCL = $(FLOW_DIR)/common/pre_cts.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/top/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/top/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
