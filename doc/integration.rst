@@ -146,8 +146,8 @@ registers at both ends of every bus between the levels see the clock within
 The port budgets assume that the cluster's registers at the other end of
 each port are clocked at the block's mean register arrival. The cluster's
 tree must therefore reach the ``clk`` pin earlier than its own registers by
-the block's insertion delay, which the Liberty views carry. On T23 (ECO at
-58a4ae2), sign-off measured it as follows.
+the block's insertion delay, which the Liberty views carry. On T24 (release
+1.0, 650a6ca), sign-off measured it as follows.
 
 .. list-table::
    :header-rows: 1
@@ -158,17 +158,20 @@ the block's insertion delay, which the Liberty views carry. On T23 (ECO at
      - TT
      - FF
    * - ``clk``, mode ``func``
-     - 453.2 ps
-     - 333.4 ps
-     - 264.1 ps
+     - 442.8 ps
+     - 325.3 ps
+     - 257.3 ps
    * - ``scan_clk``, mode ``shift``
-     - 468.9 ps
-     - 344.6 ps
-     - 272.4 ps
+     - 454.2 ps
+     - 333.5 ps
+     - 263.6 ps
 
-The same run reads a clock skew of 59.8 ps and 20.7 ps of skew between the
-registers at the ports (at most 20.7 ps over 341 port registers at every
-corner).
+The same run reads 38.4 ps of skew between the registers at the ports at SS
+(28.4 ps at TT, 22.8 ps at FF, over 341 port registers, against sign-off's
+58.8 ps), and the target check a global skew of the top's registers of 71.3 ps
+at SS. The top's registers arrive 22.2 to 30.1 ps before the partitions'
+boundary registers at SS, one of them 0.1 ps outside the specification's
+30 ps (Known limits).
 
 Reset
 -----
@@ -200,7 +203,7 @@ inverted, and the chain list handed over gives each chain's cells in order.
 In the functional mode ``scan_out`` carries the last flop of each chain and
 has no meaning.
 
-.. list-table:: Chain lengths of B9 and T23 (scan trace of the top's own checks)
+.. list-table:: Chain lengths of B11 and T24 (scan stitch and trace of the release run)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -247,7 +250,7 @@ measured from their M6 pins, and the top 2.0%, from the feed points to the
 partitions' pins and the strip's cells. The figures stop at the feed points,
 so any drop in the cluster's grid and bumps above them comes on top.
 
-.. list-table:: Static drop at 0.7 V, sign-off of B9 (dee4038) and T23 (ECO at 58a4ae2)
+.. list-table:: Static drop at 0.7 V, sign-off of B11 and T24 (release 1.0, 650a6ca)
    :header-rows: 1
    :widths: 25 15 20 20 20
 
@@ -257,18 +260,18 @@ so any drop in the cluster's grid and bumps above them comes on top.
      - VSS
      - Share
    * - partition
-     - B9
+     - B11
      - 0.75% (5.2 mV)
      - 0.78% (5.5 mV)
      - 1.0%
    * - top
-     - T23
+     - T24
      - 1.36% (9.5 mV)
-     - 1.86% (13.0 mV)
+     - 1.87% (13.1 mV)
      - 2.0%
 
-The analysis draws the power of the workload bench run, 110.9 mW for the
-whole block on T23 (17.1 mW in each partition), with each
+The analysis draws the power of the workload bench run, 111.0 mW for the
+whole block on T24 (17.1 mW in each partition), with each
 ``fakeregfile_128x64`` at 2.0 mW and each ``fakeregfile_32x46`` at 1.0 mW on
 top of their Liberty power.
 
@@ -352,6 +355,67 @@ register-file macros (``sim/fakeregfile_128x64.v`` and
 ``sim/fakeregfile_32x46.v``), because the kit's models do not match the
 macros' pins.
 
+Each view was read back once as the cluster would (``make views``, checks
+under ``scripts/views``): the GDS places the four partitions and matches the
+netlist, the LEF's pins match the netlist and leave the eight M7 bands open,
+the LEF and Liberty views link the top netlist, every net of each SPEF
+annotates at every corner, and each SDC reads without a warning. The Liberty
+view's setup and hold at each port group were compared with flat timing of
+the routed block (both netlists and SPEFs) under the same ``func`` budgets.
+On T24 (release 1.0) the worst slack per group, in ps, read:
+
+.. list-table:: Liberty view against flat timing, worst slack in ps (flat / view), T24
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Port group
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - core store inputs
+     - 309.6 / 306.0
+     - 79.0 / 85.1
+     - 453.1 / 453.6
+     - 27.3 / 27.9
+   * - core inputs
+     - 255.2 / 253.5
+     - 86.3 / 87.2
+     - 459.3 / 460.4
+     - 27.4 / 27.8
+   * - core outputs
+     - 402.3 / 398.9
+     - 132.5 / 155.3
+     - 514.0 / 511.2
+     - 73.8 / 88.3
+   * - L2 inputs
+     - 102.1 / 98.7
+     - 79.2 / 83.0
+     - 279.0 / 279.4
+     - 35.8 / 35.7
+   * - L2 outputs
+     - 207.7 / 199.5
+     - 81.7 / 111.8
+     - 332.1 / 326.2
+     - 37.1 / 54.1
+   * - reset and scan inputs
+     - 106.9 / 116.6
+     - 90.7 / 94.5
+     - 290.6 / 297.5
+     - 43.0 / 42.9
+   * - scan outputs
+     - 85.4 / 84.2
+     - 98.1 / 127.3
+     - 266.0 / 265.4
+     - 47.3 / 64.2
+
+Inputs and output setup agree within 10 ps, except the scan inputs (up to
+13.8 ps setup and -12.4 ps hold at SS). Output hold reads 19.5 to 32.8 ps
+optimistic at SS and 9.7 to 19.3 ps at FF in the view, because
+write_timing_model keeps one clock-to-output table, from the latest arrival.
+The cluster should time hold at the block's outputs with that margin, or from
+the netlists and SPEFs.
+
 Known limits
 ------------
 
@@ -360,12 +424,15 @@ The register files are the kit's ``fakeregfile_128x64`` and
 layout. Timing derates them by 10%, and any figure that rests on them
 is an estimate.
 
-Three of the project's own targets are still open (``signoff/pending``), and
-none changes the signed-off timing, which is read on extracted wires. The
-flow's layer RC table misses its 90% target (63.6% of nets on B9, 37.1% on
-T23); on T23 50 of the 500 worst endpoints differ by more than 25 ps between
-global route and sign-off (54.5 ps at worst); and the top's Liberty views
-read output hold 10.7 to 20.1 ps more optimistic at FF than flat timing (V1,
-on T19 and B6; the views have not been compared again on T23). Hold at the
-top is met with little in hand, +5.2 ps at FF in ``func`` and ``shift``
-(T23).
+Four of the project's own targets are open on the release run (``signoff/pending``),
+and none changes the signed-off timing, which is read on extracted wires. The
+flow's layer RC table misses its 90% target (63.6% of nets on B11, 47.7% on
+T24); on T24 58 of the 500 worst endpoints differ by more than 25 ps between
+global route and sign-off (65.2 ps at worst); the top's registers arrive
+30.1 ps before u_partition0's boundary registers at SS, 0.1 ps over the
+specification's 30 ps, which the cluster sees only as port skew (38.4 ps, within
+sign-off's 58.8 ps); and the top's Liberty views read output hold more
+optimistic than flat timing, by up to 32.8 ps at SS and 19.3 ps at FF on T24,
+so the cluster should time hold at the block's outputs with that margin or
+from the SPEF and netlists. Hold at the top is met with little in hand, +4.7 ps
+at FF in ``func`` and ``shift`` (T24).

@@ -359,6 +359,26 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - 0 (17,119 ... 0; ECO 868, 418, 3, 0)
      - 45,887 / 7,322.9
      - dee4038, ECO at 58a4ae2
+   * - B11
+     - partition, release 1.0 run from a clean checkout (8 threads)
+     - GDS, SIGNOFF PASS, 29 checks, also with --release; repeats B9
+     - +46.6 (sign-off)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 29,979 / 4,097.0
+     - 650a6ca
+   * - T24
+     - top, release 1.0 run, platform's wire RC table (12 threads)
+     - GDS, SIGNOFF PASS, 30 checks, also with --release; clock target 0.1 ps over, correlation 58 outside
+     - +10.7 (sign-off)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0 (16,856 ... 0; ECO first try)
+     - 45,657 / 7,312.9
+     - 650a6ca
 
 Records: `B5: the partition rebuilt and signed off <partition_b5.rst>`_, `T8: the top with delay chains for hold <top_t8.rst>`_, `T9: the kit's hold buffers <top_t9.rst>`_,
 `T10: the top's straps at the partition's pitch <top_t10.rst>`_,
@@ -370,6 +390,7 @@ Records: `B5: the partition rebuilt and signed off <partition_b5.rst>`_, `T8: th
 `T20: one clock routing rule in both routes <top_t20.rst>`_, `B7: the partition's hold margin by class of path <partition_b7.rst>`_,
 `B8 and T22: both levels rebuilt on a new machine <top_t22.rst>`_,
 `B9 and T23: both levels from a clean checkout, and the ECO's slew split <top_t23.rst>`_,
+`B11 and T24: release 1.0 <release_1_0.rst>`_,
 `C1: hold cells by cause <hold_buffers.rst>`_, `CS1: the top's correlation misses by net <top_correlation.rst>`_,
 `RS1: the layer RC error by cause, and three attempts <layer_rc.rst>`_, `V1: the hand-off views <views.rst>`_,
 `own checks on B5 <own_checks.rst>`_, `T5 and T6: the top's clock tree and routing <top_routed.rst>`_, `B4 hold ECO <partition_eco.rst>`_,

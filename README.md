@@ -8,7 +8,7 @@ lanes. The top level holds the shared access unit: it runs the sixteen access st
 registers, checks every load against the older stores of its hart, and owns the 128-bit L2 port. The block
 sustains one load request and one return a cycle.
 
-![Routed block, T23: the four partitions (blue) on the north edge, the five register-file and store-data macros (orange) in the strip, the strip's cells (grey) and the cluster's eight M7 bands (hatched)](runs/top_t23_final.png)
+![Routed block, T24 (release 1.0): the four partitions (blue) on the north edge, the five register-file and store-data macros (orange) in the strip, the strip's cells (grey) and the cluster's eight M7 bands (hatched)](runs/top_t24_final.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), integration notes in [doc/integration.rst](doc/integration.rst), the
@@ -17,71 +17,75 @@ Runs and their records are in [runs/](runs/README.rst).
 
 ## Targets and results
 
-All figures in this section come from one build on an empty build folder: `make -k -j3 signoff` from a
-clean checkout at dee4038 (partition B9, and the top T23 up to its routed base), then the top's timing ECO
-run again on T23's base at 58a4ae2, after two fixes to its slew repair (af03375, 58a4ae2; the first ECO
-left 17 pins over the slew limit). The fixes change only the ECO script, which no earlier stage reads.
-Both levels give **SIGNOFF PASS**: `signoff run signoff/lompoc_partition.toml` on B9 (29 checks) and
-`signoff run signoff/lompoc_dae.toml` on T23 (29 checks, the recording run at 58a4ae2; record in
-runs/signoff.csv from afb6761). Two of the specification's flow targets are missed and listed in
-[signoff/pending](signoff/pending): the layer RC fit and the top's slack correlation. Release 1.0 has not
-been made (see below). Records: [runs/top_t23.rst](runs/top_t23.rst).
+All figures in this section come from the release 1.0 run: `make -k -j3 signoff` from a clean checkout
+at 650a6ca with an empty build folder (partition B11, top T24), followed by `signoff run --release` at
+both levels on the same build. Both levels give **SIGNOFF PASS**, with and without `--release`
+(`signoff run signoff/lompoc_partition.toml`: 29 checks; `signoff run signoff/lompoc_dae.toml`: 30
+checks); the record check passed at both against runs/signoff.csv. Of the specification's targets that
+the project checks itself, four are missed: the layer RC fit, the top's slack correlation, the top's
+clock match with one partition (0.1 ps over), and the hand-off views' port timing; each is listed in
+[signoff/pending](signoff/pending) or below. Records: [runs/release_1_0.rst](runs/release_1_0.rst).
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
-| clk 1.176 ns at SS with 5% OCV, 35 ps setup and 10 ps hold uncertainty, partition | setup +46.6 ps (SS), hold +5.4 ps (FF), extracted, SIGNOFF PASS (29 checks) | B9 (dee4038) |
-| the same, top, with the four partition copies | setup +11.7 ps (SS), hold +5.2 ps (FF, func and shift), extracted, SIGNOFF PASS (29 checks) | T23 (dee4038, ECO at 58a4ae2) |
-| Static IR drop, 1.0% partition and 2.0% top | partition 0.78% (5.46 mV); top 1.857% (13.0 mV) | B9 (dee4038), T23 (dee4038, ECO at 58a4ae2) |
-| Partition utilization 54% | 53.9% placed, 60.9% routed (fill and decap left out) | B9 (dee4038) |
-| Outline about 2.5 to 1, channels at most 12 um | 378.432 x 162.54 um (2.33 to 1), 61,510 um2, channels 6.05 um; sign-off's die-area goal met at both levels | T23 (dee4038, ECO at 58a4ae2) |
-| Reserved third of M7 | 8 bands, 1,970 of 5,913 M7 tracks, blockages over 33.4% of the width, no top wire inside | T23 (dee4038, ECO at 58a4ae2) |
-| Clock: top registers within 30 ps of the partitions' boundary registers | target check -6.8 to -13.1 ps (SS), -10.6 to -17.5 ps (FF) | T23 (dee4038, ECO at 58a4ae2) |
-| SLVT at most 35% of cells | partition 2.58%; top 4.83% (2,216 of 45,887) of logic cells | B9 (dee4038), T23 (dee4038, ECO at 58a4ae2) |
-| Partition size (estimate 26,000 cells, depth 4 to 8 nearest it) | depth 8: 24,035 synthesized, 29,979 routed | B9 (dee4038) |
-| Top logic size (estimate 17,000 cells) | 34,459 synthesized (partitions and memories included as cells), 45,887 routed | T23 (dee4038, ECO at 58a4ae2) |
-| Whole block (about 121,000 placed cells) | sign-off's all-levels count 118,887 (31,959 at the top, 21,732 in each partition copy); placed cells without taps, fill and decap 165,803 (45,887 at the top, 29,979 in each copy) | T23 (dee4038, ECO at 58a4ae2), B9 (dee4038) |
-| Load requests and returns a cycle, at least 0.99 | 1.000 and 1.000 (bench workload, through sign-off) | B9 (dee4038), T23 (dee4038, ECO at 58a4ae2) |
-| Bench, coverage, mutants (signoff) | pass at both levels, coverage 100% of lines and branches, mutants 96.7% killed at the top and 96.7% in the partition | T23 (dee4038, ECO at 58a4ae2), B9 (dee4038) |
-| Layer RC within 10% of extraction on 90% of nets over 20 um | partition 63.6%, top 37.1% with the partition's fitted table, 46.7% with the platform's (**miss**) | B9 (dee4038), T23 (dee4038, ECO at 58a4ae2) |
-| 500 worst endpoints within 25 ps of sign-off slack | partition max 21.1 ps, 0 outside; top 50 of 500 outside, max 54.5 ps, mean 15.5 ps, global route the more optimistic (**miss**) | B9 (dee4038), T23 (dee4038, ECO at 58a4ae2) |
-| Setup margins at most 4% a stage, none at sign-off | partition 0, 35, 23, 0 ps; top 0, 35, 23, 0 ps, ECO 10 and 10 ps | B9 (dee4038), T23 (dee4038, ECO at 58a4ae2) |
+| clk 1.176 ns at SS with 5% OCV, 35 ps setup and 10 ps hold uncertainty, partition | setup +46.6 ps (SS), hold +5.4 ps (FF), extracted, SIGNOFF PASS (29 checks) | B11 (650a6ca) |
+| the same, top, with the four partition copies | setup +10.7 ps (SS), hold +4.7 ps (FF, func and shift), extracted, SIGNOFF PASS (30 checks) | T24 (650a6ca) |
+| Static IR drop, 1.0% partition and 2.0% top | partition 0.78% (5.46 mV); top VDD 1.36% (9.52 mV), VSS 1.87% (13.1 mV) | B11, T24 (650a6ca) |
+| Partition utilization 54% | 53.9% placed | B11 (650a6ca) |
+| Outline about 2.5 to 1, channels at most 12 um | 378.432 x 162.54 um (2.33 to 1), 61,510 um2, channels 6.05 um; sign-off's die-area goal met at both levels | T24 (650a6ca) |
+| Reserved third of M7 | 8 bands, 1,970 of 5,913 M7 tracks, blockages over 33.4% of the width, no top wire inside | T24 (650a6ca) |
+| Clock: top registers within 30 ps of the partitions' boundary registers | target check -22.2 to -30.1 ps (SS), -21.2 to -29.0 ps (FF); u_partition0 at SS 0.1 ps over (**miss**) | T24 (650a6ca) |
+| SLVT at most 35% of cells | partition 2.58%; top 5.01% (2,288 of 45,657) of logic cells | B11, T24 (650a6ca) |
+| Partition size (estimate 26,000 cells, depth 4 to 8 nearest it) | depth 8: 24,035 synthesized, 29,979 routed | B11 (650a6ca) |
+| Top logic size (estimate 17,000 cells) | 34,459 synthesized (partitions and memories included as cells), 45,657 routed | T24 (650a6ca) |
+| Whole block (about 121,000 placed cells) | sign-off's all-levels count 118,887 (31,959 at the top, 21,732 in each partition copy); placed cells without taps, fill and decap 165,573 (45,657 at the top, 29,979 in each copy) | T24, B11 (650a6ca) |
+| Load requests and returns a cycle, at least 0.99 | 1.000 and 1.000 (bench workload, through sign-off) | B11, T24 (650a6ca) |
+| Bench, coverage, mutants (signoff) | pass at both levels, coverage 100% of lines and branches, mutants 96.7% killed at the top and 96.7% in the partition | T24, B11 (650a6ca) |
+| Layer RC within 10% of extraction on 90% of nets over 20 um | partition 63.6% (fitted table); top 47.7% (platform's table, which the top now uses) (**miss**) | B11, T24 (650a6ca) |
+| 500 worst endpoints within 25 ps of sign-off slack | partition max 21.1 ps, 0 outside; top 58 of 500 outside, max 65.2 ps, mean 13.8 ps (**miss**) | B11, T24 (650a6ca) |
+| Setup margins at most 4% a stage, none at sign-off | partition 0, 35, 23, 0 ps; top 0, 35, 23, 0 ps, ECO 10 and 10 ps | B11, T24 (650a6ca) |
+| Hand-off views agree with flat timing at the ports | GDS, LEF, netlists, SPEF and SDC read back and link; Liberty output hold +19.5 to +32.8 ps (SS) and up to +19.3 ps (FF) optimistic (**miss**) | T24, B11 (650a6ca) |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (R1 to R21); the protocol and pipeline models; the
 full RTL of both levels; the self-checking testbench (12 runs, all pass); the technology set-up;
-constraints for the `func` and `shift` modes at both levels; both levels from RTL to signed-off GDS on the
-current flow (B9 and T23), with the outline goal; the partition's views for the top, each corner written in
-a session of its own; the hand-off views and integration notes; the project's own checks at both levels
-(four-state and scan-shift simulations, flat timing in both modes at SS and FF, stage margins, target
-checks), each with a self-test; CI.
+constraints for the `func` and `shift` modes at both levels; both levels from RTL to signed-off GDS from
+one clean checkout (B11 and T24, release 1.0), with the outline goal, and `signoff run --release` passing
+at both; the partition's views for the top, each corner written in a session of its own; the hand-off
+views and integration notes; the project's own checks at both levels (four-state and scan-shift
+simulations, flat timing in both modes at SS and FF, stage margins, target checks), each with a
+self-test; CI.
 
-Open, with their reasons and figures in [signoff/pending](signoff/pending):
+Open, with their reasons and figures in [signoff/pending](signoff/pending) where sign-off's own list
+applies:
 
-- The layer RC target is missed (partition 63.6%, B9; top 37.1% with the partition's table and 46.7% with
-  the platform's, T23, against 90%). The split by cause (runs/layer_rc.rst) puts the largest part in
+- The layer RC target is missed (partition 63.6% with its fitted table, B11; top 47.7% with the
+  platform's table, T24; against 90%). The split by cause (runs/layer_rc.rst) puts the largest part in
   capacitance per micron at equal length (neighbour density and coupling), which a per-layer table cannot
-  carry; three attempts did not reach 90%. The top still runs on the partition's table, although at the
-  top it reads worse than the platform's (37.1% against 46.7%); changing it changes every stage of the
-  top and has not been run.
-- The top's slack correlation between global route and sign-off misses on T23: 50 of the 500 worst
-  endpoints differ by more than 25 ps (max 54.5 ps, mean 15.5 ps, global route the more optimistic by
-  14.5 ps on average), most of them u_pipe's w1 payload registers and u_l2_interface's output registers.
-  The 500 worst endpoints are close together (11.7 to 50.5 ps of slack, a spread of 38.8 ps). On T19 it was 19
-  outside with a maximum of 77.8 ps; T20's and T21's changes (one clock rule in both routes, an 80 um wire
-  limit, the clock-gate move) lowered the maximum and raised the count. Split by net (runs/top_t23.rst),
-  long data nets of 44 to 89 um carry the difference: same length and layers in both routes, 20 to 35%
-  less capacitance per micron in the global-route estimate, the cause that also holds the layer RC fit
-  down. Flat timing of the top reads 10 loaded nets without parasitics (u_store_buffer's data macro
-  outputs), not yet examined.
-- The hand-off Liberty views read output hold 10.7 to 20.1 ps more optimistic at FF than flat timing (V1,
-  runs/views.rst), since write_timing_model keeps one clock-to-output table.
-- Hold at the top is met with little to spare: +5.2 ps at FF. The ECO's hold repair (10 ps margin) stops at
-  its buffer cap (RSZ-0060).
-- Release 1.0 has not been made (below).
-- Any ECO that adds or moves cells after routing costs the top a new detailed route (about 18 minutes on
-  this machine at 12 threads), and each ECO so far stopped once on DRT-1231 at the same scan input of
-  u_receive0 before routing on its second try.
+  carry; three attempts did not reach 90%. Since 419e97d the top uses the platform's table, because the
+  partition's table read worse there (T23: 37.1% against 46.7%); a table fitted to the top reads 57.4%
+  but broke the slack correlation (300 endpoints outside 25 ps on T19).
+- The top's slack correlation between global route and sign-off misses on T24: 58 of the 500 worst
+  endpoints differ by more than 25 ps (max 65.2 ps at u_store_buffer.drain_mask[10], mean 13.8 ps, global
+  route the more pessimistic by 9.7 ps on average, most of the rest u_store_buffer's clock-gate enables
+  and head registers). With the partition's table (T23) it was 50 outside, max 54.5 ps, global route the
+  more optimistic; on T19 19 outside, max 77.8 ps. Split by net on T23 (runs/top_t23.rst), long data
+  nets of 44 to 89 um carry the difference: same length and layers in both routes, 20 to 35% less
+  capacitance per micron in the estimate than extracted, the cause that also holds the layer RC fit down.
+- The clock target misses by 0.1 ps on T24: the top registers arrive 30.1 ps before u_partition0's
+  boundary registers at SS (limit 30; the other partitions 22.2 to 26.2 ps, FF 21.2 to 29.0 ps). With the
+  platform's table the clock-tree hook estimated clock wires with its M5 capacitance, 65% above the
+  fitted value, and the register-tree latency loop stopped one delay buffer short (runs/release_1_0.rst).
+  a8cba1a, after the release, gives the top's clock tree the fitted M5 values again; its run is T25.
+- The hand-off Liberty views read output hold more optimistic than flat timing of the routed block
+  (T24: +19.5 to +32.8 ps at SS, up to +19.3 ps at FF), and scan inputs' setup up to 13.8 ps, since
+  write_timing_model keeps one clock-to-output table.
+- Hold at the top is met with little to spare: +4.7 ps at FF. The ECO's hold repair (10 ps margin) stops
+  at its buffer cap (RSZ-0060).
+- Any ECO that adds or moves cells after routing costs the top a new detailed route (15 to 19 minutes on
+  this machine at 12 threads). Until T24 each ECO stopped once on DRT-1231 at the same scan input of
+  u_receive0 before routing on its second try; T24's routed on its first.
 - The top logic is twice its size estimate (34,459 cells against 17,000), within the size check's 1.5 times
   the locked 34,000. The receive queues, store buffer and wait buffer are flops.
 - Mutants that survive: the top's receive-queue slot select (no port difference, not proved by the tool), the
@@ -96,7 +100,9 @@ Open, with their reasons and figures in [signoff/pending](signoff/pending):
   scan-enable net to the clock gates stayed over the slew limit until the ECO's split from the extraction
   (T23); until T20 the placement step's clock-gate cloning left the original gate where it stood (63.6 um
   from its only register on T19); until T19 the target check counted the partition's own clock-port
-  driving cell into the boundary latency.
+  driving cell into the boundary latency; until 650a6ca the flat-timing check missed the drivers of
+  macro bus pins and allowed 10 loaded nets without parasitics (the 10 it listed on T23 were unloaded
+  macro outputs).
 
 ## RTL freeze
 
@@ -118,13 +124,19 @@ unchanged. The limits carry this outline as a goal on die area, checked by sign-
 
 ## Release 1.0
 
-Not made. The release run, `make signoff` from a clean checkout (af03375, brought to 58a4ae2 before its
-ECO, which changes only the ECO script) with an empty build folder, signed off its partition (SIGNOFF
-PASS, 29 checks), but its top's detailed route was killed by the kernel for memory, since it ran beside
-the third ECO's route (two routes of about 24 GB on a 47 GB machine). The figures above therefore come
-from the first build with its ECO rerun, not from one clean-checkout run, and `signoff run --release`
-has not been run. The release needs that run alone on the machine (about three hours here: partition 55
-minutes, top 1 hour 15 minutes, ECO 35 minutes, both sign-offs, own checks and views).
+Release 1.0 is commit 650a6ca, built by one run: a clean clone with an empty build folder, `make -k -j3
+signoff` alone on the machine (2026-12-22 23:44 to 02:46 UTC, 3 hours 2 minutes on 15 cores: partition B11
+to GDS in about 55 minutes, top T24 to its routed base in about 55 minutes, the timing ECO 27 minutes,
+both sign-offs, the own checks and the views), then `signoff run signoff/lompoc_partition.toml --release`
+and `signoff run signoff/lompoc_dae.toml --release` on that build, each with its own `--out`. Verdicts:
+SIGNOFF PASS at both levels in both runs (29 and 30 checks). The top's own checks stopped at the failing
+clock-target row inside `make signoff`; the rest of them were run by hand on the same build and commit.
+Every figure in the targets table above comes from this run. Against the figures that the README gave
+before (B9 and T23, built at dee4038 with the top's ECO at 58a4ae2), B11 repeats B9 exactly; T24 differs
+because the top now estimates wire RC with the platform's table: setup +10.7 against +11.7 ps, hold +4.7
+against +5.2 ps, 45,657 against 45,887 cells, VSS drop 1.87% against 1.86%, correlation 58 against 50
+endpoints outside 25 ps, layer RC 47.7% against 37.1%, and the clock match with u_partition0 30.1 against
+6.8 ps. The figures of each run and check are in [runs/release_1_0.rst](runs/release_1_0.rst).
 
 ## Tests
 
