@@ -194,6 +194,8 @@ check-readback: $(foreach corner,$(CORNERS),$(WORK)/liberty/kit_$(corner).txt)
 	done; exit $$status
 
 # The top's Liberty view against flat timing of both levels under the func budgets, at SS and FF
+# Both sides are kept: make would otherwise delete the flat run as an intermediate file.
+.SECONDARY: $(foreach corner,SS TT FF,$(CHECK)/flat_$(corner).txt $(CHECK)/view_$(corner).txt)
 PORT_CORNERS := SS FF
 check-ports: $(foreach corner,$(PORT_CORNERS),$(CHECK)/view_$(corner).txt)
 	python3 $(SCRIPTS)/compare_ports.py $(foreach corner,$(PORT_CORNERS),--corner $(corner) $(CHECK)/flat_$(corner).txt $(CHECK)/view_$(corner).txt) \

@@ -17,7 +17,10 @@ copy_views() {
     local case_dir=$work/$1
     for level in lompoc_dae lompoc_partition; do
         mkdir -p "$case_dir/$level"
-        for file in "$views/$level"/*; do ln -s "$file" "$case_dir/$level/"; done
+        # The checks' own reports are left out, so that a damaged case does not write through a link
+        for file in "$views/$level"/*; do
+            [ "$(basename "$file")" = port_timing.rpt ] || ln -s "$file" "$case_dir/$level/"
+        done
     done
     mkdir -p "$case_dir/check"
     echo "$case_dir"
