@@ -97,8 +97,8 @@ repairs, so the cap is checked afterwards. ``make -C flow check-vt`` runs
 ``scripts/techsetup/check_vt.tcl`` on the placed partition, which also fails
 on any flop, clock gate or clock-net driver that is not LVT, and
 ``scripts/targets/check_targets.sh`` counts the final netlists. SLVT cells
-are 2.58% of the partition's logic cells on B9 (dee4038) and 4.83% of the
-top's on T23 (ECO at 58a4ae2).
+are 2.58% of the partition's logic cells on B11 and 5.01% of the top's on
+T24 (release 1.0, 650a6ca).
 
 Layer RC
 --------
@@ -131,28 +131,45 @@ and ``check-rc-top`` measure it against extraction, and
 ``selftest-layer-rc`` is its self-test. The target is 90% of the nets longer
 than 20 um within 10% of extraction at both levels.
 
-.. list-table:: Nets over 20 um whose global-route wire capacitance is within 10% of extraction (B9 at dee4038, T23 at 58a4ae2)
+.. list-table:: Nets over 20 um whose global-route wire capacitance is within 10% of extraction
    :header-rows: 1
-   :widths: 16 12 18 18 18 18
+   :widths: 16 22 12 16 16 18
 
    * - Level
      - Run
      - Nets
      - Platform table
-     - Fitted table
+     - Partition's fitted table
      - Target
    * - partition
-     - B9
+     - B11 (650a6ca), flow on the fitted table
      - 2,690
      - 56.3%
      - 63.6%
      - 90%
    * - top
-     - T23
+     - T23 (dee4038), flow on the fitted table
      - 7,447
      - 46.7%
      - 37.1%
      - 90%
+   * - top
+     - T24 (650a6ca), flow on the platform's table
+     - 7,439
+     - 47.7%
+     - not measured
+     - 90%
+
+The clock tree is the exception at the top. The shared hook
+``flow/common/pre_cts.tcl`` sizes the tree's wires with M5 of the loaded
+table, and the platform's M5 capacitance (0.172 fF/um) is 65% above the
+fitted value (0.104 fF/um). On T24 the top's register-tree latency loop
+(``flow/top/post_cts.tcl``) then read the top's registers 29.3 ps later than
+they routed and stopped one delay buffer short, so they arrived 30.1 ps
+before u_partition0's boundary registers, 0.1 ps over the specification's
+30 ps. From a8cba1a the top's own hook ``flow/top/pre_cts.tcl`` runs the
+shared one and then sets the clock wires to M5's fitted values, read from
+the fitted table.
 
 Stage margins
 -------------
@@ -215,13 +232,13 @@ margin after global routing other than the timing ECO's. Its self-test is
 that reach the log, so a hook that runs ``repair_timing`` itself must run it
 through ``log_cmd``, as ``post_global_route.tcl`` and both ECO steps do.
 
-.. list-table:: Setup margins planned by the final runs, B9 (dee4038) and T23 (ECO at 58a4ae2)
+.. list-table:: Setup margins planned by the release run, B11 and T24 (650a6ca)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Stage
-     - B9
-     - T23
+     - B11
+     - T24
    * - Floorplan repair
      - 0
      - 0
@@ -328,6 +345,10 @@ Clock tree
 they route on M4 and above, and takes every macro clock pin off its net so
 that the builder makes no separate tree for them. It finds those pins as the
 clocked pins of every instance whose master is a block.
+The top's ``flow/top/pre_cts.tcl`` runs it and then sets the clock wires to
+M5's values in the fitted table (``flow/common/layer_rc/asap7_layer_rc.tcl``),
+since the top's signal table is the platform's; a next block whose signal
+table is its own fitted one needs only the shared hook.
 
 ``flow/common/post_cts.tcl`` (``POST_CTS_TCL`` at the partition) hangs each
 macro on the register tree. It walks down from the clock root through tree
