@@ -117,3 +117,13 @@ What the platform's table did at the top
   partitions' boundary registers at SS, one of them 0.1 ps over the 30 ps limit. Sign-off's port
   skew (38.4 ps of 58.8 at SS) and every slack still pass. a8cba1a, after the release, gives the
   top's clock tree the fitted M5 values again; run T25 checks it.
+
+The port-timing report
+----------------------
+
+After the run, build/views/lompoc_dae/port_timing.rpt held the views self-test's damaged case (one
+corner, a Liberty arc shortened by 200 ps), not the real comparison: the self-test linked every file of
+the views, the report included, and its damaged case wrote through the link. The same happened on T23.
+The make log of the run holds the real comparison, and ``check-ports`` run again on the same build and
+commit (with the FF flat table named as a target, since make had deleted it as an intermediate file)
+wrote a report equal to it line for line. 47f7f90 fixes both faults in the view checks.
