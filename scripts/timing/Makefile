@@ -54,7 +54,8 @@ selftest-flat:
 # Global-route to sign-off slack difference of the top's missed endpoints, split by section and net.
 # Reads correlate-top's global-route table; the three timing sessions run one after another.
 SPLIT_TOP := $(ROOT)/build/flowtop/results/asap7/lompoc_dae
-SPLIT_RC_TABLES ?= $(FLOW_HOME)/platforms/asap7/setRC.tcl $(ROOT)/flow/common/layer_rc/asap7_layer_rc.tcl
+# The top estimates with the platform's table alone (flow/top/wire_rc.tcl)
+SPLIT_RC_TABLES ?= $(FLOW_HOME)/platforms/asap7/setRC.tcl
 .PHONY: correlate-split-top
 correlate-split-top:
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 python3 $(TIMING)/correlate_split.py \
