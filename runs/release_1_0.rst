@@ -127,3 +127,40 @@ the views, the report included, and its damaged case wrote through the link. The
 The make log of the run holds the real comparison, and ``check-ports`` run again on the same build and
 commit (with the FF flat table named as a target, since make had deleted it as an intermediate file)
 wrote a report equal to it line for line. 47f7f90 fixes both faults in the view checks.
+
+T24's correlation misses by cause, and two mixed tables judged offline
+---------------------------------------------------------------------
+
+``make -f scripts/timing/Makefile correlate-split-top`` on T24's databases (with the platform's table,
+as the top's flow now estimates; the Makefile's default follows from 3e2c0d1... see below) splits the
+58 endpoints outside 25 ps, -1,286.3 ps summed (global route the more pessimistic):
+
+======================================  ==========
+Part                                    ps, summed
+======================================  ==========
+clock, same rule in both routes         -48.2
+data, high fanout or long               -371.9
+data, short (pin access and vias)       -761.7
+data, other                             -143.9
+ECO netlist change                      +58.6
+check (CRPR, setup)                     -19.3
+======================================  ==========
+
+On T23, with the partition's table, long data nets carried the misses and the estimate was optimistic;
+on T24, with the platform's, short nets carry them and the estimate is pessimistic. The estimator joins
+every pin to its gcell centre with a stub on M2, priced at M2's value, and the platform's M2 (0.185
+fF/um) is 17% above the fitted one (0.158). Two mixed tables, the platform's with the fitted values
+for M2, or for M2 and M3, were judged on T24's route against its extraction and sign-off
+(``check_layer_rc.sh top TABLE`` and ``correlate.sh top`` with ``RC_TABLE``):
+
+=================================  =================  =========================================
+Table on T24's global route        Layer RC (7,439)   Correlation (500 worst)
+=================================  =================  =========================================
+platform (the flow's)              47.7%              58 outside, max 65.2 ps, signed -9.7 ps
+platform, fitted M2                42.8%              60 outside, max 84.1 ps, signed +7.6 ps
+platform, fitted M2 and M3         45.7%              28 outside, max 75.9 ps, signed +2.3 ps
+=================================  =================  =========================================
+
+The second halves the count outside 25 ps but raises the maximum and reads worse than the platform's
+table on the layer RC check, which bars it at the top. Neither was adopted, and neither was run
+through the flow.
