@@ -132,7 +132,7 @@ T24's correlation misses by cause, and two mixed tables judged offline
 ---------------------------------------------------------------------
 
 ``make -f scripts/timing/Makefile correlate-split-top`` on T24's databases (with the platform's table,
-as the top's flow now estimates; the Makefile's default follows from 3e2c0d1... see below) splits the
+as the top's flow now estimates, and the target's default from 214e4d2) splits the
 58 endpoints outside 25 ps, -1,286.3 ps summed (global route the more pessimistic):
 
 ======================================  ==========
