@@ -34,3 +34,12 @@ The route
   u_store_buffer.g_entry[23].line_q[7] SI) and finished on its second (17 minutes 56 seconds). After the
   flavour-swap step (no swap needed): setup +14.8 ps, hold +3.0 ps, no pin over the slew limit.
 - SLVT 4.88% (2,243 of 45,956 logic cells).
+
+Sign-off
+--------
+
+``signoff run signoff/lompoc_dae.toml`` on T25: **SIGNOFF PASS lompoc_dae, 30 checks** (record check
+passed against runs/signoff.csv): setup +14.8 ps SS, hold +3.0 ps FF (+12.1 ps SS), static drop VDD
+1.36% (9.51 mV), VSS 1.86% (13.0 mV), 45,956 placed cells, 7,338.3 um2, power 110.87 mW, port skew
+20.1 ps at SS (T24: 38.4 ps). T25 is not a release: release 1.0 stays T24 at 650a6ca. The top's own
+checks on T25 (layer RC, correlation, flat timing) were still running when this record was written.

@@ -77,7 +77,9 @@ applies:
   boundary registers at SS (limit 30; the other partitions 22.2 to 26.2 ps, FF 21.2 to 29.0 ps). With the
   platform's table the clock-tree hook estimated clock wires with its M5 capacitance, 65% above the
   fitted value, and the register-tree latency loop stopped one delay buffer short (runs/release_1_0.rst).
-  a8cba1a, after the release, gives the top's clock tree the fitted M5 values again; its run is T25.
+  a8cba1a, after the release, gives the top's clock tree the fitted M5 values again: on T25 the top's
+  registers arrive 7.9 to 9.5 ps before the boundary at SS and sign-off passes (setup +14.8 ps, hold
+  +3.0 ps; runs/top_t25.rst). T25 is not part of release 1.0.
 - The hand-off Liberty views read output hold more optimistic than flat timing of the routed block
   (T24: +19.5 to +32.8 ps at SS, up to +19.3 ps at FF), and scan inputs' setup up to 13.8 ps, since
   write_timing_model keeps one clock-to-output table.
