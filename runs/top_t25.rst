@@ -41,5 +41,44 @@ Sign-off
 ``signoff run signoff/lompoc_dae.toml`` on T25: **SIGNOFF PASS lompoc_dae, 30 checks** (record check
 passed against runs/signoff.csv): setup +14.8 ps SS, hold +3.0 ps FF (+12.1 ps SS), static drop VDD
 1.36% (9.51 mV), VSS 1.86% (13.0 mV), 45,956 placed cells, 7,338.3 um2, power 110.87 mW, port skew
-20.1 ps at SS (T24: 38.4 ps). T25 is not a release: release 1.0 stays T24 at 650a6ca. The top's own
-checks on T25 (layer RC, correlation, flat timing) were still running when this record was written.
+20.1 ps at SS (T24: 38.4 ps). T25 is not a release: release 1.0 stays T24 at 650a6ca. 
+
+The top's own checks
+--------------------
+
+Run by hand in T25's clone at a8cba1a after sign-off, in this order (05:16 to 05:47 UTC): scan trace,
+target check, stage margins, layer RC, correlation, flat timing.
+
+=============================================  ==============================================  ========
+Check                                          T25                                             Verdict
+=============================================  ==============================================  ========
+Scan trace (final netlist)                     20 chains, 28,721 flops, none twice, none off   PASS
+Targets                                        every row; clock -7.9 to -9.5 ps (SS)           PASS
+Stage margins                                  0, 35, 23, 0 ps; ECO 10 and 10 ps               PASS
+Layer RC (platform's table, the flow's)        46.9% of 7,464 nets within 10% (T24: 47.7%)     FAIL
+Correlation, 500 worst endpoints               10 outside 25 ps, max 34.3 ps, mean 9.7 ps,     FAIL
+                                               mean signed -6.3 ps (T24: 58, 65.2, 13.8)
+Flat timing, func SS / FF                      setup +11.6 ps / hold +0.3 ps, 0 unannotated    PASS
+Flat timing, shift SS / FF                     hold +12.1 / +0.3 ps, 0 unannotated             PASS
+=============================================  ==============================================  ========
+
+The ten endpoints outside 25 ps (global route less extracted, ps):
+
+=================================================  ======
+Endpoint                                           ps
+=================================================  ======
+u_store_buffer.head_q[18]/D                        -34.3
+u_pipe.u_regfile.u_copy_a.u_macro/wdata_in[6]      -28.9
+u_pipe.w1_payload_q[53]/D                          +28.1
+u_partition3/scan_in[3]                            -27.5
+u_store_buffer.head_q[7]/D                         -26.7
+u_pipe.w1_payload_q[42]/D                          +25.9
+u_pipe.w1_payload_q[5]/D                           +25.7
+u_pipe.u_wait.match_q[29]/D                        -25.5
+u_pipe.u_wait.match_q[34]/D                        -25.1
+u_pipe.u_regfile.u_copy_b.u_macro/wdata_in[63]     -25.0
+=================================================  ======
+
+The clock-wire change alone took the count from 58 to 10 and the maximum from 65.2 to 34.3 ps, with
+the same signal table as T24. Flat timing's hold at FF (+0.3 ps) is below sign-off's +3.0 ps, which
+reads the partitions through their fast view; both pass.

@@ -64,7 +64,9 @@ while {[gets $paths line] >= 0} {
     set start [find_object $startpoint]
     if {$end eq ""} { fail "no pin or port $endpoint" }
     if {$start eq ""} { fail "no pin or port $startpoint" }
-    set start_cell [get_cells -quiet -of_objects $start]
+    # A port's "cell" is the top instance, which no path starts from: ports are their own startpoint.
+    set start_cell {}
+    if {[llength [get_pins -quiet $startpoint]] == 1} { set start_cell [get_cells -quiet -of_objects $start] }
     set from [expr {$start_cell ne "" ? $start_cell : $start}]
 
     set base [list -path_delay max -from $from -to $end]
