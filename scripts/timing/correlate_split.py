@@ -220,8 +220,16 @@ class Liberty:
                 for edge, table_name in (("^", "cell_rise"), ("v", "cell_fall")):
                     table = re.search(rf"\b{table_name}\s*\([^)]*\)\s*\{{", timing_body)
                     if table:
+                        table_body = group_body(timing_body, table.end() - 1)
+                        # Scalar and one-axis tables (the partition's timing views) have no slew
+                        # and load pair to split by: their arcs go whole to the driven net.
+                        if not re.search(r"\bindex_2\s*\(", table_body):
+                            continue
                         key = (cell, related.group(1).strip(), pin.group(1), edge)
-                        self.arcs.setdefault(key, read_table(group_body(timing_body, table.end() - 1)))
+                        self.arcs.setdefault(key, read_table(table_body))
+
+    def has_arc(self, cell, related, pin, edge):
+        return (cell, related, pin, edge) in self.arcs
 
     def delay(self, cell, related, pin, edge, slew, cap):
         table = self.arcs.get((cell, related, pin, edge))
@@ -327,14 +335,15 @@ def attribute(estimate, reference, nets_estimate, nets_reference, liberty):
                 raise SplitError(f"no net found for driver pin {item['pin']}")
             input_pair = entry.get("input")
             load_part = value
-            if input_pair is not None and item["cell"] in liberty.cells:
+            if input_pair is not None and liberty.has_arc(item["cell"], input_pair[0]["pin"].rsplit("/", 1)[1],
+                                                          item["pin"].rsplit("/", 1)[1], item["edge"]):
                 load_part = split_cell(entry, input_pair, liberty)
                 feeding = net_of_input.get(input_pair[0]["pin"])
                 if feeding is None:
                     raise SplitError(f"no net found for load pin {input_pair[0]['pin']}")
                 per_net[feeding] = per_net.get(feeding, 0.0) + value - load_part
             else:
-                # Ports, macros and partitions: the whole change goes to the driven net
+                # Ports, macros and partitions (no two-axis table): the whole change goes to the driven net
                 SPLITS["whole"] += 1
             per_net[net] = per_net.get(net, 0.0) + load_part
     check = ((estimate["required"] - estimate["capture"][-1]["time"])
