@@ -82,3 +82,48 @@ u_pipe.u_regfile.u_copy_b.u_macro/wdata_in[63]     -25.0
 The clock-wire change alone took the count from 58 to 10 and the maximum from 65.2 to 34.3 ps, with
 the same signal table as T24. Flat timing's hold at FF (+0.3 ps) is below sign-off's +3.0 ps, which
 reads the partitions through their fast view; both pass.
+
+The ten misses by section and net
+---------------------------------
+
+``make -f scripts/timing/Makefile correlate-split-top`` on T25's databases with the platform's table (the
+top's flow table), at 353ee67 (two faults fixed on the way: a path that starts at a port was searched
+from the top instance, and the partition view's scalar tables stopped the reader). Global route less
+extraction, ps. Launch and Capture are the two clock sections of the path; Long, Short and Other are
+the data nets' share by class (long or high fanout, under 10 um, the rest), read over the whole path:
+
+=================================================  =====  ======  =======  =====  =====  =====
+Endpoint                                           Total  Launch  Capture  Long   Short  Other
+=================================================  =====  ======  =======  =====  =====  =====
+u_pipe.w1_payload_q[53]/D                          +30.7  -21.8   +22.0    +26.0  +2.7   +1.3
+u_pipe.w1_payload_q[42]/D                          +28.4  -21.8   +18.3    +29.1  +2.0   0.0
+u_pipe.w1_payload_q[5]/D                           +28.2  -21.8   +16.1    +30.6  +3.0   0.0
+u_pipe.u_regfile.u_copy_b.u_macro/wdata_in[63]     -22.6  -23.5   +18.6    -6.2   -9.6   -2.5
+u_pipe.u_wait.match_q[34]/D                        -25.1  -18.8   +22.5    -18.7  -9.0   -1.7
+u_pipe.u_wait.match_q[29]/D                        -25.5  -18.8   +22.2    -18.6  -9.2   -1.7
+u_store_buffer.head_q[7]/D                         -24.4  -18.8   +21.1    -9.6   -16.8  0.0
+u_partition3/scan_in[3]                            -27.5  -20.4   +0.5     -7.2   -0.4   0.0
+u_pipe.u_regfile.u_copy_a.u_macro/wdata_in[6]      -28.8  -21.5   +16.5    -16.8  -5.1   -1.9
+u_store_buffer.head_q[18]/D                        -32.0  -18.8   +15.4    -7.4   -16.2  0.0
+=================================================  =====  ======  =======  =====  =====  =====
+
+(Total is the difference on sign-off's own path; it can differ from the endpoint's figure above where
+global route's worst path at that endpoint starts elsewhere. The ECO's netlist change gives -4.2 ps on
+u_partition3/scan_in[3] and nothing elsewhere.)
+
+Summed over the ten: clock -31.0 ps, long or high-fanout data nets +1.3 ps, short data nets -58.5 ps,
+other data -6.6 ps, ECO -4.2 ps, check +0.3 ps. Two causes are left:
+
+- The clock. Global route reads the top's register tree 15 to 23 ps late at both ends of a path. Its
+  upper nets keep the tree builder's rule of double spacing in both routes; extraction finds 0.12 to
+  0.15 fF/um on them, while the platform's table gives 0.17 to 0.19 fF/um on M4 and M5 to every net,
+  since the estimate of a global route has no input for a net's spacing. The two ends cancel on
+  register-to-register paths, and not where one end is the partitions' trunk: u_partition3/scan_in[3]
+  is launched at a top register (the scan input's reference pin) and captured by the trunk, and
+  carries -19.9 ps of clock.
+- Long data nets on M4 read both ways: 0.115 to 0.217 fF/um extracted against 0.188 to 0.190 in the
+  table, by the wires beside them. The w1_payload paths carry +26 to +31 ps of them (optimistic), the
+  wait-match paths -18.7 ps (pessimistic). Short nets remain pessimistic (pin stubs, as on T24).
+
+A per-layer table moves all of these together, so it can trade optimistic endpoints for pessimistic
+ones but not bring both inside; this is the same per-net coupling that holds the layer RC fit down.
