@@ -120,7 +120,8 @@ other data -6.6 ps, ECO -4.2 ps, check +0.3 ps. Two causes are left:
   since the estimate of a global route has no input for a net's spacing. The two ends cancel on
   register-to-register paths, and not where one end is the partitions' trunk: u_partition3/scan_in[3]
   is launched at a top register (the scan input's reference pin) and captured by the trunk, and
-  carries -19.9 ps of clock.
+  carries -19.9 ps of clock. Taking each path's clock share off its figure (arithmetic on this table,
+  not a run) would leave 7 of the 10 outside, since on the other paths the clock offsets data error.
 - Long data nets on M4 read both ways: 0.115 to 0.217 fF/um extracted against 0.188 to 0.190 in the
   table, by the wires beside them. The w1_payload paths carry +26 to +31 ps of them (optimistic), the
   wait-match paths -18.7 ps (pessimistic). Short nets remain pessimistic (pin stubs, as on T24).
