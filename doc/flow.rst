@@ -421,7 +421,12 @@ The top's ``post_cts.tcl`` sets the clock nets' routing rule once, for both
 routes: the tree builder's double-spacing rule stays on its upper nets and
 comes off every net behind a clock gate, since those sit among the registers
 in the strip's densest rows. Global and detailed route then draw the same
-clock wires, which the correlation target compares.
+clock wires, which the correlation target compares. The estimate of a global
+route has no input for a net's spacing, though: OpenROAD's estimator scales a
+rule's resistance by its width and prices every net's capacitance from the
+layer table. On T25 it read the double-spaced upper clock nets at 0.17 to 0.19
+fF/um, where extraction finds 0.12 to 0.15, so global route sees the top's
+register tree 15 to 23 ps late at both ends of a path (runs/top_t25.rst).
 
 Signals route from M2 to
 ``MAX_ROUTING_LAYER`` (M6 in the partition, M7 at the top) and clocks from
