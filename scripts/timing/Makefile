@@ -74,3 +74,29 @@ correlate-split-top:
 # Error of the global-route estimate split by cause, into build/rc_study; LEVELS as for fit
 rc-split:
 	python3 $(TIMING)/rc_split.py $(foreach level,$(LEVELS),--level $(level))
+
+# Global-route wire capacitance with a routing-density term per layer, fitted on the partition and
+# judged at both levels; offline only, since the estimator has no per-net input
+COUPLING_WORK := $(ROOT)/build/timing/rc_coupling
+COUPLING_PARTITION := $(ROOT)/build/flow/lompoc_partition/results/asap7/lompoc_partition/base
+COUPLING_TOP := $(ROOT)/build/flowtop/results/asap7/lompoc_dae/base
+.PHONY: rc-coupling rc-coupling-slack selftest-rc-coupling
+
+rc-coupling:
+	python3 $(TIMING)/rc_coupling.py fit --name partition --global-odb $(COUPLING_PARTITION)/5_1_grt.odb \
+		--extraction $(COUPLING_PARTITION)/6_final.spef --table $(FLOW_HOME)/platforms/asap7/setRC.tcl \
+		--table $(ROOT)/flow/common/layer_rc/asap7_layer_rc.tcl --work $(COUPLING_WORK)/partition \
+		--report $(COUPLING_WORK)/partition.txt --write-coefficients $(COUPLING_WORK)/partition.json
+	python3 $(TIMING)/rc_coupling.py fit --name top --global-odb $(COUPLING_TOP)/5_1_grt.odb \
+		--extraction $(COUPLING_TOP)/6_final.spef --table $(FLOW_HOME)/platforms/asap7/setRC.tcl \
+		--work $(COUPLING_WORK)/top --report $(COUPLING_WORK)/top.txt \
+		--coefficients $(COUPLING_WORK)/partition.json
+
+# Slack with the model's capacitance against sign-off's table; needs rc-coupling first
+rc-coupling-slack:
+	@status=0; for level in $(LEVELS); do \
+		COUPLING_WORK=$(COUPLING_WORK)/$$level/slack $(TIMING)/rc_coupling_slack.sh $$level \
+		$(COUPLING_WORK)/$$level/nets.tsv || status=1; done; exit $$status
+
+selftest-rc-coupling:
+	$(TIMING)/selftest_rc_coupling.sh
