@@ -639,20 +639,20 @@ Size and threshold voltages
      - Locked cell count
    * - partition
      - 26,000 cells
-     - 24,035 cells (B9)
-     - 29,979 cells (B9)
+     - 24,035 cells (B13)
+     - 29,979 cells (B13)
      - 2 x 128x64
      - 52,000
    * - top logic
      - 34,500 cells (first 17,000)
-     - 34,459 cells (T23)
-     - 45,887 cells (T23)
+     - 34,459 cells (T27)
+     - 45,956 cells (T27)
      - 2 x 128x64, 3 x 32x46
      - 34,000
    * - block
      - 121,000 cells
      - 130,599 cells
-     - 165,803 cells
+     - 165,872 cells
      - 13
      -
 
@@ -667,7 +667,7 @@ Cells by kind
 
 The census counts every instance of the synthesized netlist (1_2_yosys.v) and the
 routed database (6_final.odb) of each level with ``make -f
-scripts/census/Makefile census`` (on B9 and T23, at 9af97e4). Each entry gives
+scripts/census/Makefile census`` (on B13 and T27, built from a clean checkout at 1575fb7). Each entry gives
 cells and, in parentheses, their area in um\ :sup:`2`. B7 and later runs repair the
 partition's hold to a margin by class of path, which took 4,836 hold buffers
 out of the routed partition against B6 (runs/partition_b7.rst).
@@ -678,14 +678,14 @@ out of the routed partition against B6 (runs/partition_b7.rst).
 
    * - Kind
      - Partition, synthesized
-     - Partition, routed (B9)
+     - Partition, routed (B13)
      - Top, synthesized
-     - Top, routed (T23)
+     - Top, routed (T27)
    * - Logic
      - 18,943 (1,715.3)
      - 16,642 (1,547.3)
      - 25,728 (2,544.9)
-     - 23,230 (2,367.2)
+     - 23,231 (2,368.0)
    * - Flops, scan
      - 0
      - 5,018 (1,829.1)
@@ -710,12 +710,12 @@ out of the routed partition against B6 (runs/partition_b7.rst).
      - 0
      - 965 (88.1)
      - 0
-     - 3,978 (538.3)
+     - 3,991 (547.3)
    * - Hold buffers and delay cells
      - 0
      - 5,274 (384.5)
      - 0
-     - 3,343 (341.2)
+     - 3,398 (346.8)
    * - Tie cells
      - 2 (0.1)
      - 129 (5.6)
@@ -730,7 +730,7 @@ out of the routed partition against B6 (runs/partition_b7.rst).
      - 24,035 (3,197.6)
      - 29,979 (4,097.0)
      - 34,459 (5,088.0)
-     - 45,887 (7,322.9)
+     - 45,956 (7,338.3)
    * - Macros
      - 2 (561.8)
      - 2 (561.8)
@@ -745,24 +745,24 @@ out of the routed partition against B6 (runs/partition_b7.rst).
      - 0
      - 16,057 (335.3)
      - 0
-     - 30,486 (633.9)
+     - 30,547 (635.5)
    * - Decap
      - 0
      - 15,260 (2,555.4)
      - 0
-     - 68,539 (16,445.4)
+     - 68,468 (16,428.3)
 
 Synthesis writes plain flops, and the scan step swaps every one of them for
 a scan flop after global placement. Placement first takes out synthesis's
 buffers (2,303 synthesized cells are gone from the partition, 2,500 from the top) and then
 repairs with its own, which is why routed logic is below synthesized logic. Of the routed logic cells
-that synthesis wrote, 42 in the partition and 329 at the top have another
-master (67 of the top's only another threshold voltage). The clock tree rows
+that synthesis wrote, 42 in the partition and 350 at the top have another
+master (78 of the top's only another threshold voltage). The clock tree rows
 include the builder's dummy loads (370 and 648). The top's 80 clock gates
 are cloned into every 20 um square that holds their registers, which gives
-738 on T23.
+738 on T27.
 
-Hold cells are 29% of the partition's placed cells and 7.5% of the top's.
+Hold cells are 17.6% of the partition's placed cells and 7.4% of the top's.
 Four fifths of the partition's sit on scan links and other paths inside it,
 which flat timing reads no worse than the partition alone. Only its boundary
 paths, which lose the clock latency difference to the top in flat timing,
@@ -850,7 +850,7 @@ area (2,522.0 of 5,088.0 um\ :sup:`2`).
 
 SLVT cells stay at or under 35% of each level's cells. LVT is unrestricted,
 and flip-flops and clock buffers are LVT. Synthesis uses LVT first and SLVT
-where it must. The routed partition has 2.58% SLVT cells (B9).
+where it must. The routed partition has 2.58% SLVT cells (B13).
 
 Port budgets
 ------------
