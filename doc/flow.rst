@@ -125,6 +125,11 @@ the top on the table its flow uses. A table fitted to the top itself reads
 57.4% on T23, but on T19 it took the slack correlation from 19 to 300
 endpoints outside 25 ps (runs/layer_rc.rst), so it is not used.
 
+A routing-density term per layer, taken from each gcell's usage in the
+global route, brings B13 to 72.5% and T27 to 65.6% when applied offline
+(runs/rc_coupling.rst). The flow does not use it, since OpenROAD's estimator
+takes one value per layer and has no input for a single net.
+
 ``make -f scripts/timing/Makefile fit`` writes the table and a report
 (``LEVELS="partition top"`` fits both levels at once), ``check-rc-partition``
 and ``check-rc-top`` measure it against extraction, and
@@ -157,6 +162,18 @@ than 20 um within 10% of extraction at both levels.
      - T24 (650a6ca), flow on the platform's table
      - 7,439
      - 47.7%
+     - not measured
+     - 90%
+   * - partition
+     - B13 (1575fb7, clean checkout), flow on the fitted table
+     - 2,690
+     - 56.3%
+     - 63.6%
+     - 90%
+   * - top
+     - T27 (1575fb7, clean checkout), flow on the platform's table
+     - 7,464
+     - 46.9%
      - not measured
      - 90%
 

@@ -389,6 +389,26 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - 0 (17,287 ... 0; ECO DRT-1231 once, then 0)
      - 45,956 / 7,338.3
      - a8cba1a
+   * - B13
+     - partition, clean checkout (the acceptance run)
+     - GDS, SIGNOFF PASS, 29 checks
+     - +46.6 (sign-off)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 (8,887 ... 0)
+     - 29,979 / 4,097.0
+     - 1575fb7
+   * - T27
+     - top, clean checkout (the acceptance run), B13's views
+     - GDS, SIGNOFF PASS, 30 checks; correlation 10 outside 25 ps, layer RC 46.9%
+     - +14.8 (sign-off)
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0 (17,287 ... 0; ECO DRT-1231 once, then 0)
+     - 45,956 / 7,338.3
+     - 1575fb7
 
 Records: `B5: the partition rebuilt and signed off <partition_b5.rst>`_, `T8: the top with delay chains for hold <top_t8.rst>`_, `T9: the kit's hold buffers <top_t9.rst>`_,
 `T10: the top's straps at the partition's pitch <top_t10.rst>`_,
@@ -401,6 +421,8 @@ Records: `B5: the partition rebuilt and signed off <partition_b5.rst>`_, `T8: th
 `B8 and T22: both levels rebuilt on a new machine <top_t22.rst>`_,
 `B9 and T23: both levels from a clean checkout, and the ECO's slew split <top_t23.rst>`_,
 `B11 and T24: release 1.0 <release_1_0.rst>`_, `T25: the top's clock wires after the release <top_t25.rst>`_,
+`B13 and T27: both levels from a clean checkout at 1575fb7 <top_t27.rst>`_,
+`RS2: a routing-density term for the layer RC, offline <rc_coupling.rst>`_,
 `C1: hold cells by cause <hold_buffers.rst>`_, `CS1: the top's correlation misses by net <top_correlation.rst>`_,
 `RS1: the layer RC error by cause, and three attempts <layer_rc.rst>`_, `V1: the hand-off views <views.rst>`_,
 `own checks on B5 <own_checks.rst>`_, `T5 and T6: the top's clock tree and routing <top_routed.rst>`_, `B4 hold ECO <partition_eco.rst>`_,

@@ -8,7 +8,7 @@ lanes. The top level holds the shared access unit: it runs the sixteen access st
 registers, checks every load against the older stores of its hart, and owns the 128-bit L2 port. The block
 sustains one load request and one return a cycle.
 
-![Routed block, T24 (release 1.0): the four partitions (blue) on the north edge, the five register-file and store-data macros (orange) in the strip, the strip's cells (grey) and the cluster's eight M7 bands (hatched)](runs/top_t24_final.png)
+![Routed block, T27: the four partitions (blue) on the north edge, the five register-file and store-data macros (orange) in the strip, the strip's cells (grey) and the cluster's eight M7 bands (hatched)](runs/top_t27_final.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), integration notes in [doc/integration.rst](doc/integration.rst), the
@@ -17,77 +17,74 @@ Runs and their records are in [runs/](runs/README.rst).
 
 ## Targets and results
 
-All figures in this section come from the release 1.0 run: `make -k -j3 signoff` from a clean checkout
-at 650a6ca with an empty build folder (partition B11, top T24), followed by `signoff run --release` at
-both levels on the same build. Both levels give **SIGNOFF PASS**, with and without `--release`
-(`signoff run signoff/lompoc_partition.toml`: 29 checks; `signoff run signoff/lompoc_dae.toml`: 30
-checks); the record check passed at both against runs/signoff.csv. Of the specification's targets that
-the project checks itself, four are missed: the layer RC fit, the top's slack correlation, the top's
-clock match with one partition (0.1 ps over), and the hand-off views' port timing; each is listed in
-[signoff/pending](signoff/pending) or below. Records: [runs/release_1_0.rst](runs/release_1_0.rst).
+All figures in this section come from one run: `make -k -j3 signoff` from a clean checkout at 1575fb7
+with an empty build folder on a new machine (partition B13, top T27, 2026-12-23, 2 hours 45 minutes).
+Both levels give **SIGNOFF PASS** (`signoff run signoff/lompoc_partition.toml`: 29 checks; `signoff run
+signoff/lompoc_dae.toml`: 30 checks), with the die-area goals, and the record check passed at both
+against runs/signoff.csv. B13 repeats B11 and T27 repeats T25 figure for figure. Of the specification's
+targets that the project checks itself, three are missed: the layer RC fit, the top's slack correlation
+and the hand-off views' port timing. Each is listed in [signoff/pending](signoff/pending) and below.
+Records: [runs/top_t27.rst](runs/top_t27.rst).
 
 | Target (the specification's) | Measured | Run, commit |
 |---|---|---|
-| clk 1.176 ns at SS with 5% OCV, 35 ps setup and 10 ps hold uncertainty, partition | setup +46.6 ps (SS), hold +5.4 ps (FF), extracted, SIGNOFF PASS (29 checks) | B11 (650a6ca) |
-| the same, top, with the four partition copies | setup +10.7 ps (SS), hold +4.7 ps (FF, func and shift), extracted, SIGNOFF PASS (30 checks) | T24 (650a6ca) |
-| Static IR drop, 1.0% partition and 2.0% top | partition 0.78% (5.46 mV); top VDD 1.36% (9.52 mV), VSS 1.87% (13.1 mV) | B11, T24 (650a6ca) |
-| Partition utilization 54% | 53.9% placed | B11 (650a6ca) |
-| Outline about 2.5 to 1, channels at most 12 um | 378.432 x 162.54 um (2.33 to 1), 61,510 um2, channels 6.05 um; sign-off's die-area goal met at both levels | T24 (650a6ca) |
-| Reserved third of M7 | 8 bands, 1,970 of 5,913 M7 tracks, blockages over 33.4% of the width, no top wire inside | T24 (650a6ca) |
-| Clock: top registers within 30 ps of the partitions' boundary registers | target check -22.2 to -30.1 ps (SS), -21.2 to -29.0 ps (FF); u_partition0 at SS 0.1 ps over (**miss**) | T24 (650a6ca) |
-| SLVT at most 35% of cells | partition 2.58%; top 5.01% (2,288 of 45,657) of logic cells | B11, T24 (650a6ca) |
-| Partition size (estimate 26,000 cells, depth 4 to 8 nearest it) | depth 8: 24,035 synthesized, 29,979 routed | B11 (650a6ca) |
-| Top logic size (estimate 17,000 cells) | 34,459 synthesized (partitions and memories included as cells), 45,657 routed | T24 (650a6ca) |
-| Whole block (about 121,000 placed cells) | sign-off's all-levels count 118,887 (31,959 at the top, 21,732 in each partition copy); placed cells without taps, fill and decap 165,573 (45,657 at the top, 29,979 in each copy) | T24, B11 (650a6ca) |
-| Load requests and returns a cycle, at least 0.99 | 1.000 and 1.000 (bench workload, through sign-off) | B11, T24 (650a6ca) |
-| Bench, coverage, mutants (signoff) | pass at both levels, coverage 100% of lines and branches, mutants 96.7% killed at the top and 96.7% in the partition | T24, B11 (650a6ca) |
-| Layer RC within 10% of extraction on 90% of nets over 20 um | partition 63.6% (fitted table); top 47.7% (platform's table, which the top now uses) (**miss**) | B11, T24 (650a6ca) |
-| 500 worst endpoints within 25 ps of sign-off slack | partition max 21.1 ps, 0 outside; top 58 of 500 outside, max 65.2 ps, mean 13.8 ps (**miss**) | B11, T24 (650a6ca) |
-| Setup margins at most 4% a stage, none at sign-off | partition 0, 35, 23, 0 ps; top 0, 35, 23, 0 ps, ECO 10 and 10 ps | B11, T24 (650a6ca) |
-| Hand-off views agree with flat timing at the ports | GDS, LEF, netlists, SPEF and SDC read back and link; Liberty output hold +19.5 to +32.8 ps (SS) and up to +19.3 ps (FF) optimistic (**miss**) | T24, B11 (650a6ca) |
+| clk 1.176 ns at SS with 5% OCV, 35 ps setup and 10 ps hold uncertainty, partition | setup +46.6 ps (SS), hold +5.4 ps (FF), extracted, SIGNOFF PASS (29 checks) | B13 (1575fb7) |
+| the same, top, with the four partition copies | setup +14.8 ps (SS), hold +3.0 ps (FF, func and shift), extracted, SIGNOFF PASS (30 checks); flat timing of the whole block +11.6 ps and +0.3 ps | T27 (1575fb7) |
+| Static IR drop, 1.0% partition and 2.0% top | partition 0.78% (5.46 mV); top VDD 1.36% (9.51 mV), VSS 1.86% (13.0 mV) | B13, T27 (1575fb7) |
+| Partition utilization 54% | 53.9% placed | B13 (1575fb7) |
+| Outline about 2.5 to 1, channels at most 12 um | 378.432 x 162.54 um (2.33 to 1), 61,510 um2, channels 6.05 um; sign-off's die-area goal met at both levels | T27 (1575fb7) |
+| Reserved third of M7 | 8 bands, 1,970 of 5,913 M7 tracks, blockages over 33.4% of the width, no top wire inside | T27 (1575fb7) |
+| Clock: top registers within 30 ps of the partitions' boundary registers | -7.9 to -9.5 ps (SS), -11.3 to -14.5 ps (FF); port skew 20.1 ps at SS | T27 (1575fb7) |
+| SLVT at most 35% of cells | partition 2.58% (772 of 29,979); top 4.88% (2,243 of 45,956) of logic cells | B13, T27 (1575fb7) |
+| Partition size (estimate 26,000 cells, depth 4 to 8 nearest it) | depth 8: 24,035 synthesized, 29,979 routed | B13 (1575fb7) |
+| Top logic size (estimate 17,000 cells) | 34,459 synthesized (partitions and memories included as cells), 45,956 routed | T27 (1575fb7) |
+| Whole block (about 121,000 placed cells) | sign-off's all-levels count 118,887; placed cells without taps, fill and decap 165,872 (45,956 at the top, 29,979 in each copy) | T27, B13 (1575fb7) |
+| Load requests and returns a cycle, at least 0.99 | 1.000 and 1.000 (bench workload, through sign-off) | B13, T27 (1575fb7) |
+| Bench, coverage, mutants (signoff) | pass at both levels, coverage 100% of lines and branches, mutants 96.7% killed at the top | T27 (1575fb7) |
+| Layer RC within 10% of extraction on 90% of nets over 20 um | partition 63.6% (fitted table); top 46.9% (platform's table) (**miss**); offline with a routing-density term 72.5% and 65.6% | B13, T27 (1575fb7) |
+| 500 worst endpoints within 25 ps of sign-off slack | partition max 21.1 ps, 0 outside; top 10 of 500 outside, max 34.3 ps, mean 9.7 ps (**miss**); offline with the density term 1 outside, max 27.0 ps | B13, T27 (1575fb7) |
+| Setup margins at most 4% a stage, none at sign-off | partition 0, 35, 23, 0 ps; top 0, 35, 23, 0 ps, ECO 10 and 10 ps | B13, T27 (1575fb7) |
+| Hand-off views agree with flat timing at the ports | GDS, LEF, netlists, SPEF and SDC read back and link; Liberty output hold +19.2 to +33.6 ps (SS) and up to +19.3 ps (FF) optimistic (**miss**) | T27, B13 (1575fb7) |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (R1 to R21); the protocol and pipeline models; the
 full RTL of both levels; the self-checking testbench (12 runs, all pass); the technology set-up;
 constraints for the `func` and `shift` modes at both levels; both levels from RTL to signed-off GDS from
-one clean checkout (B11 and T24, release 1.0), with the outline goal, and `signoff run --release` passing
-at both; the partition's views for the top, each corner written in a session of its own; the hand-off
-views and integration notes; the project's own checks at both levels (four-state and scan-shift
-simulations, flat timing in both modes at SS and FF, stage margins, target checks), each with a
-self-test; CI.
+a clean checkout (B13 and T27 at 1575fb7; release 1.0 is B11 and T24 at 650a6ca, where `signoff run
+--release` passed at both), with the outline goal; the clock match between the top and the partitions
+(missed by 0.1 ps in release 1.0, met since a8cba1a); the partition's views for the top, each corner
+written in a session of its own; the hand-off views and integration notes; the project's own checks at
+both levels (four-state and scan-shift simulations, flat timing in both modes at SS and FF, stage
+margins, target checks), each with a self-test; CI.
 
 Open, with their reasons and figures in [signoff/pending](signoff/pending) where sign-off's own list
 applies:
 
-- The layer RC target is missed (partition 63.6% with its fitted table, B11; top 47.7% with the
-  platform's table, T24; against 90%). The split by cause (runs/layer_rc.rst) puts the largest part in
-  capacitance per micron at equal length (neighbour density and coupling), which a per-layer table cannot
-  carry; three attempts did not reach 90%. Since 419e97d the top uses the platform's table, because the
-  partition's table read worse there (T23: 37.1% against 46.7%); a table fitted to the top reads 57.4%
-  but broke the slack correlation (300 endpoints outside 25 ps on T19).
-- The top's slack correlation between global route and sign-off misses on T24: 58 of the 500 worst
-  endpoints differ by more than 25 ps (max 65.2 ps at u_store_buffer.drain_mask[10], mean 13.8 ps, global
-  route the more pessimistic by 9.7 ps on average, most of the rest u_store_buffer's clock-gate enables
-  and head registers). With the partition's table (T23) it was 50 outside, max 54.5 ps, global route the
-  more optimistic; on T19 19 outside, max 77.8 ps. Split by net on T23 (runs/top_t23.rst), long data
-  nets of 44 to 89 um carry the difference: same length and layers in both routes, 20 to 35% less
-  capacitance per micron in the estimate than extracted, the cause that also holds the layer RC fit down.
-- The clock target misses by 0.1 ps on T24: the top registers arrive 30.1 ps before u_partition0's
-  boundary registers at SS (limit 30; the other partitions 22.2 to 26.2 ps, FF 21.2 to 29.0 ps). With the
-  platform's table the clock-tree hook estimated clock wires with its M5 capacitance, 65% above the
-  fitted value, and the register-tree latency loop stopped one delay buffer short (runs/release_1_0.rst).
-  a8cba1a, after the release, gives the top's clock tree the fitted M5 values again: on T25 the top's
-  registers arrive 7.9 to 9.5 ps before the boundary at SS and sign-off passes (setup +14.8 ps, hold
-  +3.0 ps; runs/top_t25.rst). T25 is not part of release 1.0.
+- The layer RC target is missed (partition 63.6% with its fitted table, top 46.9% with the platform's
+  table, B13 and T27, against 90%). The split by cause (runs/layer_rc.rst) puts the largest part in
+  capacitance per micron at equal length, which follows each net's coupling to its neighbours and which a
+  per-layer table cannot carry. Three attempts on the table did not reach 90%. A fourth, a routing-density
+  term per layer taken from the global route (runs/rc_coupling.rst), reads 72.5% and 65.6% on B13 and T27
+  offline, but OpenROAD's estimator takes one value per layer, so the flow cannot use it. Since 419e97d
+  the top uses the platform's table, because the partition's table read worse there.
+- The top's slack correlation between global route and sign-off misses on T27: 10 of the 500 worst
+  endpoints differ by more than 25 ps (max 34.3 ps at u_store_buffer.head_q[18], mean 9.7 ps, mean signed
+  -6.3 ps). It was 58 outside (max 65.2 ps) in release 1.0. Split by section and net (runs/top_t25.rst,
+  same ten on T25 and T27), global route reads the top's register tree 15 to 23 ps late at both ends of a
+  path, because the estimate prices the double-spaced clock nets at the layer table's capacitance, and long
+  M4 data nets read both ways by their neighbours. With the offline density term 1 endpoint stays
+  outside (27.0 ps), which the flow cannot reproduce for the same reason as above.
 - The hand-off Liberty views read output hold more optimistic than flat timing of the routed block
-  (T24: +19.5 to +32.8 ps at SS, up to +19.3 ps at FF), and scan inputs' setup up to 13.8 ps, since
+  (T27: +19.2 to +33.6 ps at SS, up to +19.3 ps at FF), and scan inputs' setup up to 12.6 ps, since
   write_timing_model keeps one clock-to-output table.
-- Hold at the top is met with little to spare: +4.7 ps at FF. The ECO's hold repair (10 ps margin) stops
-  at its buffer cap (RSZ-0060).
+- Hold at the top is met with little to spare: +3.0 ps at FF in sign-off and +0.3 ps in flat timing (T27),
+  from a u_partition3 store-data output into u_store_buffer. Sign-off reads the partition through its fast
+  view, which gives that output's hold about 3 ps better than the flat netlist. The ECO's hold repair
+  (10 ps margin) stops at its buffer cap (RSZ-0060).
 - Any ECO that adds or moves cells after routing costs the top a new detailed route (15 to 19 minutes on
-  this machine at 12 threads). Until T24 each ECO stopped once on DRT-1231 at the same scan input of
-  u_receive0 before routing on its second try; T24's routed on its first.
+  this machine at 12 threads). Most ECO routes stop once on DRT-1231 at one scan input and route on
+  their second try after the nets at that pin are torn up (T27: u_store_buffer.g_entry[23].line_q[7]).
 - The top logic is twice its size estimate (34,459 cells against 17,000), within the size check's 1.5 times
   the locked 34,000. The receive queues, store buffer and wait buffer are flops.
 - Mutants that survive: the top's receive-queue slot select (no port difference, not proved by the tool), the
@@ -133,7 +130,7 @@ both sign-offs, the own checks and the views), then `signoff run signoff/lompoc_
 and `signoff run signoff/lompoc_dae.toml --release` on that build, each with its own `--out`. Verdicts:
 SIGNOFF PASS at both levels in both runs (29 and 30 checks). The top's own checks stopped at the failing
 clock-target row inside `make signoff`; the rest of them were run by hand on the same build and commit.
-Every figure in the targets table above comes from this run. Against the figures that the README gave
+The targets table above now comes from the later clean run B13 and T27. Against the figures that the README gave
 before (B9 and T23, built at dee4038 with the top's ECO at 58a4ae2), B11 repeats B9 exactly; T24 differs
 because the top now estimates wire RC with the platform's table: setup +10.7 against +11.7 ps, hold +4.7
 against +5.2 ps, 45,657 against 45,887 cells, VSS drop 1.87% against 1.86%, correlation 58 against 50
@@ -186,6 +183,7 @@ run alone:
 | Flat timing in sta, func and shift, SS and FF | `make -f scripts/timing/Makefile flat-partition flat` | `selftest-flat` |
 | Layer RC against OpenRCX, and the table's generator | `make -f scripts/timing/Makefile check-rc-partition check-rc-top fit` | `selftest-layer-rc` |
 | Global-route against sign-off slack, 500 endpoints | `make -f scripts/timing/Makefile correlate-partition correlate-top` | `selftest-correlate` |
+| Routing-density term for the layer RC (offline study, not a flow input) | `make -f scripts/timing/Makefile rc-coupling rc-coupling-slack` | `selftest-rc-coupling` |
 | Setup margins by stage | `scripts/check_stage_margins.py LOG_DIR RESULTS_DIR [ECO_LOG_DIR]` | `scripts/check_stage_margins_selftest.sh` |
 | No barred cell among the full ECO's new and resized cells | run inside `make -C flow/top eco ECO_MODE=full` (flow/common/barred_masters.tcl) | `scripts/eco_barred_selftest.sh ODB` (in `make ci`) |
 | SLVT, utilization, layers, M7 bands, channels, pins, clock | `scripts/targets/check_targets.sh partition\|top` | `scripts/targets/selftest.sh` |
