@@ -30,6 +30,16 @@ Sign-off
 Both record checks passed against runs/signoff.csv, and both die-area goals passed (8,082.0 and 61,510.3
 um2).
 
+After the run, ``signoff run signoff/lompoc_partition.toml --release`` and ``signoff run
+signoff/lompoc_dae.toml --release`` on the same build, each with its own ``--out``, gave the same
+verdicts (13:29 to 14:03 UTC)::
+
+    SIGNOFF PASS lompoc_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lompoc_dae: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The build tree was also put through the README's test command in a fresh clone of ef86d3e with an empty
+build folder and an empty HOME (``.ci/run``): CI PASS in 8 minutes.
+
 =============================  ===============================  ===============================
 Figure                         B13 (partition)                  T27 (top)
 =============================  ===============================  ===============================
@@ -98,4 +108,3 @@ What failed or was not run
 - Layer RC and the top's correlation fail as listed. The offline density model of runs/rc_coupling.rst
   was measured on these databases and is not part of the flow.
 - The view check fails on port timing as listed in signoff/pending.
-- ``signoff run --release`` was not run on this build. Release 1.0 stays T24 at 650a6ca.

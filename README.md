@@ -20,8 +20,8 @@ Runs and their records are in [runs/](runs/README.rst).
 All figures in this section come from one run: `make -k -j3 signoff` from a clean checkout at 1575fb7
 with an empty build folder on a new machine (partition B13, top T27, 2026-12-23, 2 hours 45 minutes).
 Both levels give **SIGNOFF PASS** (`signoff run signoff/lompoc_partition.toml`: 29 checks; `signoff run
-signoff/lompoc_dae.toml`: 30 checks), with the die-area goals, and the record check passed at both
-against runs/signoff.csv. B13 repeats B11 and T27 repeats T25 figure for figure. Of the specification's
+signoff/lompoc_dae.toml`: 30 checks), with and without `--release`, with the die-area goals, and the
+record check passed at both against runs/signoff.csv. B13 repeats B11 and T27 repeats T25 figure for figure. Of the specification's
 targets that the project checks itself, three are missed: the layer RC fit, the top's slack correlation
 and the hand-off views' port timing. Each is listed in [signoff/pending](signoff/pending) and below.
 Records: [runs/top_t27.rst](runs/top_t27.rst).
