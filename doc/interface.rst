@@ -735,8 +735,10 @@ Where requests meet
        partition keep the rest
    * - Two receive-queue entries of one partition freed in one cycle
      - Both credits are returned, one a cycle, each with its hart
-   * - A new load and a response with the same tag in one cycle
-     - The tag stays in use for the new load
+   * - A response taken at the edge at which a new load with its tag enters
+       the request register (the cycle before that load can first be on
+       ``l2_req_valid``)
+     - Dropped and counted. The tag stays in use for the new load
    * - A configuration read while the request channel is blocked
      - The answer waits. Responses are still taken, and a further read while
        the answer register is full is dropped and counted

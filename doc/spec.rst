@@ -356,7 +356,8 @@ Flow control and ordering
    line in the order it accepts them.
 7. At most one configuration read is outstanding, and its answer goes out on
    the request channel.
-8. A response whose tag names no outstanding load is dropped and counted.
+8. A response whose tag names no load outstanding before the edge at which
+   the response is taken is dropped and counted.
 9. The return trunk carries hart, slot and data, common to the two
    partitions on each side, with a separate registered valid for each
    partition.

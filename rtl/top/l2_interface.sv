@@ -2,6 +2,9 @@
 // The request register takes one of a configuration answer, a store drain or a load, as chosen by the
 // access pipe, and a load sets the outstanding bit of its tag. A load response clears that bit and
 // goes out on the trunk with the valid of its core, and a response whose tag is not outstanding is dropped.
+// A response is judged in the cycle after its transfer, against the outstanding bits of its own transfer
+// edge: a load that entered the request register at that same edge is not yet visible to it, since the L2
+// can answer a load only from the edge after the one at which the load entered.
 module l2_interface (
   input  logic         clk,
   input  logic         rst_n,
@@ -74,6 +77,9 @@ module l2_interface (
   logic [127:0]             response_data_q;
   logic                     load_response;
   logic                     known_tag;
+  logic                     entered_valid_q;
+  logic [8:0]               entered_tag_q;
+  logic                     entered_same_tag;
 
   logic [3:0]               return_valid_q;
   logic [1:0]               return_hart_q;
@@ -169,16 +175,30 @@ module l2_interface (
   assign response_kind = response_kind_q;
   assign response_data = response_data_q;
 
+  // The load that entered the request register at the edge at which the response was taken
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entered_valid_q <= 1'b0;
+    end else begin
+      entered_valid_q <= select_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entered_tag_q <= load_tag;
+  end
+
   // Outstanding loads by tag
   assign load_response = response_valid_q && response_kind_q == 2'd0;
-  assign known_tag = outstanding_q[response_tag_q];
+  assign entered_same_tag = entered_valid_q && entered_tag_q == response_tag_q;
+  assign known_tag = outstanding_q[response_tag_q] && !entered_same_tag;
   assign stray_response = load_response && !known_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding_q <= '0;
     end else begin
-      if (load_response) begin
+      if (load_response && known_tag) begin
         outstanding_q[response_tag_q] <= 1'b0;
       end
       if (select_load) begin
