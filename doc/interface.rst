@@ -653,10 +653,14 @@ of a write-only or unused address answers 0.
 
 The counters are 32 bits wide and wrap. They count only while ``control[0]``
 is 1, and a write of any value to a counter clears it. A clearing write and an
-event in the same cycle leave the counter at 0. The load and store counters
-count requests as they enter the request register, not at the port's
-handshake. An answer carries the value the register held when the read packet
-was taken from the response channel. As an example of an address register
+event in the same cycle leave the counter at 0. A packet or response taken at
+edge ``t`` is handled in the cycle that ends at edge ``t+1``. A clear or
+control write taken at ``t`` acts at ``t+1``, so a clear leaves 0 after
+``t+1`` even with an event at ``t+1``, and the new control value governs
+events from ``t+2``. A read taken at ``t`` answers the count after edge
+``t``, and a dropped response or read counts at ``t+1``. Loads and stores
+count at the edge at which they enter the request register, not at the
+port's handshake. As an example of an address register
 write, a packet with address ``0x004D`` and value ``0x1000`` sets ``A[5]`` of
 hart 1 in partition 2 to ``0x1000``.
 
@@ -670,11 +674,13 @@ register only while no access operation of its hart that uses the register
 is in the block.
 
 One answer register holds a read's answer until the answer enters the
-request register, where it goes ahead of every load and store. A read that
-arrives while the answer register still holds an answer is dropped and
-counted in ``dropped_responses``. A read that arrives in the cycle in which
-the previous answer enters the request register is taken. The configuration master should therefore
-send a read only after it has received the answer to the previous one.
+request register, where it goes ahead of every load and store. A read is
+handled in the cycle after it is taken. It is dropped and counted in
+``dropped_responses`` when, in that cycle, the answer register still holds
+an answer and the request register's skid entry is full. While
+``l2_req_ready`` is 1, no read is dropped. The configuration master should
+therefore send a read only after it has received the answer to the previous
+one.
 While the request channel is blocked the answer waits, and the response
 channel keeps taking load data and configuration packets. Configuration
 packets never hold up load data.
@@ -741,7 +747,8 @@ Where requests meet
      - Dropped and counted. The tag stays in use for the new load
    * - A configuration read while the request channel is blocked
      - The answer waits. Responses are still taken, and a further read while
-       the answer register is full is dropped and counted
+       the answer register is full and the skid entry holds a request is
+       dropped and counted
    * - A response whose tag is not in use
      - Dropped and counted, also in the first cycle after reset
 
@@ -793,7 +800,8 @@ same cycle as it lowers ``rst_n``, and the L2 sends no response for a request
 that it accepted before the reset. A reset in mid-traffic therefore discards
 everything in flight inside the block: operations in the queues, load data,
 stores still in the store buffer (they never reach the L2), values, and any
-transfer that completes between edge ``n`` and edge ``n+2``. A load of a line
+transfer that completes between edge ``n`` and edge ``n+2``. A configuration
+write taken before edge ``n`` is still written. A load of a line
 after the reset returns what the L2 holds, which need not include a store
 that was lost in this way. A request that is offered on ``l2_req_*`` but not
 yet taken is withdrawn. A stray response that still arrives after the reset
@@ -966,8 +974,9 @@ item a cycle on each channel.
   in that cycle and keeps the other in a pending count for its hart, and
   pending credits go out one a cycle, round robin over harts.
 - A LOAD or LOAD_POST leaves the partition only with a free load-data slot of
-  its hart, which it takes. Slots are taken in order, 32 a hart. A RECV
-  leaves only when the hart's value has arrived, and carries it.
+  its hart, which it takes. Slots are taken in order from slot 0 after reset,
+  32 a hart. A RECV leaves only when the hart's value has arrived, and
+  carries it.
 - The access unit sends a store-data credit ``{hart, index}`` when a store
   takes a store-buffer entry. The partition attaches the index of the
   hart's oldest issued store-data operation whose data has not come to each
@@ -1013,9 +1022,18 @@ tables add up along a path. A core's load operation, for example, reaches
    * - ``unit_branch_*``
      - ``core_branch_*``
      - 2
-   * - A value, operation credit, store-bus credit or store-data credit
-     - usable by the partition
+   * - ``unit_op_credit``
+     - the operation that it lets go on ``unit_op_valid``
      - 2
+   * - ``core_value_valid``
+     - the RECV that carries the value on ``unit_op_valid``
+     - 3
+   * - ``unit_store_bus_credit``
+     - a waiting line on ``unit_store_valid``
+     - 3
+   * - ``unit_store_credit_valid``
+     - its store-data operation on ``core_issue_valid``
+     - 4
 
 .. list-table:: Access unit
    :header-rows: 1
