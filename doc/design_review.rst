@@ -61,9 +61,11 @@ the specification and what covers it. Bench runs are named by their
      - The block's reset is the cluster's reset of the load-store path. The
        cores' execute side and the L2's side reset in the same cycle, and
        the L2 answers nothing taken before it. A response naming no
-       outstanding load is dropped and counted.
-     - ``reset``, ``protocol`` (one reset at any point and a stray
-       response)
+       outstanding load is dropped and counted, also one taken at the edge
+       at which a new load with its tag enters the request register.
+     - ``reset``, ``tag_meet`` (a stray with a new load's tag at that edge
+       and one to three edges before it), ``protocol`` (one reset at any
+       point and a stray response)
    * - R6
      - serious
      - A fixed priority on the register write port starves RECV and

@@ -412,8 +412,8 @@ class lompoc_reference;
     end
     if (kind == EXEC_LOAD_USE) begin
       if (!load_data[g].exists(load_uses_issued[g]))
-        fail($sformatf("hart %0d load-use op %0d issued before the L2 returned its load %0d",
-                       g, index, load_uses_issued[g]));
+        fail($sformatf("hart %0d load-use op %0d issued with operand %h before the L2 returned its load %0d",
+                       g, index, operand, load_uses_issued[g]));
       else if (operand != load_data[g][load_uses_issued[g]])
         fail($sformatf("hart %0d load-use op %0d: operand %h, expected load %0d's data %h",
                        g, index, operand, load_uses_issued[g], load_data[g][load_uses_issued[g]]));

@@ -163,6 +163,8 @@ module lompoc_tb;
   bit               models_built = 1'b0;
 
   string  test_name = "workload";
+  string  later_tests = "";
+  longint test_start = 0;
   longint cycle_limit = 20000;
   bit     reset_hold = 1'b1;
   int     reset_cycles = 0;
@@ -294,7 +296,7 @@ module lompoc_tb;
     end
     else if (longint'(bench_cycle) - progress_cycle > 2000)
       fail($sformatf("no progress for 2000 cycles: %s", scoreboard.pending_report()));
-    if (longint'(bench_cycle) > cycle_limit)
+    if (longint'(bench_cycle) - test_start > cycle_limit)
       fail($sformatf("watchdog: test %s ran past %0d cycles: %s", test_name, cycle_limit, scoreboard.pending_report()));
 
     if (error_count > 0) begin
@@ -491,6 +493,8 @@ module lompoc_tb;
     $display("checked in %0d cycles: %0d load requests, %0d store requests, %0d returns; longest store drain %0d cycles",
              bench_cycle, scoreboard.load_requests_total, scoreboard.store_requests_total, l2.returns,
              scoreboard.store_drain_max);
+    if (later_tests != "")
+      return;
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -828,6 +832,92 @@ module lompoc_tb;
         count++;
     return count;
   endfunction
+
+  // A stray load response with the tag of a hart's next load, taken at the edge at which
+  // that load enters the request register or one to three edges before it. The tags of
+  // the two same-edge cases differ in every bit.
+  task automatic test_tag_meet();
+    configure_cores(100, 100, 1, 3, 1, 3);
+    l2.ready_percent = 100;
+    l2.blocked = 1'b0;
+    meet_case(2, 1, 0, 0);
+    meet_case(1, 2, SLOTS - 1, 0);
+    meet_case(3, 3, 0, 1);
+    meet_case(0, 1, 0, 2);
+    meet_case(3, 0, 0, 3);
+    finish_run();
+  endtask
+
+  // The request register is not visible, so its edge is found from the port. A first pass
+  // without the stray measures the cycles from the load op to its request, and a second
+  // pass from the same reset places the stray by that count and checks that the request
+  // came as measured.
+  task automatic meet_case(int core, int hart, int earlier_loads, int lead);
+    int latency = 0;
+    meet_pass(core, hart, earlier_loads, -1, latency);
+    meet_pass(core, hart, earlier_loads, lead, latency);
+  endtask
+
+  // One pass from reset; with a negative lead it sends no stray and sets the latency
+  task automatic meet_pass(int core, int hart, int earlier_loads, int lead, inout int latency);
+    int g = core * HARTS_PER_CORE + hart;
+    logic [8:0] tag = {2'(core), 2'(hart), 5'(earlier_loads)};
+    logic [127:0] stray;
+    longint op_cycle;
+    longint stray_cycle;
+    longint request_cycle;
+    int waited = 0;
+
+    enter_reset(RESET_LOW_MIN);
+    leave_reset();
+
+    // Base register and earlier loads, then an idle block
+    generator.alu(g, 7, 0, 0, 32'(generator.base_value(g, 0)));
+    for (int n = 0; n < earlier_loads; n++)
+      generator.load(g, 0, 32'(n * 16));
+    wait_drained("loads ahead of the tag meet", 500);
+    cycles(20);
+
+    // Load and its load-use op, both on the core port in the next cycle
+    generator.load(g, 0, 32'(earlier_loads * 16));
+    stray = ~l2.read_line(scoreboard.expected_loads[g][0].line);
+    @(posedge clk);
+    op_cycle = longint'(bench_cycle);
+    if (scoreboard.access_stream[g].size() > 0 || scoreboard.exec_stream[g].size() > 0)
+      fail($sformatf("core %0d did not send hart %0d's load and its load-use op in one cycle", core, hart));
+    stray_cycle = op_cycle + longint'(latency) - 1 - longint'(lead);
+    if (lead >= 0 && stray_cycle <= op_cycle)
+      fail($sformatf("load op to request takes %0d cycles, too few to place a stray %0d cycles early", latency, lead));
+
+    // Stray on the response port, then the request
+    while (scoreboard.loads_seen[g] == earlier_loads && waited < 100) begin
+      if (lead >= 0 && longint'(bench_cycle) + 1 == stray_cycle) begin
+        if (!l2.idle())
+          fail("the L2 model has a response queued ahead of the stray");
+        l2.send(RESP_LOAD, tag, stray);
+        scoreboard.dropped_count++;
+      end
+      @(posedge clk);
+      waited++;
+    end
+    request_cycle = longint'(bench_cycle);
+    if (scoreboard.loads_seen[g] == earlier_loads)
+      fail($sformatf("hart %0d's load made no request within 100 cycles", g));
+    if (!scoreboard.tag_busy[tag])
+      fail($sformatf("hart %0d's load %0d did not carry tag %h", g, earlier_loads, tag));
+    if (lead < 0)
+      latency = int'(request_cycle - op_cycle);
+    else begin
+      if (request_cycle - op_cycle != longint'(latency))
+        fail($sformatf("hart %0d's load reached the port %0d cycles after its op, %0d in the first pass",
+                       g, request_cycle - op_cycle, latency));
+      $display("tag %h: stray %h taken %0d edge(s) before its load entered the request register (op cycle %0d, request cycle %0d)",
+               tag, stray, lead, op_cycle, request_cycle);
+    end
+
+    wait_drained("tag meet", 500);
+    check_counters();
+  endtask
 
   // Three cores stream post-increment loads while the fourth sends values
   task automatic test_receive_wait();
@@ -1400,9 +1490,22 @@ module lompoc_tb;
     finish_run();
   endtask
 
+  function automatic void take_test_name();
+    int comma = -1;
+    for (int i = later_tests.len() - 1; i >= 0; i--)
+      if (later_tests[i] == ",")
+        comma = i;
+    test_name = comma < 0 ? later_tests : later_tests.substr(0, comma - 1);
+    later_tests = comma < 0 ? "" : later_tests.substr(comma + 1, later_tests.len() - 1);
+  endfunction
+
+  // A comma-separated list runs its tests in turn, each from a reset. The models keep
+  // their knobs from one test to the next, so a later test sets the ones it relies on.
   initial begin
     int unsigned seed;
-    void'($value$plusargs("test=%s", test_name));
+    later_tests = test_name;
+    void'($value$plusargs("test=%s", later_tests));
+    take_test_name();
     seed = 32'h1357_9BDF;
     for (int i = 0; i < test_name.len(); i++)
       seed = seed * 33 + int'(test_name[i]);
@@ -1422,24 +1525,32 @@ module lompoc_tb;
     $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
 
     enter_reset(10);
-    case (test_name)
-      "workload":          begin cycle_limit = 12000; test_workload(); end
-      "read_modify_write": begin cycle_limit = 6000;  test_read_modify_write(); end
-      "value_store_order": begin cycle_limit = 12000; test_value_store_order(); end
-      "value_burst":       begin cycle_limit = 6000;  test_value_burst(); end
-      "reset":             begin cycle_limit = 6000;  test_reset(); end
-      "receive_wait":      begin cycle_limit = 9000;  test_receive_wait(); end
-      "exec_rate":         begin cycle_limit = 24000; test_exec_rate(); end
-      "store_data_bus":    begin cycle_limit = 6000;  test_store_data_bus(); end
-      "backpressure":      begin cycle_limit = 20000; test_backpressure(); end
-      "store_drain":       begin cycle_limit = 12000; test_store_drain(); end
-      "config":            begin cycle_limit = 8000;  test_config(); end
-      "mixed":             begin cycle_limit = 8000;  test_mixed(); end
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        @(posedge clk);
-      end
-    endcase
+    forever begin
+      case (test_name)
+        "workload":          begin cycle_limit = 12000; test_workload(); end
+        "read_modify_write": begin cycle_limit = 6000;  test_read_modify_write(); end
+        "value_store_order": begin cycle_limit = 12000; test_value_store_order(); end
+        "value_burst":       begin cycle_limit = 6000;  test_value_burst(); end
+        "reset":             begin cycle_limit = 6000;  test_reset(); end
+        "receive_wait":      begin cycle_limit = 9000;  test_receive_wait(); end
+        "exec_rate":         begin cycle_limit = 24000; test_exec_rate(); end
+        "store_data_bus":    begin cycle_limit = 6000;  test_store_data_bus(); end
+        "backpressure":      begin cycle_limit = 20000; test_backpressure(); end
+        "store_drain":       begin cycle_limit = 12000; test_store_drain(); end
+        "config":            begin cycle_limit = 8000;  test_config(); end
+        "tag_meet":          begin cycle_limit = 4000;  test_tag_meet(); end
+        "mixed":             begin cycle_limit = 8000;  test_mixed(); end
+        default: begin
+          fail($sformatf("unknown test %s", test_name));
+          @(posedge clk);
+        end
+      endcase
+
+      take_test_name();
+      enter_reset(10);
+      test_start = longint'(bench_cycle);
+      $display("test %s from cycle %0d", test_name, bench_cycle);
+    end
   end
 
 endmodule
