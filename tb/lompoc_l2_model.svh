@@ -52,7 +52,9 @@ class lompoc_l2_model;
   endfunction
 
   function logic [127:0] read_line(logic [35:0] line);
-    return memory.exists(line) ? memory[line] : fresh_line(line);
+    if (memory.exists(line))
+      return memory[line];
+    return fresh_line(line);
   endfunction
 
   function void write_line(logic [35:0] line, logic [15:0] mask, logic [127:0] data);
