@@ -126,7 +126,7 @@ the top on the table its flow uses. A table fitted to the top itself reads
 endpoints outside 25 ps (runs/layer_rc.rst), so it is not used.
 
 A routing-density term per layer, taken from each gcell's usage in the
-global route, brings B13 to 72.5% and T27 to 65.6% when applied offline
+global route, brings B14 to 72.5% and T28 to 64.5% when applied offline
 (runs/rc_coupling.rst). The flow does not use it, since OpenROAD's estimator
 takes one value per layer and has no input for a single net.
 
@@ -174,6 +174,18 @@ than 20 um within 10% of extraction at both levels.
      - T27 (1575fb7, clean checkout), flow on the platform's table
      - 7,464
      - 46.9%
+     - not measured
+     - 90%
+   * - partition
+     - B14 (43df31a, clean checkout), flow on the fitted table
+     - 2,690
+     - 56.3%
+     - 63.6%
+     - 90%
+   * - top
+     - T28 (43df31a, clean checkout), flow on the platform's table
+     - 7,262
+     - 47.9%
      - not measured
      - 90%
 

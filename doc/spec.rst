@@ -640,20 +640,20 @@ Size and threshold voltages
      - Locked cell count
    * - partition
      - 26,000 cells
-     - 24,035 cells (B13)
-     - 29,979 cells (B13)
+     - 24,035 cells (B14)
+     - 29,979 cells (B14)
      - 2 x 128x64
      - 52,000
    * - top logic
      - 34,500 cells (first 17,000)
-     - 34,459 cells (T27)
-     - 45,956 cells (T27)
+     - 34,265 cells (T28)
+     - 45,383 cells (T28)
      - 2 x 128x64, 3 x 32x46
      - 34,000
    * - block
      - 121,000 cells
-     - 130,599 cells
-     - 165,872 cells
+     - 130,405 cells
+     - 165,299 cells
      - 13
      -
 
@@ -668,7 +668,7 @@ Cells by kind
 
 The census counts every instance of the synthesized netlist (1_2_yosys.v) and the
 routed database (6_final.odb) of each level with ``make -f
-scripts/census/Makefile census`` (on B13 and T27, built from a clean checkout at 1575fb7). Each entry gives
+scripts/census/Makefile census`` (on B14 and T28, built from a clean checkout at 43df31a). Each entry gives
 cells and, in parentheses, their area in um\ :sup:`2`. B7 and later runs repair the
 partition's hold to a margin by class of path, which took 4,836 hold buffers
 out of the routed partition against B6 (runs/partition_b7.rst).
@@ -679,44 +679,44 @@ out of the routed partition against B6 (runs/partition_b7.rst).
 
    * - Kind
      - Partition, synthesized
-     - Partition, routed (B13)
+     - Partition, routed (B14)
      - Top, synthesized
-     - Top, routed (T27)
+     - Top, routed (T28)
    * - Logic
      - 18,943 (1,715.3)
      - 16,642 (1,547.3)
-     - 25,728 (2,544.9)
-     - 23,231 (2,368.0)
+     - 25,524 (2,536.8)
+     - 23,096 (2,363.4)
    * - Flops, scan
      - 0
      - 5,018 (1,829.1)
      - 0
-     - 8,649 (3,152.6)
+     - 8,659 (3,156.2)
    * - Flops, plain
      - 5,018 (1,463.2)
      - 0
-     - 8,649 (2,522.0)
+     - 8,659 (2,525.0)
      - 0
    * - Clock gates
      - 72 (18.9)
      - 72 (18.9)
      - 80 (21.0)
-     - 738 (193.7)
+     - 702 (184.2)
    * - Clock tree buffers and inverters
      - 0
      - 1,012 (160.1)
      - 0
-     - 3,348 (548.4)
+     - 3,212 (526.3)
    * - Timing repair buffers and cloned gates
      - 0
      - 965 (88.1)
      - 0
-     - 3,991 (547.3)
+     - 3,948 (535.1)
    * - Hold buffers and delay cells
      - 0
      - 5,274 (384.5)
      - 0
-     - 3,398 (346.8)
+     - 3,165 (323.0)
    * - Tie cells
      - 2 (0.1)
      - 129 (5.6)
@@ -730,8 +730,8 @@ out of the routed partition against B6 (runs/partition_b7.rst).
    * - Standard cells
      - 24,035 (3,197.6)
      - 29,979 (4,097.0)
-     - 34,459 (5,088.0)
-     - 45,956 (7,338.3)
+     - 34,265 (5,082.8)
+     - 45,383 (7,269.9)
    * - Macros
      - 2 (561.8)
      - 2 (561.8)
@@ -746,24 +746,24 @@ out of the routed partition against B6 (runs/partition_b7.rst).
      - 0
      - 16,057 (335.3)
      - 0
-     - 30,547 (635.5)
+     - 30,397 (633.0)
    * - Decap
      - 0
      - 15,260 (2,555.4)
      - 0
-     - 68,468 (16,428.3)
+     - 68,724 (16,499.3)
 
 Synthesis writes plain flops, and the scan step swaps every one of them for
 a scan flop after global placement. Placement first takes out synthesis's
-buffers (2,303 synthesized cells are gone from the partition, 2,500 from the top) and then
+buffers (2,303 synthesized cells are gone from the partition, 2,430 from the top) and then
 repairs with its own, which is why routed logic is below synthesized logic. Of the routed logic cells
-that synthesis wrote, 42 in the partition and 350 at the top have another
-master (78 of the top's only another threshold voltage). The clock tree rows
-include the builder's dummy loads (370 and 648). The top's 80 clock gates
+that synthesis wrote, 42 in the partition and 299 at the top have another
+master (43 of the top's only another threshold voltage). The clock tree rows
+include the builder's dummy loads (370 and 661). The top's 80 clock gates
 are cloned into every 20 um square that holds their registers, which gives
-738 on T27.
+702 on T28.
 
-Hold cells are 17.6% of the partition's placed cells and 7.4% of the top's.
+Hold cells are 17.6% of the partition's placed cells and 7.0% of the top's.
 Four fifths of the partition's sit on scan links and other paths inside it,
 which flat timing reads no worse than the partition alone. Only its boundary
 paths, which lose the clock latency difference to the top in flat timing,
@@ -788,70 +788,71 @@ writes straight into a memory therefore counts with that memory's unit, and
      - Flops among them
      - Cells placed
    * - ``store_buffer`` (``u_store_buffer``)
-     - 8,918
+     - 8,776
      - 2,979
-     - 10,978
+     - 10,991
    * - ``access_receive`` (``u_receive0`` to ``u_receive3``)
-     - 7,669
+     - 7,618
      - 3,448
-     - 11,220
+     - 11,320
    * - ``l2_interface`` (``u_l2_interface``)
-     - 5,302
-     - 1,175
-     - 5,876
+     - 4,261
+     - 1,185
+     - 6,017
    * - ``access_pipe`` (``u_pipe``, A1 and A2)
-     - 4,088
+     - 4,297
      - 263
-     - 4,355
+     - 4,570
    * - ``address_regfile`` (``u_pipe.u_regfile``)
-     - 3,868
+     - 3,763
      - 130
-     - 3,881
+     - 3,914
    * - ``wait_buffer`` (``u_pipe.u_wait``)
-     - 2,580
+     - 2,877
      - 380
-     - 3,042
+     - 3,092
    * - ``config_block`` (``u_config``)
-     - 1,510
+     - 2,147
      - 250
-     - 1,277
+     - 1,236
    * - ``access_select`` (``u_pipe.u_select``)
-     - 145
+     - 147
      - 22
-     - 168
+     - 177
    * - Logic at the output ports
      - 201
      - 0
-     - 1,177
+     - 1,195
    * - Logic at the partitions' inputs
      - 173
      - 0
-     - 1,410
+     - 2,197
    * - Port registers (``rst_n_port_q``, ``l2_resp_ready``)
      - 5
      - 2
-     - 15
+     - 13
    * - Total
-     - 34,459
-     - 8,649
-     - 43,399
+     - 34,265
+     - 8,659
+     - 44,722
 
-The placed column leaves out the 627 dummy clock loads, which feed nothing.
+The placed column leaves out the 661 dummy clock loads, which feed nothing.
 The units that hold their state in flops make up the excess over the first
 estimate. Each receive queue keeps 8 entries of 82 bits, an input register
 and its lists' pointers (862 flops, 3,448 for the four). The store buffer keeps each of its 24 entries' line address
 and byte mask in flops (1,248 bits), and also the two 128-bit store-data
 receive registers of every partition (1,024 bits), because its macros take
 only one write a cycle. The L2 interface holds the 512 outstanding-tag bits,
-the request register and its skid entry (382 bits) and the response and
-return data registers (256 bits). The wait buffer keeps four entries
-and their store-match bits (380 flops). These units hold 7,982 of the top's
-8,649 flops. Flops are 25% of the top's synthesized cells but half of their
-area (2,522.0 of 5,088.0 um\ :sup:`2`).
+the request register and its skid entry (382 bits), the response and
+return data registers (256 bits) and the tag of the load that entered the
+request register at the last edge (10 bits). The wait buffer keeps four entries
+and their store-match bits (380 flops). These units hold 7,992 of the top's
+8,659 flops. Flops are 25% of the top's synthesized cells but half of their
+area (2,525.0 of 5,082.8 um\ :sup:`2`).
 
 SLVT cells stay at or under 35% of each level's cells. LVT is unrestricted,
 and flip-flops and clock buffers are LVT. Synthesis uses LVT first and SLVT
-where it must. The routed partition has 2.58% SLVT cells (B13).
+where it must. The routed partition has 2.58% SLVT cells (B14).
 
 Port budgets
 ------------

@@ -409,6 +409,26 @@ otherwise. Area is the standard-cell area without fill, taps or macros.
      - 0 (17,287 ... 0; ECO DRT-1231 once, then 0)
      - 45,956 / 7,338.3
      - 1575fb7
+   * - B14
+     - partition, clean checkout, rebuilt unchanged for T28
+     - GDS, SIGNOFF PASS, 29 checks
+     - +46.6 (sign-off)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 (8,887 ... 0)
+     - 29,979 / 4,097.0
+     - 43df31a
+   * - T28
+     - top from the L2 interface's tag fix, clean checkout, B14's views
+     - GDS, SIGNOFF PASS, 30 checks; correlation 4 outside 25 ps, layer RC 47.9%
+     - +18.2 (sign-off)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0 (16,466 ... 0; ECO route clean on its first try)
+     - 45,383 / 7,269.9
+     - 43df31a
 
 Records: `B5: the partition rebuilt and signed off <partition_b5.rst>`_, `T8: the top with delay chains for hold <top_t8.rst>`_, `T9: the kit's hold buffers <top_t9.rst>`_,
 `T10: the top's straps at the partition's pitch <top_t10.rst>`_,
@@ -422,6 +442,7 @@ Records: `B5: the partition rebuilt and signed off <partition_b5.rst>`_, `T8: th
 `B9 and T23: both levels from a clean checkout, and the ECO's slew split <top_t23.rst>`_,
 `B11 and T24: release 1.0 <release_1_0.rst>`_, `T25: the top's clock wires after the release <top_t25.rst>`_,
 `B13 and T27: both levels from a clean checkout at 1575fb7 <top_t27.rst>`_,
+`B14 and T28: the top laid out again after the L2 interface's tag fix <top_t28.rst>`_,
 `RS2: a routing-density term for the layer RC, offline <rc_coupling.rst>`_,
 `C1: hold cells by cause <hold_buffers.rst>`_, `CS1: the top's correlation misses by net <top_correlation.rst>`_,
 `RS1: the layer RC error by cause, and three attempts <layer_rc.rst>`_, `V1: the hand-off views <views.rst>`_,
