@@ -82,6 +82,16 @@ detailed route violations      8,887, 1,094, 660, 11, 3, 3, 0   16,466, 2,305, 1
                                                                 2, 0; ECO 12,486, 723, 395, 3, 0
 =============================  ===============================  ===============================
 
+After that, ``signoff run signoff/lompoc_partition.toml --release`` and ``signoff run
+signoff/lompoc_dae.toml --release`` on the same build from fd157eb, each with its own ``--out``, passed
+with the record check against the renewed file (02:10 to 02:47 UTC)::
+
+    SIGNOFF PASS lompoc_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lompoc_dae: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``.ci/run`` passed (CI PASS, 8 minutes) in a fresh clone of fd157eb with an empty build folder and an
+empty HOME.
+
 Against T27: setup +14.8 to +18.2 ps, hold at FF +3.0 to +4.6 ps, 573 fewer placed cells (synthesis
 differs from T27's by 194 cells, and placement and repair follow), IR at VSS 1.86% either way.
 

@@ -22,8 +22,9 @@ with an empty build folder on a new machine (partition B14, top T28, 2026-12-23 
 minutes), and from `signoff run` at both levels on that build from 2984627, which adds the bench's
 `tag_meet` run and the L2 model's fix (power figures, and runs/signoff.csv renewed with `--record`). Both
 levels give **SIGNOFF PASS** (`signoff run signoff/lompoc_partition.toml`: 29 checks; `signoff run
-signoff/lompoc_dae.toml`: 30 checks), with the die-area goals. B14 repeats B13 figure for figure, apart
-from power. Of the specification's targets that the project checks itself, three are missed: the layer
+signoff/lompoc_dae.toml`: 30 checks), with and without `--release`, with the die-area goals, and the
+record check passed at both against the renewed runs/signoff.csv. B14 repeats B13 figure for figure,
+apart from power. Of the specification's targets that the project checks itself, three are missed: the layer
 RC fit, the top's slack correlation and the hand-off views' port timing. Each is listed in
 [signoff/pending](signoff/pending) and below. Records: [runs/top_t28.rst](runs/top_t28.rst).
 
