@@ -84,8 +84,7 @@ detailed route violations      8,887, 1,094, 660, 11, 3, 3, 0   16,466, 2,305, 1
 
 After that, ``signoff run signoff/lompoc_partition.toml --release`` and ``signoff run
 signoff/lompoc_dae.toml --release`` on the same build, from 2984627 with the renewed runs/signoff.csv
-(fd157eb changes nothing else that sign-off reads but the text of signoff/pending, under which nothing
-fails), each with its own ``--out``, passed with the record check against the renewed file (02:10 to
+(fd157eb adds to that only documents, records and the text of signoff/pending), each with its own ``--out``, passed with the record check against the renewed file (02:10 to
 02:47 UTC)::
 
     SIGNOFF PASS lompoc_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
