@@ -146,8 +146,8 @@ registers at both ends of every bus between the levels see the clock within
 The port budgets assume that the cluster's registers at the other end of
 each port are clocked at the block's mean register arrival. The cluster's
 tree must therefore reach the ``clk`` pin earlier than its own registers by
-the block's insertion delay, which the Liberty views carry. On T24 (release
-1.0, 650a6ca), sign-off measured it as follows.
+the block's insertion delay, which the Liberty views carry. On T28 (the top
+built from 43df31a with partition B14), sign-off measured it as follows.
 
 .. list-table::
    :header-rows: 1
@@ -158,20 +158,20 @@ the block's insertion delay, which the Liberty views carry. On T24 (release
      - TT
      - FF
    * - ``clk``, mode ``func``
-     - 442.8 ps
-     - 325.3 ps
-     - 257.3 ps
+     - 450.0 ps
+     - 330.9 ps
+     - 262.0 ps
    * - ``scan_clk``, mode ``shift``
-     - 454.2 ps
-     - 333.5 ps
-     - 263.6 ps
+     - 467.7 ps
+     - 343.4 ps
+     - 271.1 ps
 
-The same run reads 38.4 ps of skew between the registers at the ports at SS
-(28.4 ps at TT, 22.8 ps at FF, over 341 port registers, against sign-off's
-58.8 ps), and the target check a global skew of the top's registers of 71.3 ps
-at SS. The top's registers arrive 22.2 to 30.1 ps before the partitions'
-boundary registers at SS, one of them 0.1 ps outside the specification's
-30 ps (Known limits).
+The same run reads 23.8 ps of skew between the registers at the ports at SS
+(21.7 ps at TT, 21.1 ps at FF, over 341 port registers, against sign-off's
+58.8 ps), and the target check a global skew of the top's registers of 59.8 ps
+at SS. The top's registers arrive 6.3 to 14.0 ps before the partitions'
+boundary registers at SS (10.3 to 18.4 ps at FF), within the specification's
+30 ps.
 
 Reset
 -----
@@ -203,7 +203,7 @@ inverted, and the chain list handed over gives each chain's cells in order.
 In the functional mode ``scan_out`` carries the last flop of each chain and
 has no meaning.
 
-.. list-table:: Chain lengths of B11 and T24 (scan stitch and trace of the release run)
+.. list-table:: Chain lengths of B14 and T28 (scan stitch and trace of the run from 43df31a)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -216,14 +216,14 @@ has no meaning.
    * - ``4N+1`` and ``4N+3``
      - 1,255
      - inverted
-   * - 16, 17 and 18
-     - 2,162
+   * - 16
+     - 2,164
      - true
-   * - 19
-     - 2,163
+   * - 17, 18 and 19
+     - 2,165
      - inverted
 
-The 28,721 flops load in 2,163 shifts, about 21.6 us at 100 MHz.
+The 28,731 flops load in 2,165 shifts, about 21.7 us at 100 MHz.
 
 Power
 -----
@@ -250,7 +250,7 @@ measured from their M6 pins, and the top 2.0%, from the feed points to the
 partitions' pins and the strip's cells. The figures stop at the feed points,
 so any drop in the cluster's grid and bumps above them comes on top.
 
-.. list-table:: Static drop at 0.7 V, sign-off of B11 and T24 (release 1.0, 650a6ca)
+.. list-table:: Static drop at 0.7 V, sign-off of B14 and T28 (43df31a, bench of 2984627)
    :header-rows: 1
    :widths: 25 15 20 20 20
 
@@ -260,18 +260,18 @@ so any drop in the cluster's grid and bumps above them comes on top.
      - VSS
      - Share
    * - partition
-     - B11
+     - B14
      - 0.75% (5.2 mV)
      - 0.78% (5.5 mV)
      - 1.0%
    * - top
-     - T24
-     - 1.36% (9.5 mV)
-     - 1.87% (13.1 mV)
+     - T28
+     - 1.37% (9.6 mV)
+     - 1.86% (13.0 mV)
      - 2.0%
 
-The analysis draws the power of the workload bench run, 111.0 mW for the
-whole block on T24 (17.1 mW in each partition), with each
+The analysis draws the power of the workload bench run, 111.8 mW for the
+whole block on T28 (17.2 mW in each partition), with each
 ``fakeregfile_128x64`` at 2.0 mW and each ``fakeregfile_32x46`` at 1.0 mW on
 top of their Liberty power.
 
@@ -362,9 +362,9 @@ the LEF and Liberty views link the top netlist, every net of each SPEF
 annotates at every corner, and each SDC reads without a warning. The Liberty
 view's setup and hold at each port group were compared with flat timing of
 the routed block (both netlists and SPEFs) under the same ``func`` budgets.
-On T24 (release 1.0) the worst slack per group, in ps, read:
+On T28 (43df31a) the worst slack per group, in ps, read:
 
-.. list-table:: Liberty view against flat timing, worst slack in ps (flat / view), T24
+.. list-table:: Liberty view against flat timing, worst slack in ps (flat / view), T28
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -374,47 +374,53 @@ On T24 (release 1.0) the worst slack per group, in ps, read:
      - Setup FF
      - Hold FF
    * - core store inputs
-     - 309.6 / 306.0
-     - 79.0 / 85.1
-     - 453.1 / 453.6
-     - 27.3 / 27.9
+     - 293.8 / 290.3
+     - 89.3 / 95.0
+     - 442.5 / 442.3
+     - 29.1 / 30.2
    * - core inputs
-     - 255.2 / 253.5
-     - 86.3 / 87.2
-     - 459.3 / 460.4
-     - 27.4 / 27.8
+     - 317.0 / 316.6
+     - 92.4 / 94.5
+     - 486.6 / 487.5
+     - 29.0 / 30.2
    * - core outputs
-     - 402.3 / 398.9
-     - 132.5 / 155.3
-     - 514.0 / 511.2
-     - 73.8 / 88.3
+     - 419.0 / 415.5
+     - 117.7 / 140.4
+     - 524.2 / 522.1
+     - 63.3 / 77.0
    * - L2 inputs
-     - 102.1 / 98.7
-     - 79.2 / 83.0
-     - 279.0 / 279.4
-     - 35.8 / 35.7
+     - 122.7 / 120.0
+     - 82.4 / 85.9
+     - 294.7 / 295.0
+     - 37.8 / 38.6
    * - L2 outputs
-     - 207.7 / 199.5
-     - 81.7 / 111.8
-     - 332.1 / 326.2
-     - 37.1 / 54.1
+     - 274.7 / 269.0
+     - 83.5 / 113.8
+     - 386.1 / 381.6
+     - 39.0 / 55.9
    * - reset and scan inputs
-     - 106.9 / 116.6
-     - 90.7 / 94.5
-     - 290.6 / 297.5
-     - 43.0 / 42.9
+     - 100.2 / 111.5
+     - 114.7 / 119.6
+     - 273.7 / 280.9
+     - 60.1 / 61.0
    * - scan outputs
-     - 85.4 / 84.2
-     - 98.1 / 127.3
-     - 266.0 / 265.4
-     - 47.3 / 64.2
+     - 99.5 / 98.5
+     - 94.6 / 124.4
+     - 282.3 / 282.9
+     - 43.6 / 59.7
 
-Inputs and output setup agree within 10 ps, except the scan inputs (up to
-13.8 ps setup and -12.4 ps hold at SS). Output hold reads 19.5 to 32.8 ps
-optimistic at SS and 9.7 to 19.3 ps at FF in the view, because
+Port by port, inputs agree within 10 ps, except the scan inputs, whose setup
+reads up to 15.3 ps optimistic at SS (10.0 ps at FF) and whose hold reads up
+to 12.9 ps pessimistic at SS. Output setup agrees within 10 ps, except
+``scan_out[18]``, which reads 10.6 ps pessimistic at SS. Output hold reads
+optimistic at every output port group: by 19.7 to 26.4 ps on the core outputs,
+26.2 to 33.2 ps on the L2 outputs and 13.9 to 36.3 ps on the scan outputs at
+SS, and by 11.7 to 15.4 ps, 14.7 to 18.3 ps and 9.0 to 21.0 ps at FF, because
 write_timing_model keeps one clock-to-output table, from the latest arrival.
-The cluster should time hold at the block's outputs with that margin, or from
-the netlists and SPEFs.
+The cluster should time hold at the block's outputs with 36.3 ps of margin at
+SS and 21.0 ps at FF, and setup at ``scan_in`` with 15.3 ps, or time those
+ports from the netlists and SPEFs. The view check's report
+(``build/views/lompoc_dae/port_timing.rpt``) gives the spread of each group.
 
 Known limits
 ------------
@@ -424,15 +430,13 @@ The register files are the kit's ``fakeregfile_128x64`` and
 layout. Timing derates them by 10%, and any figure that rests on them
 is an estimate.
 
-Four of the project's own targets are open on the release run (``signoff/pending``),
+Three of the project's own targets are open on T28 (``signoff/pending``),
 and none changes the signed-off timing, which is read on extracted wires. The
-flow's layer RC table misses its 90% target (63.6% of nets on B11, 47.7% on
-T24); on T24 58 of the 500 worst endpoints differ by more than 25 ps between
-global route and sign-off (65.2 ps at worst); the top's registers arrive
-30.1 ps before u_partition0's boundary registers at SS, 0.1 ps over the
-specification's 30 ps, which the cluster sees only as port skew (38.4 ps, within
-sign-off's 58.8 ps); and the top's Liberty views read output hold more
-optimistic than flat timing, by up to 32.8 ps at SS and 19.3 ps at FF on T24,
-so the cluster should time hold at the block's outputs with that margin or
-from the SPEF and netlists. Hold at the top is met with little in hand, +4.7 ps
-at FF in ``func`` and ``shift`` (T24).
+flow's layer RC table misses its 90% target (63.6% of nets on B14, 47.9% on
+T28); on T28 4 of the 500 worst endpoints differ by more than 25 ps between
+global route and sign-off (34.3 ps at worst); and the top's Liberty views read
+output hold more optimistic than flat timing, by up to 36.3 ps at SS and
+21.0 ps at FF, and the scan inputs' setup by up to 15.3 ps at SS, so the
+cluster should time those ports with that margin or from the SPEF and
+netlists (Views). Hold at the top is met with little in hand, +4.6 ps at FF in
+``func`` and ``shift`` (T28).

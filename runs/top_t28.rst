@@ -54,9 +54,11 @@ The ECO log::
 Sign-off
 --------
 
-The bench in that run was 43df31a's, without ``tag_meet`` and with the L2 model's zero lines (see the
-README). Sign-off was therefore run again at both levels on the same build from 2984627, which adds the
-run and the model's fix, with ``--record`` to renew runs/signoff.csv (01:26 to 01:59 UTC)::
+The bench in that run was 43df31a's, without ``tag_meet`` and with the L2 model's zero lines: under
+Verilator the model's conditional expression added a line that no store had written to its memory with
+zeros, so swapped load data between such lines went unseen by every run (fixed in 2984627). Sign-off
+was therefore run again at both levels on the same build from 2984627, which adds the run and the model's
+fix, with ``--record`` to renew runs/signoff.csv (01:26 to 01:59 UTC)::
 
     SIGNOFF PASS lompoc_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS lompoc_dae: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record

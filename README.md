@@ -99,10 +99,6 @@ applies:
 - The guarantee of deadlock freedom holds for programs that follow the program and slot rules in the
   specification; the models show programs outside them that deadlock.
 - Timing figures that involve the fakeregfile macros rest on their typical-only view and are estimates.
-- Until 2984627 the bench's L2 model answered every line that no store had written with zeros under
-  Verilator, whose evaluation of a conditional expression added the line to the model's memory, so
-  swapped load data between such lines went unseen by every run. Power figures before T28's record
-  run rest on that data (B14: 17.08 mW with it, 17.20 mW without; T28: 110.82 and 111.82 mW).
 - Design weaknesses found on the way: the resizer's repair on a routed database has no wires, so a long
   scan-enable net to the clock gates stayed over the slew limit until the ECO's split from the extraction
   (T23); until T20 the placement step's clock-gate cloning left the original gate where it stood (63.6 um
@@ -115,7 +111,7 @@ applies:
 
 The RTL is frozen as of commit ed13f88. The review cases R19 to R21, the bench and the models found
 nothing that called for a change after it. From there on, an RTL change needs a reason from a report, a
-review finding or a failing test, and the commit that makes it names that reason. One has been made since:
+review finding or a failing test, and the commit that makes it names that reason. Two have been made since:
 82500f9 drives the issue ports' strand bit (`core*_issue_op[47]`) at the top, because `signoff run --early`
 on T6 found those four ports unconstrained (the partition drives the bit as a constant and its Liberty view
 has no arc for it); bench, coverage (100% of lines and branches) and mutants pass on it at the top.
