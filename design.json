@@ -61,7 +61,7 @@
       "+test=read_modify_write",
       "+test=value_store_order",
       "+test=value_burst",
-      "+test=reset,tag_meet",
+      "+test=reset,tag_meet,repeat_response",
       "+test=receive_wait",
       "+test=exec_rate",
       "+test=store_data_bus",

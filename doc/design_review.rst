@@ -64,8 +64,10 @@ the specification and what covers it. Bench runs are named by their
        outstanding load is dropped and counted, also one taken at the edge
        at which a new load with its tag enters the request register.
      - ``reset``, ``tag_meet`` (a stray with a new load's tag at that edge
-       and one to three edges before it), ``protocol`` (one reset at any
-       point and a stray response)
+       and one to three edges before it), ``repeat_response`` (a load's
+       answer repeated one and four cycles after it while the load-use op
+       waits, and after its slot was freed and before the slot is taken
+       again), ``protocol`` (one reset at any point and a stray response)
    * - R6
      - serious
      - A fixed priority on the register write port starves RECV and

@@ -919,6 +919,113 @@ module lompoc_tb;
     check_counters();
   endtask
 
+  // A load response repeated after the block took it, with data that differs from the
+  // answer in every bit. The answer freed the tag, so the repeat names no outstanding load:
+  // it is dropped and counted, and becomes neither the load's data nor the data of a later
+  // load in the same slot. On each core the repeat comes while the load-use op waits in the
+  // queue with the data unread, in the cycle right after the answer or three cycles after it;
+  // on one hart it comes after the load-use op freed the slot, before the hart's load 32
+  // takes that slot.
+  task automatic test_repeat_response();
+    configure_cores(100, 100, 1, 3, 1, 3);
+    l2.ready_percent = 100;
+    l2.blocked = 1'b0;
+    for (int c = 0; c < CORES; c++)
+      repeat_unread(c, (c + 1) % HARTS_PER_CORE, (c % 2 == 0) ? 0 : 3);
+    repeat_reused(1, 3);
+    finish_run();
+  endtask
+
+  // Waits until the hart's load number index has been answered, and returns its tag and data
+  task automatic wait_answer(int g, int index, output logic [8:0] tag, output logic [127:0] data);
+    int waited = 0;
+    while (scoreboard.loads_seen[g] <= index && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (scoreboard.loads_seen[g] <= index)
+      fail($sformatf("hart %0d's load %0d made no request within 200 cycles", g, index));
+    tag = {4'(g), 5'(index % SLOTS)};
+    if (!scoreboard.tag_busy[tag] || scoreboard.tag_index[tag] != index)
+      fail($sformatf("hart %0d's load %0d did not carry tag %h", g, index, tag));
+    while (scoreboard.tag_busy[tag] && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (scoreboard.tag_busy[tag])
+      fail($sformatf("hart %0d's load %0d was not answered within 200 cycles", g, index));
+    data = scoreboard.load_data[g][index];
+  endtask
+
+  // Sends the repeat of an answer that the block takes at the coming rising edge
+  task automatic send_repeat(logic [8:0] tag, logic [127:0] data);
+    if (!l2.idle())
+      fail("the L2 model has a response queued ahead of the repeat");
+    l2.send(RESP_LOAD, tag, ~data);
+    scoreboard.dropped_count++;
+  endtask
+
+  task automatic repeat_unread(int core, int hart, int gap);
+    int g = core * HARTS_PER_CORE + hart;
+    logic [8:0] tag;
+    logic [127:0] data;
+    longint answer_cycle;
+
+    enter_reset(RESET_LOW_MIN);
+    leave_reset();
+    generator.alu(g, 7, 0, 0, 32'(generator.base_value(g, 0)));
+    wait_drained("base register of the repeat", 500);
+
+    // Four plain ops fill the issue port, its skid entry and the read stage, so the
+    // load-use op waits in the queue and its data in the macro
+    cores[core].issue_stall = 1'b1;
+    repeat (4)
+      generator.plain(g);
+    generator.load(g, 0, 32'($urandom_range(63) * 16));
+    wait_answer(g, 0, tag, data);
+    answer_cycle = longint'(bench_cycle);
+    cycles(gap);
+    send_repeat(tag, data);
+    while (!l2.idle() && longint'(bench_cycle) < answer_cycle + 20)
+      @(posedge clk);
+    if (longint'(bench_cycle) != answer_cycle + longint'(gap) + 1)
+      fail($sformatf("tag %h: the repeat was taken %0d cycle(s) after the answer, not %0d",
+                     tag, longint'(bench_cycle) - answer_cycle, gap + 1));
+    $display("tag %h: answer taken at cycle %0d, repeat %h taken %0d cycle(s) later, load-use op held in the queue",
+             tag, answer_cycle, ~data, longint'(bench_cycle) - answer_cycle);
+    cycles(16);
+    if (scoreboard.load_uses_issued[g] != 0)
+      fail($sformatf("hart %0d's load-use op issued while the lanes were stalled", g));
+    cores[core].issue_stall = 1'b0;
+    wait_drained("load-use op after the repeat", 500);
+    check_counters();
+  endtask
+
+  task automatic repeat_reused(int core, int hart);
+    int g = core * HARTS_PER_CORE + hart;
+    logic [8:0] tag;
+    logic [127:0] data;
+    logic [8:0] later_tag;
+    logic [127:0] later_data;
+
+    enter_reset(RESET_LOW_MIN);
+    leave_reset();
+    generator.alu(g, 7, 0, 0, 32'(generator.base_value(g, 0)));
+    for (int n = 0; n < SLOTS; n++)
+      generator.load(g, 0, 32'(n * 16));
+    wait_answer(g, 0, tag, data);
+    wait_drained("loads of every slot", 2000);
+    send_repeat(tag, data);
+    $display("tag %h: repeat %h sent at cycle %0d after slot %0d was freed", tag, ~data, bench_cycle, tag[4:0]);
+    cycles(16);
+    generator.load(g, 0, 32'(SLOTS * 16));
+    wait_answer(g, SLOTS, later_tag, later_data);
+    if (later_tag != tag)
+      fail($sformatf("hart %0d's load %0d took tag %h, not the repeat's %h", g, SLOTS, later_tag, tag));
+    wait_drained("load in the repeated slot", 500);
+    check_counters();
+  endtask
+
   // Three cores stream post-increment loads while the fourth sends values
   task automatic test_receive_wait();
     logic [63:0] data;
@@ -1539,6 +1646,7 @@ module lompoc_tb;
         "store_drain":       begin cycle_limit = 12000; test_store_drain(); end
         "config":            begin cycle_limit = 8000;  test_config(); end
         "tag_meet":          begin cycle_limit = 4000;  test_tag_meet(); end
+        "repeat_response":   begin cycle_limit = 4000;  test_repeat_response(); end
         "mixed":             begin cycle_limit = 8000;  test_mixed(); end
         default: begin
           fail($sformatf("unknown test %s", test_name));

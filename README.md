@@ -51,7 +51,7 @@ RC fit, the top's slack correlation and the hand-off views' port timing. Each is
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (R1 to R21); the protocol and pipeline models; the
-full RTL of both levels; the self-checking testbench (12 runs, one of which runs `reset` and then `tag_meet`, all pass); the technology set-up;
+full RTL of both levels; the self-checking testbench (12 runs, one of which runs `reset`, `tag_meet` and `repeat_response` in turn, all pass); the technology set-up;
 constraints for the `func` and `shift` modes at both levels; both levels from RTL to signed-off GDS from
 a clean checkout (B14 and T28 at 43df31a; release 1.0 is B11 and T24 at 650a6ca, where `signoff run
 --release` passed at both), with the outline goal; the clock match between the top and the partitions
